@@ -1,0 +1,417 @@
+==========================
+Genk-TDS specification
+==========================
+
+Genk-TDS schedules the time-to-digital converters of a 16,384-pixel SPAD
+flash lidar sensor. The sensor has eight column strips of 2,048 macro-pixels
+and eight emitter zones. Between shots, each strip's ambient counts refresh a
+running mean per macro-pixel, and each mean is mapped to a coincidence
+threshold for its pixel. During a shot, events that reach their pixel's
+threshold are granted to converters, within a per-shot quota that the top
+sets from the measured ambient load of each strip. The block is built in
+ASAP7 at 900 MHz as one top level, ``genk_tds``, and one partition,
+``genk_strip``, which is placed eight times.
+
+The ports, registers and cycle relations are specified in the *Genk-TDS port
+interface*. This document gives the structure, the clocking, the floorplan
+and the budgets from which the implementation is derived.
+
+1. Overview
+===========
+
+1.1 Names
+---------
+
+The names below are used by the RTL, the constraints, the flow, the
+testbench and the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``genk_tds``
+   * - Partition, eight instances ``g_strip[p].u_strip``
+     - ``genk_strip``
+   * - Core clock
+     - ``clk``, 900 MHz in ``func``, 100 MHz in ``shift``
+   * - Register port clock
+     - ``reg_clk``, 100 MHz, asynchronous to ``clk``
+   * - Resets
+     - ``rst_n`` (core), ``reg_rst_n`` (register port)
+   * - Modes
+     - ``func`` (functional), ``shift`` (scan shift)
+   * - Port groups
+     - ``pix_*`` (pixel readout), ``cnv_*`` (converter bank), ``emit_*``
+       (emitter driver), ``reg_*`` (register port)
+   * - Sizing parameter
+     - ``NUM_BREAKPOINTS``, a package constant
+
+1.2 Throughput and latency
+--------------------------
+
+The requirements are met by construction as listed below. Each figure is
+measured at the ports by the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Limit
+     - Design
+   * - Events per cycle per partition
+     - 4
+     - 4 (one per lane, no stall)
+   * - Conversion interval per converter
+     - 20 cycles
+     - 20 cycles
+   * - Event to assignment, south pin to north pin
+     - 6 cycles
+     - 5 cycles
+   * - Last ambient beat to quota at every partition
+     - 40 cycles
+     - first fire command at most 38 cycles after the beat
+   * - Grant loop
+     - 1 cycle
+     - 1 cycle
+
+2. Partition ``genk_strip``
+===========================
+
+2.1 Units
+---------
+
+A partition contains the units below, in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Storage
+   * - Ambient intake
+     - Registers the 64-bit beat, numbers beats 0 to 255 from a first mark,
+       drops and counts the rest
+     -
+   * - Estimate update
+     - Read-modify-write of eight 16-bit means a cycle, with forwarding of
+       means still in the pipeline
+     - four ``fakeregfile_128x64`` (1R1W)
+   * - Threshold mapper
+     - Counts the breakpoints not above each mean and writes eight 4-bit
+       thresholds to every copy
+     - breakpoints in flip-flops; four ``fakeram7_256x32`` (single port)
+   * - Event qualifier
+     - Lane ``L`` reads copy ``L`` and compares the event count with the
+       pixel's threshold
+     -
+   * - Converter allocator
+     - Grants qualified events to 16 converters within the shared quota
+     -
+   * - Load reporter
+     - Sums the new means of each zone and reports them to the top
+     -
+   * - Status
+     - Configuration registers, status counters and their snapshot copies
+     -
+
+2.2 Estimate memory layout
+--------------------------
+
+Beat ``k`` carries pixels ``8k`` to ``8k+7``. Pixels 0 to 3 of the beat are
+held in estimate memory ``2*k[0]`` and pixels 4 to 7 in memory
+``2*k[0]+1``, at word ``k[7:1]``, each 64-bit word holding four 16-bit means.
+Consecutive beats therefore alternate between the two pairs of memories.
+Every word is read and written once per refresh.
+
+A beat reads its two words, computes the new means and writes them back a
+fixed number of cycles later. A first mark can restart the refresh at any
+time, so a later beat can read a word that an earlier beat has not yet
+written, or read it in the very cycle of its write, for which the macro gives
+no result. Every read address is therefore compared with the addresses of
+the beats in flight, and the newest mean is forwarded in place of the memory
+output. Writes are enabled by an accepted flag that travels with the beat,
+not by the window, so the last beats of a refresh are written after the
+window has closed.
+
+2.3 Event path
+--------------
+
+The event path has five register stages, as shown in the table below. An
+event at the partition's south pin in cycle 0 is on ``cnv_assign`` in cycle
+5. No stage can be added, because the requirement's limit is 6 cycles at the
+top's pins and the top adds none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - Lane word registered at the south edge
+   * - 2
+     - Threshold copy read at ``addr[10:3]``
+   * - 3
+     - Nibble ``addr[2:0]`` selected and compared: qualified
+   * - 4
+     - Converter granted
+   * - 5
+     - Assignment registered at the north edge
+
+2.4 Grant loop
+--------------
+
+A grant in cycle ``t``, a converter freed in cycle ``t`` and the quota left
+after cycle ``t`` are all seen by the events of cycle ``t + 1``. The four
+lanes share one remaining-quota count and are visited in rotating order. To
+keep the loop within one cycle, the remaining quota is held beside the count
+as registered flags (at least 1, 2, 3 and 4 left), so the grant decision
+never waits for a 16-bit subtraction.
+
+3. Top ``genk_tds``
+===================
+
+3.1 Units
+---------
+
+The top contains the units below. All run on ``clk`` except the ``reg_clk``
+side of the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Register port
+     - ``reg_clk`` side of the four-phase handshake: holds address and data,
+       raises the request level, filters the acknowledge
+   * - Register block
+     - Registers, configuration broadcast to the partitions, snapshot and
+       status read-back
+   * - Zone scheduler
+     - Zone and partition loads, ranking by a pipelined sorting network,
+       pairing, quota lookup
+   * - Shot sequencer
+     - Ambient window, time-out and hold-off, eight shots per frame, the
+       emitter command bus, windows and quota loads to the partitions
+   * - Reset and clock
+     - Reset synchronizers, reset distribution pipeline, clock gate wrappers
+
+3.2 Quota latency budget
+------------------------
+
+The table below breaks down the path from the last ambient beat at any south
+pin to the quota registers of every partition. The requirement is 40 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Partition intake, read-modify-write, zone sum
+     - 6
+   * - Load report to the top, registered at both ends
+     - 2
+   * - Zone and partition loads
+     - 3
+   * - Sorting network and pairing
+     - 7
+   * - Quota table lookup
+     - 2
+   * - Quota broadcast to the partitions, registered at both ends
+     - 3
+   * - Total
+     - 23
+
+The sequencer holds every shot window closed until the threshold copies of
+the last beat have been written, so a copy is never read and written in one
+cycle.
+
+4. Clocks, resets and test
+==========================
+
+4.1 Clocks
+----------
+
+``clk`` serves the whole top and every partition. ``reg_clk`` serves only
+the ``reg_clk`` side of the register port. The two domains meet at one
+crossing: a request level synchronized into ``clk``, the held address and
+data qualified by it, and an acknowledge level synchronized back, which
+qualifies the held read data. Synchronizers are instantiated through a
+wrapper module. The constraints bound each crossing by a maximum delay of
+one ``clk`` period and remove its hold check.
+
+The top's clock enters at the west edge and runs east on a horizontal spine
+on M6, in reserved tracks at double spacing. Each channel between partitions
+is fed from the spine through a tap of equal length, never from the previous
+channel, and runs north and south on M7 to the clock pin of the partition to
+its east. The partition's clock pin is at the middle of its west edge, and
+its own tree balances the south-edge and north-edge port registers.
+
+Port budgets count from the mean clock arrival at the registers, so every
+port register of the top and of the eight partitions must be clocked at one
+time. The clock budgets below are checked by flat timing after the base
+clock tree, before it is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Reason
+   * - Port register arrival
+     - within 25 ps of the mean at SS
+     - Port budgets count from the mean
+   * - Insertion delay
+     - at most 350 ps
+     - The 5% derate costs 5% of it on every port path
+
+4.2 Resets
+----------
+
+Each reset is asserted asynchronously and released synchronously in its own
+domain by a two-stage synchronizer, whose flip-flops are the only ones with
+an asynchronous clear. The core reset reaches the top's logic and every
+partition through a distribution pipeline of D = 2 stages, so the partition
+receives a synchronous reset. The port rules during and after each reset are
+given in the port interface, section 6. Every reset must be held for at
+least 40 ns, which covers four ``reg_clk`` periods and 36 ``clk`` cycles, and
+so clears both synchronizers, the distribution pipeline and the handshake.
+
+The ``reg_clk`` side keeps its own synchronized view of the core reset. While
+the core is in reset it clears the acknowledge synchronizer and its
+two-edge filter and holds ``reg_ack`` low, so an acknowledge cut short by a
+core reset is discarded and the request is performed again after the reset.
+
+Every register group behind a clock gate must see its reset. The clock gate
+wrapper therefore enables the gate while its reset is asserted.
+
+4.3 Scan
+--------
+
+ASAP7 scan flip-flops have no asynchronous reset, so all logic except the
+reset synchronizers uses a synchronous reset. In ``shift``, ``test_mode``
+bypasses the reset synchronizers and sets the test enable of every clock
+gate, and ``scan_en`` selects the scan path. There are eight chains at the
+top; chain ``k`` runs from ``scan_in[k]`` at the west edge through the top's
+flip-flops and then through chain ``k`` of partitions 0 to 7 in order, and
+leaves at ``scan_out[k]`` on the east edge. Each partition chain ends on a
+lockup latch. The ``reg_clk`` flip-flops stand at the head of chain 0,
+followed by a lockup latch. In ``shift`` the tester drives ``clk`` and
+``reg_clk`` from one source in phase, and the shift constraints time the two
+clocks together. SRAM write enables are forced off while ``scan_en`` is high.
+
+Clock gates are instantiated through a wrapper around the kit's integrated
+clock gate for every register group with an enable: estimate pipeline,
+mapper, load reporter, event lane registers, configuration registers and
+scheduler datapath.
+
+5. Floorplan
+============
+
+5.1 Partition
+-------------
+
+The partition is a tall rectangle. Its SRAM column stands flush with the
+east edge, all eight macros in orientation R0 with their pins facing west
+into a logic strip of about 24 um. The four estimate memories (33.6 um
+each) form the south part of the column and the four threshold copies
+(42.0 um each) the north part. Logic follows the data from south to north:
+intake and lane registers at the south edge, estimate update, mapper and load
+reporter beside the estimate memories, qualifier and allocator beside the
+threshold copies, assignment registers at the north edge.
+
+The pins are placed as follows: ``pix_*`` on the south edge, ``cnv_assign``
+on the north edge, ``ctl_*``, ``load_*``, ``stat_*``, ``clk``, ``rst_n``,
+``scan_in``, ``scan_en`` and ``test_mode`` on the west edge, ``scan_out`` on
+the east edge. The partition routes on M1 to M5, and M5 crosses over the
+column.
+
+The first area estimate is given below. The outline is set from synthesis at
+RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - SRAM macros, 4 x 280.9 + 4 x 351.1
+     - 2,528
+   * - Standard cells, 22,000 at 0.12 um2 with scan, tree and repair
+     - 3,400
+   * - Core at 54% utilization (cells, taps and macros over the core)
+     - 11,000
+   * - Outline, column of 302.4 um plus south and north bands
+     - about 34 x 324 um
+
+5.2 Top
+-------
+
+The top is a rectangle with the eight partitions in a row, partition 0 at
+the west, all in orientation R0, separated by channels of 10 um (the limit
+is 12 um). The shared logic region, about 30 um wide, lies at the west end
+beside the west-edge pins. Bands of about 12 um along the north and south
+edges hold the port buffers, and the north band also holds spare rows for the
+repeaters of the emitter bus revision. The die is about 384 x 348 um. The
+top routes signals on M2 to M7, over the partitions on M6 and M7, and uses
+M8 and M9 for power alone.
+
+5.3 Power grid
+--------------
+
+Inside a partition, the grid uses the followpins on M1 and M2 and stripes on
+M5, which are the partition's supply pins. The top adds M6 and M7 straps
+that meet the partitions' M5 stripes, and an M8 and M9 mesh fed from bump
+sources. The static IR-drop limit of 2% per rail is shared between the
+levels, since their drops add: 0.5% inside a partition and 1.5% in the top.
+For the analysis each ``fakeregfile_128x64`` draws 1.5 mW and each
+``fakeram7_256x32`` 1.0 mW at full activity.
+
+6. Port budgets
+===============
+
+The top's port budgets are the requirement's, counted from the mean clock
+arrival at the port registers. They are given in the table below with the
+later revision's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Revision
+   * - ``pix_*`` inputs
+     - 444 ps input delay
+     - 556 ps
+   * - ``cnv_*`` outputs
+     - 500 ps output delay
+     - 611 ps
+   * - ``emit_*`` outputs
+     - 556 ps output delay
+     - 556 ps, at the east edge
+   * - ``reg_*`` data and handshake
+     - 5 ns input and output delay on ``reg_clk``
+     - unchanged
+
+The partition's port registers sit at its south and north edges, so its port
+paths keep at least 120 ps of setup slack at SS beyond the base budgets. That
+covers the rise to 556 ps and 611 ps without new cells.
+
+7. Revision provisions
+======================
+
+The revision is planned into the base design.
+
+* The ``emit_cmd`` registers stand at the north-west corner of the west
+  region, balanced to the mean arrival. For the east edge, the 32 bits cross
+  the die on M6 through repeaters placed in the north band, about 380 um.
+  Clock-to-output (90 ps) plus the repeated wire (about 0.45 ps/um, 170 ps),
+  with the 5% derate on it and on the launch clock, is estimated at 300 ps
+  against 1,111 - 556 - 33 = 522 ps.
+* Before the base tree is frozen, a trial timing run of the base database
+  with the ``emit_cmd`` pins moved to the east edge confirms that path.
+* The clock tree, its cells and their places are frozen. No register moves,
+  so no sink moves.
+* Cells added or moved are counted against 3% of each level's planned cells:
+  480 at the top and 660 in a partition.

@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------
+// genk_reset_sync.sv          Reset synchronizer, asynchronous assert
+// ----------------------------------------------------------------------
+
+module genk_reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  input  logic test_mode,
+  output logic rst_n_sync
+);
+
+  logic stage1;
+  logic stage2;
+
+  // The only asynchronously reset flip-flops of the design
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Test mode hands the reset pin straight to the logic
+  assign rst_n_sync = test_mode ? rst_n_async : stage2;
+
+endmodule

@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------
+// genk_sync.sv                Two-stage level synchronizer with clear
+// ----------------------------------------------------------------------
+
+module genk_sync (
+  input  logic clk,
+  input  logic clear_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule

@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------
+# genk_strip.limits.toml         Partition limits from the specification
+# ----------------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeram7_256x32 = 1.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
