@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------
+// genk_ram_estimate.sv        Estimate memory, one 128x64 register file
+// ----------------------------------------------------------------------
+
+module genk_ram_estimate (
+  input  logic        clk,
+  input  logic        scan_en,
+
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable & ~scan_en),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
