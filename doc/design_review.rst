@@ -1,0 +1,122 @@
+=====================
+Genk-TDS design review
+=====================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: areas and pin counts against the floorplan, budgets across the
+hierarchy and the corners, the clock and power plans, and the design's own
+hazards. Each fault found is listed in the table below with the case that
+shows it, its severity, the fix that was taken into the specification, and
+the testbench run (``+test=NAME``) or flow run that covers it. Rows R1 to R10
+come from the first review of the plan, rows S1 to S3 from a second reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``rst_n`` held for 40 ns and no register write, a clock-gated
+       register group never sees a clock edge, so it keeps its power-up
+       value and ``emit_cmd`` goes unknown.
+     - High
+     - The clock gate wrapper opens the gate while its reset is asserted.
+     - Four-state reset simulation; every run from a random start
+       (``resets``, ``reset_sweep``)
+   * - R2
+     - Channel clock buffers fed in series put up to eight stages between
+       partition 0 and 7, so the far partitions' port registers lie 100 ps
+       or more from the mean arrival.
+     - High
+     - An M6 spine with equal taps to every channel, clock pin at the middle
+       of the partition's west edge, port registers within 25 ps of the mean
+       and insertion at most 350 ps, checked by flat timing.
+     - Flat timing after the base clock tree (not yet run)
+   * - R3
+     - The ``emit_cmd`` path to the east edge was estimated from the
+       north-west corner while the registers could sit anywhere in the west
+       region, about 550 um from the east edge.
+     - High
+     - Registers at the north-west corner, balanced to the mean, and a trial
+       timing run with the pins at the east edge before the tree is frozen.
+     - Trial timing run of the routed base top (not yet run)
+   * - R4
+     - A west-to-east clock trunk on M7 cannot be routed, since M7 is
+       vertical in ASAP7.
+     - Medium
+     - The spine runs on M6 and the channel branches on M7.
+     - Top clock tree and routing run (not yet run)
+   * - R5
+     - With a shift of 3 and a constant count of 5, a mean rising from 0
+       stops at 1,273 while a mean falling from above reaches 1,280, so two
+       pixels under the same light get different thresholds.
+     - Medium
+     - A positive step is rounded up, in the RTL and in the reference model.
+     - ``mean``
+   * - R6
+     - A readout that starts one cycle before the window reaches the
+       partition loses beat 0, so every later beat is stored one beat off
+       and zone 7 never completes.
+     - Medium
+     - A first-beat mark restarts the count, the ambient command starts the
+       readout, writes follow an accepted flag, beats past 255 are dropped, a
+       short refresh is reported and an ambient time-out aborts the frame.
+     - ``first_marks``, ``timeout``
+   * - R7
+     - A counter read in pieces across a carry returns a torn value.
+     - Medium
+     - A snapshot write copies every counter of every partition in one
+       cycle, and reads return the copy.
+     - ``workload``, ``config``
+   * - R8
+     - Partitions keep granting for D + 1 cycles after ``rst_n`` falls, and
+       an acknowledge cut short by a core reset is sometimes accepted.
+     - Medium
+     - Port rules are stated in cycles from assertion and release, the
+       ``reg_clk`` side takes an acknowledge only on two successive high
+       samples, read data is held, and an unacknowledged transfer completes
+       after the reset.
+     - ``resets``, ``reset_sweep``
+   * - R9
+     - Chain 0 passes ``reg_clk`` flip-flops and then ``clk`` ones, so the
+       hop is untimed or breaks hold in shift.
+     - Medium
+     - The ``reg_clk`` flip-flops head chain 0 behind a lockup latch, and the
+       shift constraints time both clocks from one source.
+     - Scan shift simulation and shift-mode timing (not yet run)
+   * - R10
+     - The top's revision allowance was taken as 600 cells, while 3% of
+       16,000 is 480.
+     - Medium
+     - 480 cells at the top and 660 in a partition.
+     - Revision cell count report (not yet run)
+   * - S1
+     - A strip stops after 40 beats and the time-out aborts the frame. Its
+       short reports arrive after the next ambient command and, carrying no
+       frame identity, abort the next frame too, so no shot is ever fired.
+     - High
+     - After an abort the ambient window stays closed for a hold-off of 32
+       cycles, in which every report is discarded, and reports count only
+       between an ambient command and its close.
+     - ``timeout``
+   * - S2
+     - A core reset 12 ns after the core raised its acknowledge leaves the
+       second synchronizer stage high over two ``reg_clk`` edges, so the
+       write is acknowledged although the reset wiped it, and it is never
+       replayed.
+     - High
+     - The ``reg_clk`` side clears its acknowledge synchronizer and filter
+       while its synchronized view of the core reset is asserted.
+     - ``reset_sweep``
+   * - S3
+     - First marks 1 to 4 cycles apart make a beat read a word whose update
+       is still in the read-modify-write pipeline, or read it in the cycle of
+       its write, which the 1R1W macro leaves undefined.
+     - High
+     - Each read address is compared with the beats in flight, and the
+       newest mean is forwarded in place of the memory output.
+     - ``first_marks``
