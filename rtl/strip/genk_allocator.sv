@@ -86,16 +86,12 @@ module genk_allocator
   // Converter state
   // ----------------------------------------------------------------------
 
+  // Each converter has a busy counter and a free flag beside it, so the
+  // loop starts from a register instead of a compare of the counter.
   logic [BUSY_BITS-1:0]                      busy_cycles [CONVERTERS];
   logic [CONVERTERS-1:0]                     converter_free;
   logic [NUM_LANES-1:0]                      lane_free;
   logic [NUM_LANES-1:0][LANE_CONVERTERS-1:0] lowest_free;
-
-  always_comb begin
-    for (int converter = 0; converter < CONVERTERS; converter++) begin
-      converter_free[converter] = (busy_cycles[converter] == '0);
-    end
-  end
 
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -112,14 +108,13 @@ module genk_allocator
   // The remaining quota is held twice, as the count and as flags (bit j
   // set while at least j + 1 are left). The grants read only the flags,
   // so the loop never passes through a subtraction or a compare of the
-  // count.
+  // count. The rotation is one-hot, with the bit of the lane visited
+  // first.
   logic [QUOTA_BITS-1:0] remaining;
   logic [NUM_LANES-1:0]  quota_at_least;
-  logic [LANE_INDEX-1:0] rotation;
+  logic [NUM_LANES-1:0]  rotation;
 
   logic [NUM_LANES-1:0]  want;
-  logic [NUM_LANES-1:0]  want_ordered;
-  logic [NUM_LANES-1:0]  grant_ordered;
   logic [NUM_LANES-1:0]  grant;
   logic [LANE_COUNT-1:0] grant_count;
   logic [CONVERTERS-1:0] converter_grant_next;
@@ -130,25 +125,31 @@ module genk_allocator
   assign dropped_busy  = qualified & ~lane_free;
   assign dropped_quota = want & ~grant;
 
-  // Rotating lane order
+  // Lanes visited ahead of each lane
+  function automatic logic [NUM_LANES-1:0] lanes_ahead(input int lane, input logic [NUM_LANES-1:0] first);
+    lanes_ahead = '0;
+    for (int start = 0; start < NUM_LANES; start++) begin
+      for (int other = 0; other < NUM_LANES; other++) begin
+        if ((other - start + NUM_LANES) % NUM_LANES < (lane - start + NUM_LANES) % NUM_LANES) begin
+          lanes_ahead[other] = lanes_ahead[other] | first[start];
+        end
+      end
+    end
+  endfunction
+
+  // A lane is granted when fewer lanes ahead of it want a converter than
+  // the quota has left
   always_comb begin
-    logic [LANE_INDEX-1:0] index;
-    logic [LANE_COUNT-1:0] ahead;
-
-    for (int position = 0; position < NUM_LANES; position++) begin
-      index                  = LANE_INDEX'(position) + rotation;
-      want_ordered[position] = want[index];
-    end
-
-    ahead = '0;
-    for (int position = 0; position < NUM_LANES; position++) begin
-      grant_ordered[position] = want_ordered[position] & quota_at_least[ahead[LANE_INDEX-1:0]];
-      ahead                   = ahead + LANE_COUNT'(want_ordered[position]);
-    end
+    logic [NUM_LANES-1:0]  ahead;
+    logic [LANE_COUNT-1:0] wanting_ahead;
 
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      index       = LANE_INDEX'(lane) - rotation;
-      grant[lane] = grant_ordered[index];
+      ahead         = lanes_ahead(lane, rotation) & want;
+      wanting_ahead = '0;
+      for (int other = 0; other < NUM_LANES; other++) begin
+        wanting_ahead = wanting_ahead + LANE_COUNT'(ahead[other]);
+      end
+      grant[lane] = want[lane] & quota_at_least[wanting_ahead[LANE_INDEX-1:0]];
     end
   end
 
@@ -189,15 +190,17 @@ module genk_allocator
     if (!rst_n) begin
       remaining      <= '0;
       quota_at_least <= '0;
-      rotation       <= '0;
+      rotation       <= NUM_LANES'(1);
     end else if (quota_load_aligned) begin
       remaining      <= quota_aligned;
       quota_at_least <= quota_at_least_loaded;
-      rotation       <= '0;
+      rotation       <= NUM_LANES'(1);
     end else begin
       remaining      <= remaining_after[grant_count];
       quota_at_least <= quota_at_least_next;
-      rotation       <= rotation + LANE_INDEX'(|grant);
+      if (grant != '0) begin
+        rotation <= {rotation[NUM_LANES-2:0], rotation[NUM_LANES-1]};
+      end
     end
   end
 
@@ -205,11 +208,14 @@ module genk_allocator
   always_ff @(posedge clk) begin
     for (int converter = 0; converter < CONVERTERS; converter++) begin
       if (!rst_n) begin
-        busy_cycles[converter] <= '0;
+        busy_cycles[converter]    <= '0;
+        converter_free[converter] <= 1'b1;
       end else if (converter_grant_next[converter]) begin
-        busy_cycles[converter] <= BUSY_BITS'(CONVERT_CYCLES - 1);
+        busy_cycles[converter]    <= BUSY_BITS'(CONVERT_CYCLES - 1);
+        converter_free[converter] <= 1'b0;
       end else if (!converter_free[converter]) begin
-        busy_cycles[converter] <= busy_cycles[converter] - 1'b1;
+        busy_cycles[converter]    <= busy_cycles[converter] - 1'b1;
+        converter_free[converter] <= (busy_cycles[converter] == BUSY_BITS'(1));
       end
     end
   end
@@ -272,6 +278,11 @@ module genk_allocator
   // Invariants
   // ----------------------------------------------------------------------
 
+  rotation_one_hot : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $onehot(rotation)
+  );
+
   quota_flags_match_count : assert property (
     @(posedge clk) disable iff (!rst_n)
     quota_at_least == remaining_covers[NUM_LANES-1:0]
@@ -281,6 +292,13 @@ module genk_allocator
     @(posedge clk) disable iff (!rst_n)
     QUOTA_BITS'(grant_count) <= remaining
   );
+
+  for (genvar converter = 0; converter < CONVERTERS; converter++) begin : g_check_converter
+    free_flag_matches_count : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      converter_free[converter] == (busy_cycles[converter] == '0)
+    );
+  end
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_check
     one_converter_per_lane : assert property (

@@ -98,10 +98,7 @@ module genk_amb_intake
 
       if (complete) begin
         first_refresh <= 1'b0;
-      end
-
-      if (complete) begin
-        last_short <= 1'b0;
+        last_short    <= 1'b0;
       end else if (refresh_short) begin
         last_short <= 1'b1;
       end

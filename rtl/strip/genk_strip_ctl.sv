@@ -33,6 +33,7 @@ module genk_strip_ctl
 
   localparam int STATUS_ITEMS = NUM_COUNTERS + 1;
   localparam int LANE_COUNT   = $clog2(NUM_LANES + 1);
+  localparam int SHIFT_RESET  = 3;
 
   // ----------------------------------------------------------------------
   // West-edge registers
@@ -100,7 +101,7 @@ module genk_strip_ctl
 
   always_ff @(posedge clk_shift) begin
     if (!rst_n) begin
-      shift <= SHIFT_BITS'(3);
+      shift <= SHIFT_BITS'(SHIFT_RESET);
     end else begin
       shift <= cfg_data[SHIFT_BITS-1:0];
     end
