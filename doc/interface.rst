@@ -268,7 +268,13 @@ The frame's ambient phase ends in one of three ways:
 2. A short report arrives: the close command follows with aborted = 1, at
    most 16 cycles after the beat or window event that ended the refresh.
 3. ``AMB_TIMEOUT`` cycles pass: the close command follows in cycle
-   ``A + AMB_TIMEOUT`` with aborted = 1, unless case 1 or 2 came first.
+   ``A + AMB_TIMEOUT`` with aborted = 1, unless case 1 or 2 came first. A
+   value of 0 acts as 1.
+
+When two endings fall in one cycle, a short report wins over a complete set
+of reports, and both win over the time-out. ``AMB_TIMEOUT`` is read at the
+ambient command and ``SHOT_LEN`` at each fire command, so a write during a
+frame takes effect from the next ambient or fire command.
 
 After an aborted frame, the ambient window stays closed for a hold-off of
 32 cycles, and every report that arrives then is discarded. The next ambient
@@ -388,7 +394,7 @@ The registers are listed below. Fields not shown read as 0.
      - RO
      - 0
      - [0] busy, [3:1] phase (0 idle, 1 ambient, 2 schedule, 3 shots,
-       4 hold-off), [6:4] current shot
+       4 hold-off), [6:4] current shot (0 outside the shots)
    * - 0x0003
      - ``SHIFT``
      - RW
@@ -684,9 +690,12 @@ relations below hold at the partition's pins, in the partition's cycles.
 * ``ctl_cfg_write`` sampled in cycle ``w`` is used by every beat sampled in
   cycle ``w + 1`` or later.
 * ``ctl_snapshot`` sampled in cycle ``s`` copies the counters as they stand
-  after the events and beats sampled up to cycle ``s``.
-* ``stat_data`` in cycle ``s + 2`` holds the copy selected by
-  ``ctl_stat_sel`` in cycle ``s``.
+  after the events and beats sampled up to cycle ``s``. The copy is
+  complete for a ``ctl_stat_sel`` sampled in cycle ``s + 5`` or later.
+* ``stat_data`` in cycle ``t + 2`` holds the copy selected by
+  ``ctl_stat_sel`` in cycle ``t``.
+* The thresholds of a beat sampled in cycle ``c`` are seen by events sampled
+  in cycle ``c + 5`` or later. The top opens no shot window earlier.
 * ``load_valid`` is high for one cycle per report, at most one report a
   cycle. The report of zone ``z`` leaves at most 8 cycles after beat
   ``32z + 31`` is sampled; short reports leave at most 12 cycles after the
