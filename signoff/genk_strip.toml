@@ -23,6 +23,41 @@ name = "shift"
 sdc  = ["constraints/genk_strip.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Derived from the top's budgets in the specification, section 6: each
+# pixel and converter budget carries the 56 ps of the top's buffer, band
+# wire and skew, and the 120 ps reserve for the revised budgets.
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name     = ["pix_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name      = ["cnv_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.676]
+
+[[timing.port]]
+name     = ["ctl_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name      = ["load_*", "stat_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.667]
+
+# ----------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------
 

@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------
+# tapcell.tcl                  Rows round the column, taps and endcaps
+# ----------------------------------------------------------------------
+
+# Row pieces narrower than 14 um would get no tap, so they are dropped
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
