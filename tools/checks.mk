@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------
+# checks.mk                    Reset and scan simulations with Poppy
+# ----------------------------------------------------------------------
+
+.PHONY: check-reset-x check-scan-strip check-scan-top
+
+POPPY           ?= poppy
+OPENROAD        ?= openroad
+PYTHON          ?= python3
+CHECK_THREADS   ?= 4
+CHECKS_BUILD    ?= build/checks
+
+POPPY_SIM        = $(POPPY) sim --threads $(CHECK_THREADS)
+
+CHECK_RTL        = rtl/common/genk_pkg.sv \
+                   $(filter-out %/genk_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                   $(sort $(wildcard rtl/top/*.sv rtl/strip/*.sv))
+MACRO_MODELS     = sim/models/fakeram7_256x32.v sim/models/fakeregfile_128x64.v
+
+# ----------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------
+
+# The kit models only its RVT cells. The netlists use LVT and SLVT, whose
+# function is the same, so each is a run-time copy with the suffix changed.
+# The models guard their own primitives, so these compile once.
+KIT_CELL_MODELS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS      = $(CHECKS_BUILD)/cells/asap7_L.v $(CHECKS_BUILD)/cells/asap7_SL.v
+
+KIT_MODEL_FILES  = $(filter-out %/dff.v,$(sort $(wildcard $(KIT_CELL_MODELS)/*.v)))
+
+$(CHECKS_BUILD)/cells/asap7_%.v: $(KIT_MODEL_FILES)
+	@test -n "$(KIT_MODEL_FILES)" || (echo "no cell models in $(KIT_CELL_MODELS)"; false)
+	mkdir -p $(@D)
+	cat $(KIT_MODEL_FILES) \
+	  | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new
+	grep -q '^module SDFHx1_ASAP7_75t_$*\b' $@.new
+	mv $@.new $@
+
+# A netlist runs from X with the cell models and without their timing
+NETLIST_SOURCES  = -nospecify $(abspath $(CELL_MODELS) $(MACRO_MODELS))
+
+# ----------------------------------------------------------------------
+# Four-state reset simulation of the top
+# ----------------------------------------------------------------------
+
+# On the RTL by default. NETLIST names netlist files (the top, or only the
+# partition), and a module that they leave out is taken from the RTL.
+NETLIST         ?=
+RESET_SEEDS     ?= 1 2 3 4
+RESET_BUILD      = $(CHECKS_BUILD)/reset
+RESET_TB         = tests/reset/genk_gate_reset_check.sv tests/reset/genk_reset_xcheck_tb.sv
+
+ifeq ($(strip $(NETLIST)),)
+RESET_DEPS       = $(CHECK_RTL) sim/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
+RESET_SOURCES    = $(abspath $(CHECK_RTL) sim/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS))
+else
+RESET_DEPS       = $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS)
+RESET_SOURCES    = +define+GENK_NETLIST $(NETLIST_SOURCES) $(abspath rtl/common/genk_pkg.sv $(NETLIST)) \
+                   $(addprefix -y ,$(abspath rtl/common rtl/top rtl/strip)) +libext+.sv
+endif
+
+check-reset-x: $(RESET_TB) $(RESET_DEPS)
+	mkdir -p $(RESET_BUILD)
+	printf '%s\n' --timescale 1ns/1ps $(RESET_SOURCES) $(abspath $(RESET_TB)) > $(RESET_BUILD)/sources.f
+	for seed in $(RESET_SEEDS); do \
+	  log=$(RESET_BUILD)/seed_$$seed.log; \
+	  $(POPPY_SIM) --seed $$seed -f $(RESET_BUILD)/sources.f --top genk_reset_xcheck_tb > $$log 2>&1; \
+	  status=$$?; \
+	  echo "seed $$seed:"; \
+	  grep -E 'resets |read 0x|RESET X-CHECK|ERROR|FATAL' $$log | head -20; \
+	  grep -q '^RESET X-CHECK PASS' $$log && test $$status -eq 0 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
+# Scan shift simulations
+# ----------------------------------------------------------------------
+
+# The stitched netlists are those given as STRIP_NETLIST and TOP_NETLIST
+# on the command line, or else each flow's final netlist, or else one
+# written from its placed layout. The top's netlist holds the partitions as
+# instances, so its check also reads the partition's netlist.
+STRIP_FINAL     ?= build/genk_strip/final.v
+TOP_FINAL       ?= build/genk_tds/final.v
+STRIP_DEF       ?= build/genk_strip/placed.def
+TOP_DEF         ?= build/genk_tds/placed.def
+STRIP_ABSTRACT  ?= build/genk_tds/abstract/genk_strip.lef
+SCAN_SEED       ?= 1
+SCAN_TB          = tests/scan/genk_sram_write_check.sv tests/scan/genk_scan_shift_tb.sv
+
+given            = $(filter command line environment,$(origin $(1)))
+SCAN_STRIP       = $(if $(call given,STRIP_NETLIST),$(STRIP_NETLIST), \
+                     $(or $(wildcard $(STRIP_FINAL)),$(CHECKS_BUILD)/netlists/genk_strip.v))
+SCAN_TOP         = $(if $(call given,TOP_NETLIST),$(TOP_NETLIST), \
+                     $(or $(wildcard $(TOP_FINAL)),$(CHECKS_BUILD)/netlists/genk_tds.v))
+
+KIT_LEF          = $(FLOW_HOME)/platforms/asap7/lef
+NETLIST_LEFS     = $(KIT_LEF)/asap7_tech_1x_201209.lef \
+                   $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(KIT_LEF)/fakeregfile_128x64.lef \
+                   $(KIT_LEF)/fakeram7_256x32.lef
+
+# Netlist of a placed layout
+define write_netlist
+	mkdir -p $(@D)
+	printf 'read_lef %s\n' $(abspath $(2)) > $(@D)/$(1).tcl
+	printf 'read_def %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@).new >> $(@D)/$(1).tcl
+	$(OPENROAD) -no_init -no_splash -exit $(@D)/$(1).tcl > $(@D)/$(1).log 2>&1 || (tail -20 $(@D)/$(1).log; false)
+	mv $@.new $@
+endef
+
+$(CHECKS_BUILD)/netlists/genk_strip.v: $(STRIP_DEF)
+	$(call write_netlist,genk_strip,$(NETLIST_LEFS))
+
+$(CHECKS_BUILD)/netlists/genk_tds.v: $(TOP_DEF) $(STRIP_ABSTRACT)
+	$(call write_netlist,genk_tds,$(NETLIST_LEFS) $(STRIP_ABSTRACT))
+
+# Chains traced, then a random pattern shifted through all eight
+# $(1): level, $(2): top module, $(3): netlists, $(4): trace options,
+# $(5): defines
+define scan_check
+	mkdir -p $(CHECKS_BUILD)/scan_$(1)
+	$(PYTHON) scripts/scan_chains.py --top $(2) $(4) --include $(CHECKS_BUILD)/scan_$(1)/scan_chains.svh \
+	  --report $(CHECKS_BUILD)/scan_$(1)/scan_chains.rpt $(3)
+	printf '%s\n' --timescale 1ns/1ps $(5) +incdir+$(abspath $(CHECKS_BUILD)/scan_$(1)) \
+	  $(NETLIST_SOURCES) $(abspath $(3) $(SCAN_TB)) > $(CHECKS_BUILD)/scan_$(1)/sources.f
+	$(POPPY_SIM) --seed $(SCAN_SEED) -f $(CHECKS_BUILD)/scan_$(1)/sources.f --top genk_scan_shift_tb \
+	  > $(CHECKS_BUILD)/scan_$(1)/sim.log 2>&1; \
+	  status=$$?; grep -E '^chain|SCAN SHIFT|ERROR|FATAL' $(CHECKS_BUILD)/scan_$(1)/sim.log | head -30; \
+	  grep -q '^SCAN SHIFT PASS' $(CHECKS_BUILD)/scan_$(1)/sim.log && test $$status -eq 0
+endef
+
+check-scan-strip: $(SCAN_STRIP) $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_TB) scripts/scan_chains.py
+	$(call scan_check,strip,genk_strip,$(SCAN_STRIP),--end-latch,)
+
+check-scan-top: $(SCAN_TOP) $(SCAN_STRIP) $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_TB) scripts/scan_chains.py
+	$(call scan_check,top,genk_tds,$(SCAN_TOP) $(SCAN_STRIP),,+define+GENK_SCAN_TOP)
