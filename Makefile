@@ -84,3 +84,100 @@ $(STRIP_BUILD)/placed.def: $(STRIP_STAMPS)/place
 # Own check of the placed partition against its floorplan and scan targets
 check-strip-floorplan: $(STRIP_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config $(STRIP_CONFIG) $(addprefix --lef ,$(STRIP_LEFS))
+
+# Netlist of the placed partition, with scan and repair buffers
+$(STRIP_BUILD)/placed.v: $(STRIP_BUILD)/placed.def
+	$(call RUN_STRIP,flow/common/write_netlist.tcl) NETLIST_STAGE=3_place NETLIST_FILE=$(abspath $@)
+
+# Equivalence with the RTL, chains held off. EQUIV_NETLIST names another
+# netlist of the partition, such as a wrong one that must fail.
+.PHONY: equiv-strip
+EQUIV_NETLIST ?= $(STRIP_BUILD)/placed.v
+
+equiv-strip: $(EQUIV_NETLIST) $(STRIP_BUILD)/genk_strip.v
+	$(EQUIV_STRIP) $(EQUIV_NETLIST) $(STRIP_BUILD)/rtl.f $(STRIP_BUILD)/stages $(STRIP_BUILD)/equiv
+
+# ----------------------------------------------------------------------
+# Partition genk_strip, clock tree to GDS
+# ----------------------------------------------------------------------
+
+.PHONY: cts-strip grt-strip route-strip final-strip views-strip
+
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both
+FLOW_STRIP_LATE = $(FLOW_STRIP) CORNERS='slow fast' CTS_LIMITS='$(PNR_CTS_LIMITS)'
+REPORT_STRIP    = $(FLOW_STRIP_LATE) run RUN_SCRIPT=$(abspath flow/common/report_stage.tcl) \
+                  RUN_LOG_NAME_STEM=report_$(1) REPORT_STAGE=$(2) REPORT_PARASITICS=$(3)
+
+cts-strip: $(STRIP_RESULTS)/4_cts.odb
+grt-strip: $(STRIP_RESULTS)/5_1_grt.odb
+route-strip: $(STRIP_RESULTS)/5_route.odb
+final-strip: $(STRIP_BUILD)/final.gds
+views-strip: $(STRIP_BUILD)/views/genk_strip.lef
+
+# Clock tree, with timing repaired behind it
+$(STRIP_STAMPS)/cts: $(STRIP_BUILD)/placed.def $(STRIP_SCRIPTS) tools/tools.mk
+	$(content_stamp)
+
+$(STRIP_RESULTS)/4_cts.odb: $(STRIP_STAMPS)/cts
+	$(FLOW_STRIP_LATE) do-cts
+	$(call REPORT_STRIP,cts,4_cts,placement)
+
+# Global route, which must end without overflow, and repair on its wires
+$(STRIP_STAMPS)/grt: $(STRIP_RESULTS)/4_cts.odb $(STRIP_SCRIPTS)
+	$(content_stamp)
+
+$(STRIP_RESULTS)/5_1_grt.odb: $(STRIP_STAMPS)/grt
+	$(FLOW_STRIP_LATE) do-5_1_grt
+	$(call REPORT_STRIP,grt,5_1_grt,global_routing)
+
+# Detailed route and fillers, then the router's own check
+$(STRIP_STAMPS)/route: $(STRIP_RESULTS)/5_1_grt.odb $(STRIP_SCRIPTS)
+	$(content_stamp)
+
+$(STRIP_RESULTS)/5_route.odb: $(STRIP_STAMPS)/route
+	$(FLOW_STRIP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_STRIP_LATE) run RUN_SCRIPT=$(abspath flow/common/check_route.tcl) RUN_LOG_NAME_STEM=check_route
+
+# Extraction, the final database and its GDS, with the cells as instances
+# and the platform's layer map
+$(STRIP_BUILD)/final.gds: $(STRIP_RESULTS)/5_route.odb
+	$(FLOW_STRIP_LATE) do-finish
+	$(FLOW_STRIP_LATE) do-gds
+	$(call REPORT_STRIP,final,6_final,spef)
+	cp $(STRIP_RESULTS)/6_final.def $(STRIP_BUILD)/final.def
+	cp $(STRIP_RESULTS)/6_final.v $(STRIP_BUILD)/final.v
+	cp $(STRIP_RESULTS)/6_final.spef $(STRIP_BUILD)/final.spef
+	cp $(STRIP_RESULTS)/6_final.sdc $(STRIP_BUILD)/final.sdc
+	cp $(STRIP_RESULTS)/6_final.gds $@
+
+# Abstract and one timing view a corner, each corner in a session of its
+# own, since a session with several gives every view the slow corner's
+# clock-to-output. The views come from constraints without the driving
+# cells, which would count the clock port's driver into every arc.
+STRIP_VIEWS   = $(STRIP_BUILD)/views
+STRIP_VIEW_CORNERS = slow fast typical
+
+$(STRIP_VIEWS)/genk_strip.lef: $(STRIP_BUILD)/final.gds
+	rm -rf $(STRIP_VIEWS)
+	for corner in $(STRIP_VIEW_CORNERS); do \
+	  results=$(STRIP_VIEWS)/$$corner/results/asap7/genk_strip/base; \
+	  mkdir -p $$results; \
+	  cp $(STRIP_RESULTS)/6_final.odb $(STRIP_RESULTS)/6_final.spef $$results/; \
+	  grep -v '^[[:space:]]*set_driving_cell' $(STRIP_RESULTS)/6_final.sdc > $$results/6_final.sdc; \
+	  $(FLOW_STRIP) WORK_HOME=$(abspath $(STRIP_VIEWS))/$$corner CORNERS=$$corner \
+	    do-generate_abstract || exit 1; \
+	  cp $$results/genk_strip_$$corner.lib $(STRIP_VIEWS)/; \
+	done
+	cp $(STRIP_VIEWS)/slow/results/asap7/genk_strip/base/genk_strip.lef $@
+
+# ----------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+-include flow/genk_tds/top.mk
+include tools/checks.mk
