@@ -1,0 +1,43 @@
+=============
+Run records
+=============
+
+Each run that decided something has a record in this folder. The table
+below lists every recorded run with the stage it reached and its main
+figures. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+33 ps setup uncertainty, in the ``func`` mode, unless the record says
+otherwise; ideal clocks before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - ``000-synthesis``
+     - both
+     - synthesis
+     - +5 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 10,185 / 15,936
+     - 3,965 / 2,289
+   * - ``001-strip-place``
+     - ``genk_strip``
+     - detailed placement
+     - +80.3
+     - 0
+     - not timed
+     - 
+     - 
+     - 11,667
+     - core 8,196
