@@ -8,6 +8,7 @@
 
 GATESYN     ?= gatesyn
 SYNTH_STRIP  = $(GATESYN) tools/synth_strip.tcl
+SYNTH_TOP    = $(GATESYN) tools/synth_top.tcl
 
 # ----------------------------------------------------------------------
 # Place and route
@@ -21,3 +22,15 @@ PNR_THREADS ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' \
        OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS)
+
+# laypnr's own limits for the clock tree builder, in ps: slew at the
+# register clock pins, and all skew. Without a bound on skew the builder
+# spends skew on timing, which would move the port registers off the
+# mean arrival.
+PNR_CTS_LIMITS = -max_slew 45 -max_skew 30
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+EQUIV_STRIP  = bash tools/equiv_strip.sh
