@@ -17,8 +17,8 @@ if {$mode ni {func shift}} {
   error "genk_tds.sdc: unknown mode $mode"
 }
 
-# The layout flow leaves the test pins free, so that repair sees the shift
-# paths beside the functional ones.
+# The layout flow leaves scan_en free, so that repair sees the shift paths
+# beside the functional ones. test_mode is static in every mode.
 set test_pins_free [expr {[info exists ::env(TEST_PINS_FREE)] && $::env(TEST_PINS_FREE)}]
 
 # ----------------------------------------------------------------------
@@ -49,10 +49,18 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 
 # Shift holds the scan path and opens every clock gate; functional timing
 # holds both pins low.
+set test_level [dict get {func 0 shift 1} $mode]
+set_case_analysis $test_level [get_ports test_mode]
 if {!$test_pins_free} {
-  set test_level [dict get {func 0 shift 1} $mode]
   set_case_analysis $test_level [get_ports scan_en]
-  set_case_analysis $test_level [get_ports test_mode]
+}
+
+# The flow's reading times scan_en on clk at the functional period. Its
+# fan-out to the reg_clk flip-flops only switches in shift, where both
+# clocks come from one source and the shift mode times it, so it is cut
+# from reg_clk here. Sign-off never reads this branch.
+if {$test_pins_free} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # ----------------------------------------------------------------------
@@ -81,15 +89,20 @@ set_output_delay {*}$outside -max 556 [get_ports emit_*]
 set_output_delay {*}$outside -min 0   [get_ports emit_*]
 
 # Scan, as at the partitions: chain ends leave on lockup latches that open
-# at the falling edge
+# at the falling edge. Chain 0 starts on the reg_clk flip-flops, so its
+# input is budgeted on reg_clk below.
 set scan_in_share  [dict get {func 0.40 shift 0.65} $mode]
 set scan_out_share [dict get {func 0.20 shift 0.40} $mode]
+set scan_clk_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 
-set_input_delay  {*}$outside -max [expr {$scan_in_share * $period}] [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay  {*}$outside -max [expr {$scan_in_share * $period}] $scan_clk_inputs
+set_input_delay  {*}$outside -min 0 $scan_clk_inputs
 set_output_delay {*}$outside -max [expr {$scan_out_share * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-set_input_delay  {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_en test_mode}]
+
+# The partitions allow their scan_en and test_mode pins 40% of the period
+# after the clock, so the top's port takes 20% and its buffer tree the rest.
+set_input_delay  {*}$outside -max [expr {0.20 * $period}] [get_ports {scan_en test_mode}]
 set_input_delay  {*}$outside -min 0 [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------
@@ -104,6 +117,10 @@ set_input_delay  {*}$port_outside -max 5000 [get_ports {reg_req reg_write reg_ad
 set_input_delay  {*}$port_outside -min 0    [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set_output_delay {*}$port_outside -max 5000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$port_outside -min 0    [get_ports {reg_ack reg_rdata*}]
+
+# Head of scan chain 0, on the reg_clk flip-flops
+set_input_delay  {*}$port_outside -max [expr {$scan_in_share * 10000}] [get_ports {scan_in[0]}]
+set_input_delay  {*}$port_outside -min 0 [get_ports {scan_in[0]}]
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

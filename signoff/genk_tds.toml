@@ -5,6 +5,11 @@
 include = "signoff/genk_tds.limits.toml"
 design = "designs/genk_tds.json"
 
+# Partition views: the routed partition's by default; the early check in
+# continuous integration points this at the views of the placed partition.
+[vars]
+strip_views = "build/genk_strip/views"
+
 [files]
 synth = "build/genk_tds/genk_tds.v"
 def   = "build/genk_tds/final.def"
@@ -23,14 +28,27 @@ name = "shift"
 sdc  = ["constraints/genk_tds.sdc"]
 
 # ----------------------------------------------------------------------
+# Ports beyond the specification's budgets
+# ----------------------------------------------------------------------
+
+# Scan, test and any port in shift: the top's own budgets, at least 20% of
+# the period outside the block
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# ----------------------------------------------------------------------
 # Partition and memories
 # ----------------------------------------------------------------------
 
 [[macro]]
 name = "genk_strip"
-lef  = "build/genk_strip/views/genk_strip.lef"
+lef  = "$strip_views/genk_strip.lef"
 gds  = "build/genk_strip/final.gds"
-lib  = { slow = "build/genk_strip/views/genk_strip_slow.lib", fast = "build/genk_strip/views/genk_strip_fast.lib", typical = "build/genk_strip/views/genk_strip_typical.lib" }
+lib  = { slow = "$strip_views/genk_strip_slow.lib", fast = "$strip_views/genk_strip_fast.lib", typical = "$strip_views/genk_strip_typical.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

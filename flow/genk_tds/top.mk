@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------
+# top.mk                      Top-level flow targets of genk_tds
+# ----------------------------------------------------------------------
+
+.PHONY: abstract-strip synth-top floorplan-top place-top check-top-floorplan
+
+TOP_BUILD         ?= build/genk_tds
+TOP_THREADS       ?= 4
+TOP_CONFIG         = flow/genk_tds/config.mk
+TOP_SDC           ?= constraints/genk_tds.sdc
+TOP_RTL           ?= rtl/common/genk_pkg.sv \
+                     $(filter-out %/genk_pkg.sv %/genk_ram_estimate.sv %/genk_ram_threshold.sv, \
+                       $(sort $(wildcard rtl/common/*.sv))) \
+                     $(sort $(wildcard rtl/top/*.sv))
+TOP_SCRIPTS        = $(TOP_CONFIG) $(sort $(wildcard flow/genk_tds/*.tcl flow/common/*.tcl))
+TOP_RESULTS        = $(TOP_BUILD)/results/asap7/genk_tds/base
+TOP_STAMPS         = $(TOP_BUILD)/stamps
+TOP_VIEWS          = $(TOP_BUILD)/abstract
+TOP_SYNTH_NETLIST  = $(TOP_BUILD)/genk_tds.v
+
+FLOW_TOP           = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+                     WORK_HOME=$(abspath $(TOP_BUILD)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
+                     TOP_SDC=$(abspath $(TOP_SDC))
+RUN_TOP            = $(FLOW_TOP) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
+
+abstract-strip: $(TOP_VIEWS)/genk_strip.lef
+synth-top: $(TOP_SYNTH_NETLIST)
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_BUILD)/placed.def
+
+# ----------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------
+
+# The latest database of the partition flow, placed or beyond
+STRIP_DATABASE = $(firstword $(wildcard $(addprefix $(STRIP_RESULTS)/, \
+                   6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+STRIP_STAGE    = $(basename $(notdir $(STRIP_DATABASE)))
+STRIP_CORNERS  = slow fast typical
+
+# Each corner's timing view is written in a session of its own, since a
+# session with both corners gives the fast view the slow clock-to-output.
+# The views come from an SDC without set_driving_cell, which would count
+# the driver of the clock port into every arc.
+$(TOP_STAMPS)/abstract: $(STRIP_DATABASE) $(wildcard $(basename $(STRIP_DATABASE)).spef) \
+                         $(STRIP_SDC) $(STRIP_CONFIG) flow/genk_tds/top.mk
+	@test -n "$(STRIP_DATABASE)" || (echo "abstract-strip: no placed database in $(STRIP_RESULTS)"; false)
+	$(content_stamp)
+
+$(TOP_VIEWS)/genk_strip.lef $(TOP_VIEWS)/genk_strip_slow.lib $(TOP_VIEWS)/genk_strip_fast.lib &: $(TOP_STAMPS)/abstract
+	rm -rf $(TOP_VIEWS)
+	for corner in $(STRIP_CORNERS); do \
+	  results=$(TOP_VIEWS)/$$corner/results/asap7/genk_strip/base; \
+	  mkdir -p $$results; \
+	  cp $(STRIP_DATABASE) $$results/$(STRIP_STAGE).odb; \
+	  if [ -f $(basename $(STRIP_DATABASE)).spef ]; then cp $(basename $(STRIP_DATABASE)).spef $$results/; fi; \
+	  grep -v '^[[:space:]]*set_driving_cell' $(STRIP_SDC) > $$results/$(STRIP_STAGE).sdc; \
+	  $(FLOW_STRIP) WORK_HOME=$(abspath $(TOP_VIEWS))/$$corner CORNERS=$$corner \
+	    ABSTRACT_SOURCE=$(STRIP_STAGE) NUM_CORES=$(TOP_THREADS) do-generate_abstract || exit 1; \
+	  cp $$results/genk_strip_$$corner.lib $(TOP_VIEWS)/; \
+	done
+	cp $(TOP_VIEWS)/slow/results/asap7/genk_strip/base/genk_strip.lef $(TOP_VIEWS)/
+	echo "$(STRIP_DATABASE)" > $(TOP_VIEWS)/source.txt
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# The partition is a black box bound to its slow timing view
+$(TOP_STAMPS)/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS)/genk_strip_slow.lib tools/tools.mk \
+                     $(filter %.tcl,$(SYNTH_TOP))
+	$(content_stamp)
+
+$(TOP_SYNTH_NETLIST): $(TOP_STAMPS)/synth
+	@test -n "$(SYNTH_TOP)" || (echo "synth-top: tools/tools.mk defines no SYNTH_TOP"; false)
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(TOP_RTL)) > $(@D)/rtl.f
+	$(SYNTH_TOP) $(@D)/rtl.f $(TOP_SDC) $(@D) $(TOP_VIEWS)/genk_strip_slow.lib > $(@D)/synth.log 2>&1 \
+	  || (tail -30 $(@D)/synth.log; false)
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Constraints are checked on the netlist before the outline is drawn
+$(TOP_STAMPS)/floorplan: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_VIEWS)/genk_strip.lef \
+                         $(TOP_VIEWS)/genk_strip_slow.lib $(TOP_VIEWS)/genk_strip_fast.lib \
+                         $(TOP_SCRIPTS) tools/tools.mk
+	$(content_stamp)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SYNTH_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(FLOW_TOP) do-1_synth
+	$(call RUN_TOP,flow/common/check_sdc.tcl)
+	$(FLOW_TOP) do-floorplan
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS)
+	$(content_stamp)
+
+$(TOP_BUILD)/placed.def: $(TOP_STAMPS)/place
+	$(FLOW_TOP) do-place
+	$(FLOW_TOP) CORNERS=slow run RUN_SCRIPT=$(abspath flow/genk_tds/report_place.tcl) \
+	  RUN_LOG_NAME_STEM=report_place
+	$(FLOW_TOP) OPENROAD_EXE=openroad run RUN_SCRIPT=$(abspath flow/genk_tds/picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture
+
+# ----------------------------------------------------------------------
+# Own floorplan check
+# ----------------------------------------------------------------------
+
+check-top-floorplan: $(TOP_BUILD)/placed.def
+	$(PYTHON) scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) \
+	  --lef $(TOP_VIEWS)/genk_strip.lef
