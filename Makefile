@@ -73,7 +73,7 @@ $(STRIP_RESULTS)/2_floorplan.odb: $(STRIP_STAMPS)/floorplan
 	$(FLOW_STRIP) do-floorplan
 
 # Placement with the scan chains stitched, then reports, DEF and picture
-$(STRIP_STAMPS)/place: $(STRIP_RESULTS)/2_floorplan.odb $(STRIP_SCRIPTS)
+$(STRIP_STAMPS)/place: $(STRIP_RESULTS)/2_floorplan.odb $(STRIP_SDC) $(STRIP_SCRIPTS)
 	$(content_stamp)
 
 $(STRIP_BUILD)/placed.def: $(STRIP_STAMPS)/place
@@ -116,7 +116,7 @@ final-strip: $(STRIP_BUILD)/final.gds
 views-strip: $(STRIP_BUILD)/views/genk_strip.lef
 
 # Clock tree, with timing repaired behind it
-$(STRIP_STAMPS)/cts: $(STRIP_BUILD)/placed.def $(STRIP_SCRIPTS) tools/tools.mk
+$(STRIP_STAMPS)/cts: $(STRIP_BUILD)/placed.def $(STRIP_SDC) $(STRIP_SCRIPTS) tools/tools.mk
 	$(content_stamp)
 
 $(STRIP_RESULTS)/4_cts.odb: $(STRIP_STAMPS)/cts
@@ -149,13 +149,14 @@ $(STRIP_BUILD)/final.gds: $(STRIP_RESULTS)/5_route.odb
 	cp $(STRIP_RESULTS)/6_final.v $(STRIP_BUILD)/final.v
 	cp $(STRIP_RESULTS)/6_final.spef $(STRIP_BUILD)/final.spef
 	cp $(STRIP_RESULTS)/6_final.sdc $(STRIP_BUILD)/final.sdc
+	$(FLOW_STRIP) OPENROAD_EXE=openroad run RUN_SCRIPT=$(abspath flow/common/final_picture.tcl) RUN_LOG_NAME_STEM=final_picture
 	cp $(STRIP_RESULTS)/6_final.gds $@
 
 # Abstract and one timing view a corner, each corner in a session of its
 # own, since a session with several gives every view the slow corner's
 # clock-to-output. The views come from constraints without the driving
 # cells, which would count the clock port's driver into every arc.
-STRIP_VIEWS   = $(STRIP_BUILD)/views
+STRIP_VIEWS        = $(STRIP_BUILD)/views
 STRIP_VIEW_CORNERS = slow fast typical
 
 $(STRIP_VIEWS)/genk_strip.lef: $(STRIP_BUILD)/final.gds

@@ -77,3 +77,8 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, asserted at once and released through synchronizers"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches that end each partition chain and follow the reg_clk head of chain 0"

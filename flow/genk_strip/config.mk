@@ -67,9 +67,50 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# The Makefile names the corners of each stage: the slow one alone up to
+# placement, slow and fast from the clock tree on, and one at a time for
+# the timing views. The memories have one typical view for every corner.
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The hooks read the constraints again once the tree stands, and the flow
+# no longer names them by then
+export STRIP_SDC = $(SDC_FILE)
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/genk_strip/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/genk_strip/post_cts.tcl
+
+# The builder's own limits on slew and skew come from the tool include as
+# CTS_LIMITS
+export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                      -root_buf BUFx12f_ASAP7_75t_L \
+                      $(CTS_LIMITS)
+
+# Repair waits for the post-tree hook, where the port budgets count from
+# the mean arrival of the built tree. Hold keeps a reserve, since flat
+# timing at the top reads hold inside a block some 5 ps worse.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 12
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/genk_strip/pre_grt.tcl
+
+# Fillers alone close the rows. Decap cells carry M1 shapes, which could
+# meet the signal wires, since fill follows detailed routing.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

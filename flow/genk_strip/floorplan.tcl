@@ -65,14 +65,17 @@ proc memories {master} {
 # each group in name order from the south
 set column [concat [memories fakeregfile_128x64] [memories fakeram7_256x32]]
 
-set height 0
+# Memories two M4 tracks apart, since their obstructions and edge pins
+# are wide metal, which keeps 72 nm from any other metal on M4
+set track [[[ord::get_db_tech] findLayer M4] getPitch]
+set gap   [expr {2 * $track}]
+set height [expr {([llength $column] - 1) * $gap}]
 foreach inst $column {
   incr height [[$inst getMaster] getHeight]
 }
 
 # Centred between the bands, with the base on the M4 track pitch so that
 # the pins on the west edge of every memory fall on a track
-set track [[[ord::get_db_tech] findLayer M4] getPitch]
 set y [expr {([$die yMin] + [$die yMax] - $height) / 2}]
 set y [expr {$y - $y % $track}]
 
@@ -82,7 +85,7 @@ foreach inst $column {
   $inst setOrient R0
   $inst setOrigin [expr {[$die xMax] - [$master getWidth]}] $y
   $inst setPlacementStatus FIRM
-  incr y [$master getHeight]
+  incr y [expr {[$master getHeight] + $gap}]
 }
 
 # ----------------------------------------------------------------------
