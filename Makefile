@@ -182,3 +182,14 @@ ci:
 
 -include flow/genk_tds/top.mk
 include tools/checks.mk
+
+# ----------------------------------------------------------------------
+# Picture of the top for the README
+# ----------------------------------------------------------------------
+
+README_DEF ?= $(firstword $(wildcard build/genk_tds/final.def) build/genk_tds/placed.def)
+
+.PHONY: picture
+picture:
+	TOP_DEF=$(README_DEF) PARTITION_LEF=build/genk_tds/abstract/genk_strip.lef PICTURE=doc/images/genk_tds.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/readme_picture.tcl

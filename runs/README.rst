@@ -41,3 +41,33 @@ otherwise; ideal clocks before the clock tree.
      - 
      - 11,667
      - core 8,196
+   * - ``002-strip-equivalence``
+     - ``genk_strip``
+     - placed netlist proved equal to the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``003-strip-to-gds``
+     - ``genk_strip``
+     - GDS and views
+     - +37.7
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 13,507
+     - 1,935
+   * - ``004-top-place``
+     - ``genk_tds``
+     - detailed placement
+     - +84.4
+     - 0
+     - not timed
+     -
+     -
+     - 29,494
+     - 3,986

@@ -1,0 +1,131 @@
+===============================
+Genk-TDS integration notes
+===============================
+
+Genk-TDS is delivered as one hardened top level, ``genk_tds``, which holds
+eight copies of the hardened partition ``genk_strip``. The chip integrates
+the top only. This document lists what the integration team needs beyond
+the port interface: the views, the physical boundary, clocks and resets,
+test, and what is still open.
+
+1. Views
+========
+
+``make`` builds the hand-off views of both levels into ``build/``. The table
+lists them by level. Every view is rebuilt from the repository; none is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``genk_strip``
+     - ``genk_tds``
+   * - GDS, cells as instances
+     - ``build/genk_strip/final.gds``
+     - ``build/genk_tds/final.gds``
+   * - LEF abstract
+     - ``build/genk_strip/views/genk_strip.lef``
+     - ``build/genk_tds/views/genk_tds.lef``
+   * - Liberty, slow, typical and fast
+     - ``build/genk_strip/views/genk_strip_CORNER.lib``
+     - ``build/genk_tds/views/genk_tds_CORNER.lib``
+   * - Netlist
+     - ``build/genk_strip/final.v``
+     - ``build/genk_tds/final.v``
+   * - Parasitics
+     - ``build/genk_strip/final.spef``
+     - ``build/genk_tds/final.spef``
+   * - Constraints
+     - ``constraints/genk_strip.sdc``
+     - ``constraints/genk_tds.sdc``
+
+Each Liberty view is written in a session with only its own corner loaded,
+from the level's constraints without their driving cells. With several
+corners loaded, the fast view takes the slow clock-to-output and hides hold
+misses at the next level, and a driving cell on the clock port would be
+counted into every arc.
+
+2. Physical boundary
+====================
+
+2.1 Partition
+-------------
+
+The partition is 25.920 x 324.000 um. Its eight memories form a column
+flush with the east edge, so that edge carries only the scan outputs. The
+pins lie as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - South
+     - ``pix_*`` (130)
+     - M3 and M5, alternating
+   * - North
+     - ``cnv_assign`` (192)
+     - M3 and M5, alternating
+   * - West
+     - ``ctl_*``, ``load_*``, ``stat_*``, ``clk`` (at mid-height),
+       ``rst_n``, ``scan_in``, ``scan_en``, ``test_mode``
+     - M4
+   * - East
+     - ``scan_out``
+     - M4
+
+The partition routes on M1 to M5. Its supply pins are the M5 straps
+(0.12 um wide at a 5.4 um pitch), which cross the whole partition including
+the memory column.
+
+2.2 Top
+-------
+
+The top is 322.218 x 349.110 um. The eight partitions stand in one row, all
+R0, partition 0 at the west, at x = 30.240 + 36.288 p um and y = 12.960 um,
+so the channels between them are 10.368 um wide (the limit is 12 um). The
+shared logic occupies a west region 30.24 um wide. Bands of about 12 um along
+the south and north edges hold the port buffers, and the north band also has
+rows for the repeaters of the emitter bus revision.
+
+``pix_*`` pins lie on the south edge directly below the matching partition
+pins, and ``cnv_assign`` pins on the north edge directly above them, so
+each pixel and converter net crosses only its band. ``emit_cmd`` leaves at
+the north-west corner, the register port and the clocks, resets and test
+inputs on the west edge, and ``scan_out`` on the east edge. The top routes
+signals on M2 to M7, over the partitions on M6 and M7 only. M8 and M9 carry
+only the supply mesh, whose M9 straps are the top's supply pins.
+
+3. Clocks and resets
+====================
+
+``clk`` and ``reg_clk`` enter at the west edge. In functional mode they are
+asynchronous, and the block's only crossings are the four register port
+signals of the port interface, section 5. In scan shift the tester must drive
+both clocks from one source in phase, at 100 MHz.
+
+``rst_n`` and ``reg_rst_n`` may be asserted asynchronously, but each must be
+held low for at least 40 ns. The block synchronizes both internally, so
+neither needs a synchronizer outside. The cycle rules during and after a
+reset are in the port interface, section 6.
+
+4. Test
+=======
+
+The top has eight scan chains, from ``scan_in[k]`` on the west edge to
+``scan_out[k]`` on the east edge. Chain 0 starts with the ``reg_clk``
+flip-flops and a lockup latch, every chain then passes the top's ``clk``
+flip-flops and the matching chain of partitions 0 to 7, and each partition
+chain ends on a lockup latch. Every stage of a chain inverts, so a chain of
+odd length returns the complement of the shifted pattern.
+``make check-scan-top`` traces the chains and reports their lengths and
+polarities. ``test_mode`` must be 1 during scan shift and capture, and 0 in
+functional operation.
+
+5. Open items
+=============
+
+The block is not signed off. The items still open, with their figures, are
+in ``signoff/pending`` and in the README's table.
