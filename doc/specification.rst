@@ -328,8 +328,11 @@ on the north edge, ``ctl_*``, ``load_*``, ``stat_*``, ``clk``, ``rst_n``,
 the east edge. The partition routes on M1 to M5, and M5 crosses over the
 column.
 
-The first area estimate is given below. The outline is set from synthesis at
-RTL freeze.
+The plan's first area estimate is given below, with the outline that the
+flow derives from the netlist. The flow sizes the core from the cell area
+with scan and lockup latches, an allowance of 8% for the clock tree and
+repair, the taps and the memories, at 54% utilization, and keeps the column
+height of 302.4 um plus two bands of 10.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +348,28 @@ RTL freeze.
    * - Outline, column of 302.4 um plus south and north bands
      - about 34 x 324 um
 
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derived from the netlist
+   * - Standard cells at synthesis
+     - 10,185 (not 22,000), 1,633 um2 with scan
+   * - Core at 54% utilization
+     - 25.380 x 322.920 um, 8,196 um2
+   * - Outline
+     - 25.920 x 324.000 um
+   * - Logic strip west of the column
+     - 15.9 um
+   * - Memory column
+     - 8.36 um wide, flush with the east edge, 96 nm between stacked
+       memories
+
+The partition holds less than half the planned cells, because the plan's
+estimate of 22,000 cells assumed more logic per unit than the RTL needs, so
+the outline is narrower than planned. ``NUM_BREAKPOINTS`` is 15, the largest
+accepted value; each breakpoint costs about 180 cells.
+
 5.2 Top
 -------
 
@@ -353,9 +378,13 @@ the west, all in orientation R0, separated by channels of 10 um (the limit
 is 12 um). The shared logic region, about 30 um wide, lies at the west end
 beside the west-edge pins. Bands of about 12 um along the north and south
 edges hold the port buffers, and the north band also holds spare rows for the
-repeaters of the emitter bus revision. The die is about 384 x 348 um. The
-top routes signals on M2 to M7, over the partitions on M6 and M7, and uses
-M8 and M9 for power alone.
+repeaters of the emitter bus revision. The plan's die of about 384 x 348 um
+assumed partitions 34 um wide. With the derived partition of 25.92 um, the
+die is 322.218 x 349.110 um: partitions at x = 30.240 + 36.288 p um and
+y = 12.960 um, channels of 10.368 um (10 um rounded up to the placement
+grid), a west region of 30.24 um and an east band of 12 um for the scan
+outputs. The top routes signals on M2 to M7, over the partitions on M6 and
+M7, and uses M8 and M9 for power alone.
 
 5.3 Power grid
 --------------
@@ -394,9 +423,49 @@ later revision's figures.
      - 5 ns input and output delay on ``reg_clk``
      - unchanged
 
-The partition's port registers sit at its south and north edges, so its port
-paths keep at least 120 ps of setup slack at SS beyond the base budgets. That
-covers the rise to 556 ps and 611 ps without new cells.
+The partition's budgets are derived from the top's in the table below. The
+top's port buffer, the wire across its band and the spread of the port
+registers about the mean arrival (at most 25 ps) are allowed 56 ps. The
+revision's 112 ps rise is covered by a reserve of 120 ps, written into the
+partition's constraints, so a partition that meets them keeps the reserve
+without new cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Top budget
+     - Top's share
+     - Reserve
+     - Partition budget
+   * - ``pix_*`` inputs
+     - 444 ps
+     - 56 ps
+     - 120 ps
+     - 620 ps
+   * - ``cnv_*`` outputs
+     - 500 ps
+     - 56 ps
+     - 120 ps
+     - 676 ps
+   * - ``ctl_*`` inputs
+     - registered at both ends
+     - 
+     - 
+     - 667 ps (60% of the period)
+   * - ``load_*``, ``stat_*`` outputs
+     - registered at both ends
+     - 
+     - 
+     - 667 ps (60% of the period)
+   * - ``scan_en``, ``test_mode``
+     - 20% of the period at the top's pin
+     - 20%
+     - 
+     - 40% of the period
+
+The port registers sit at the partition's south and north edges, so these
+paths have far more slack than the reserve.
 
 7. Revision provisions
 ======================
