@@ -365,9 +365,8 @@ height of 302.4 um plus two bands of 10.8 um.
      - 8.36 um wide, flush with the east edge, 96 nm between stacked
        memories
 
-The partition holds less than half the planned cells, because the plan's
-estimate of 22,000 cells assumed more logic per unit than the RTL needs, so
-the outline is narrower than planned. ``NUM_BREAKPOINTS`` is 15, the largest
+The partition holds less than half the planned cells with every unit at
+full size, so the outline is narrower than planned. ``NUM_BREAKPOINTS`` is 15, the largest
 accepted value; each breakpoint costs about 180 cells.
 
 5.2 Top
