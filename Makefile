@@ -193,3 +193,4 @@ README_DEF ?= $(firstword $(wildcard build/genk_tds/final.def) build/genk_tds/pl
 picture:
 	TOP_DEF=$(README_DEF) PARTITION_LEF=build/genk_tds/abstract/genk_strip.lef PICTURE=doc/images/genk_tds.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/readme_picture.tcl
+include scripts/signoff.mk

@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------
+# signoff.mk                   Sign-off of every level and own checks
+# ----------------------------------------------------------------------
+
+.PHONY: flat-timing check-clocks signoff
+
+STA            ?= sta
+SIGNOFF        ?= signoff
+FLAT_BUILD     ?= build/flat
+FLAT_SDC        = constraints/genk_tds.sdc
+FLAT_MODES      = func shift
+FLAT_CORNERS    = SS FF
+FLAT_SESSIONS   = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# ----------------------------------------------------------------------
+# Flat timing inputs
+# ----------------------------------------------------------------------
+
+# FLAT_SOURCE=signoff reads each level's netlist and parasitics as the
+# sign-off runs extracted them. The default reads the flows' final
+# netlists, or the placed top with estimated wires and an ideal top clock
+# while the top has no final netlist.
+FLAT_SOURCE    ?= flow
+SIGNOFF_OUT     = build/signoff
+
+ifeq ($(FLAT_SOURCE),signoff)
+FLAT_STRIP_NETLIST = $(SIGNOFF_OUT)/genk_strip/layout/final.v
+FLAT_TOP_NETLIST   = $(SIGNOFF_OUT)/genk_tds/layout/final.v
+flat_strip_spef    = $(SIGNOFF_OUT)/genk_strip/parasitics/$(1).spef
+flat_top_spef      = $(SIGNOFF_OUT)/genk_tds/parasitics/$(1).spef
+FLAT_TOP_CLOCK     = propagated
+else ifeq ($(FLAT_SOURCE),flow)
+FLAT_STRIP_NETLIST = build/genk_strip/final.v
+flat_strip_spef    = build/genk_strip/final.spef
+ifneq ($(wildcard build/genk_tds/final.v),)
+FLAT_TOP_NETLIST   = build/genk_tds/final.v
+flat_top_spef      = build/genk_tds/final.spef
+FLAT_TOP_CLOCK     = propagated
+else
+FLAT_TOP_NETLIST   = $(FLAT_BUILD)/top_placed.v
+flat_top_spef      = $(FLAT_BUILD)/top_placed.spef
+FLAT_TOP_CLOCK     = ideal
+endif
+else
+$(error FLAT_SOURCE must be flow or signoff, not $(FLAT_SOURCE))
+endif
+
+# Kit Liberty of one corner, with run-time copies of the sequential
+# cells. A second argument narrows the threshold voltages.
+KIT_LIBERTY     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_VTS        = RVT LVT SLVT
+flat_liberty    = $(foreach vt,$(or $(2),$(FLAT_VTS)), \
+                    $(KIT_LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                    $(KIT_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                    $(KIT_LIBERTY)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                    $(KIT_LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                    $(FLAT_BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+                  $(KIT_LIBERTY)/fakeregfile_128x64.lib $(KIT_LIBERTY)/fakeram7_256x32.lib
+
+# The kit's clock gates pass the falling clock edge only under a when
+# condition on their enables. OpenSTA then passes no rising edge through
+# a gate whose enable is held at 1, as test_mode holds every gate in
+# shift, and leaves the registers behind it untimed. The copies drop that
+# condition.
+$(FLAT_BUILD)/liberty/%.lib: $(KIT_LIBERTY)/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+# Netlist and wires of the placed top
+FLAT_ESTIMATE_LEFS = $(NETLIST_LEFS) $(STRIP_ABSTRACT)
+
+$(FLAT_BUILD)/top_placed.v $(FLAT_BUILD)/top_placed.spef &: $(TOP_DEF) $(STRIP_ABSTRACT) \
+    $(dir $(STRIP_ABSTRACT))genk_strip_slow.lib scripts/flat_top_estimate.tcl
+	mkdir -p $(FLAT_BUILD)
+	FLAT_LEFS="$(FLAT_ESTIMATE_LEFS)" \
+	FLAT_LIBERTY="$(call flat_liberty,SS,LVT SLVT) $(dir $(STRIP_ABSTRACT))genk_strip_slow.lib" \
+	FLAT_DEF=$(TOP_DEF) FLAT_WIRE_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	FLAT_NETLIST=$(FLAT_BUILD)/top_placed.v FLAT_SPEF=$(FLAT_BUILD)/top_placed.spef \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/flat_top_estimate.tcl > $(FLAT_BUILD)/top_placed.log 2>&1 \
+	  || (tail -20 $(FLAT_BUILD)/top_placed.log; false)
+	! grep -E '^\[(WARNING|ERROR)' $(FLAT_BUILD)/top_placed.log
+
+# ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+
+# One session for each mode and corner
+define flat_session
+$(FLAT_BUILD)/$(1)_$(2)/summary.tsv $(FLAT_BUILD)/$(1)_$(2)/clock_arrivals.tsv &: \
+    scripts/flat_timing.tcl $(FLAT_SDC) $(FLAT_STRIP_NETLIST) $(FLAT_TOP_NETLIST) \
+    $(call flat_strip_spef,$(2)) $(call flat_top_spef,$(2)) $(call flat_liberty,$(2))
+	rm -rf $(FLAT_BUILD)/$(1)_$(2)
+	mkdir -p $(FLAT_BUILD)/$(1)_$(2)
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_CLOCK=$(FLAT_TOP_CLOCK) \
+	FLAT_LIBERTY="$(strip $(call flat_liberty,$(2)))" FLAT_SDC=$(FLAT_SDC) \
+	FLAT_STRIP_NETLIST=$(FLAT_STRIP_NETLIST) FLAT_STRIP_SPEF=$(call flat_strip_spef,$(2)) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+	FLAT_REPORTS=$(FLAT_BUILD)/$(1)_$(2) \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(1)_$(2)/sta.log 2>&1 \
+	  || (tail -5 $(FLAT_BUILD)/$(1)_$(2)/sta.log; false)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+  $(eval $(call flat_session,$(mode),$(corner)))))
+
+flat-timing: $(addsuffix /summary.tsv,$(addprefix $(FLAT_BUILD)/,$(FLAT_SESSIONS))) scripts/check_flat_timing.py
+	$(PYTHON) scripts/check_flat_timing.py $(addprefix $(FLAT_BUILD)/,$(FLAT_SESSIONS))
+
+# Port register arrival and insertion delay, from the functional session
+# at the slow corner
+check-clocks: $(FLAT_BUILD)/func_SS/clock_arrivals.tsv scripts/check_clock_budget.py
+	$(PYTHON) scripts/check_clock_budget.py $<
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Every step runs, whatever the one before it gave, and the target fails
+# at the end if any step failed
+SIGNOFF_STEPS   = $(SIGNOFF_OUT)/steps
+
+define signoff_step
+	@start=$$(date +%s); \
+	if $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	printf '%-16s %-4s %6s s  %s\n' $(1) $$result $$(($$(date +%s) - start)) $(SIGNOFF_STEPS)/$(1).log \
+	  | tee -a $(SIGNOFF_STEPS)/summary.txt; \
+	if [ $$result = FAIL ]; then tail -3 $(SIGNOFF_STEPS)/$(1).log | sed 's/^/      /'; fi
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS)
+	@mkdir -p $(SIGNOFF_STEPS)
+
+	$(call signoff_step,build_strip,$(MAKE) final-strip views-strip)
+	$(call signoff_step,build_top,$(MAKE) final-top views-top)
+
+	$(call signoff_step,signoff_strip,$(SIGNOFF) run signoff/genk_strip.toml --out $(SIGNOFF_OUT)/genk_strip)
+	$(call signoff_step,signoff_top,$(SIGNOFF) run signoff/genk_tds.toml --out $(SIGNOFF_OUT)/genk_tds)
+
+	$(call signoff_step,flat_timing,$(MAKE) -k -j2 flat-timing FLAT_SOURCE=signoff FLAT_BUILD=$(FLAT_BUILD))
+	$(call signoff_step,clocks,$(MAKE) check-clocks FLAT_SOURCE=signoff FLAT_BUILD=$(FLAT_BUILD))
+
+	$(call signoff_step,reset_x,$(MAKE) check-reset-x NETLIST="$(TOP_FINAL) $(STRIP_FINAL)")
+	$(call signoff_step,scan_strip,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_FINAL))
+	$(call signoff_step,scan_top,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_FINAL) TOP_NETLIST=$(TOP_FINAL))
+
+	$(call signoff_step,floorplan_strip,$(MAKE) check-strip-floorplan)
+	$(call signoff_step,floorplan_top,$(MAKE) check-top-floorplan)
+	$(call signoff_step,slvt_strip,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_FINAL))
+	$(call signoff_step,slvt_top,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_FINAL))
+
+	@echo
+	@echo "Sign-off steps"
+	@cat $(SIGNOFF_STEPS)/summary.txt
+	@! grep -q ' FAIL ' $(SIGNOFF_STEPS)/summary.txt
