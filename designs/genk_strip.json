@@ -48,6 +48,7 @@
       "tb/genk_tb_scoreboard.sv"
     ],
     "inc": [],
+    "timescale": "1ns/1ps",
     "data": [
       "tests/cases"
     ],
@@ -60,6 +61,7 @@
       "+test=allocation",
       "+test=mean",
       "+test=first_marks",
+      "+test=short_reports",
       "+test=timeout",
       "+test=config",
       "+test=resets",

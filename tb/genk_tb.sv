@@ -311,6 +311,7 @@ module genk_tb;
     reg_reset_release();
     core_reset_release();
     wait_reset_done();
+    $asserton;
     repeat (2)
       @(posedge reg_clk);
   endtask
@@ -697,13 +698,30 @@ module genk_tb;
     read_schedule();
     read_reg(REG_FRAMES, value);
     snapshot_all("registers");
+
+    // Events outside every window on all lanes, until the outside counters
+    // pass bit 16
+    readout.set_events(genk_tb_readout::EVENTS_FLOOD);
+    wait_cycles(16500);
+    readout.set_events(genk_tb_readout::EVENTS_NONE);
+    snapshot_all("outside counters");
   endtask
 
   // ----------------------------------------------------------------------
   // Run: ranking, load levels and quotas
   // ----------------------------------------------------------------------
 
+  task automatic read_ranking();
+    for (int z = 0; z < ZONES; z++)
+      read_reg_only(REG_ZONE_LOAD + 16'(z));
+    read_reg_only(REG_FIRING_ORDER);
+  endtask
+
   task automatic test_ranking();
+    int raised [6][ZONES] = '{'{3, 7, 0, 5, 2, 6, 1, 4}, '{4, 4, 1, 6, 6, 0, 2, 7},
+                              '{7, 6, 5, 4, 3, 2, 1, 0}, '{0, 1, 2, 3, 4, 5, 6, 7},
+                              '{12, 5, 9, 14, 3, 10, 6, 13}, '{2, 2, 2, 2, 3, 3, 1, 1}};
+
     power_up(60000);
     // SHIFT 0 makes every mean equal to its count, so the loads are exact
     write_reg(REG_SHIFT, 0);
@@ -736,6 +754,23 @@ module genk_tb;
         expect_read(REG_PART_QUOTA + 16'(p), ranking_table[base + 48 + p], $sformatf("case %0d", index));
     end
     snapshot_all("ranking");
+
+    // Loads that differ only in their low bits. At SHIFT 7 the mean of a
+    // pixel raised by one count moves by 2, and by -1 on the way back.
+    readout.standing = new();
+    readout.standing.set_count(10);
+    run_frames(1);
+    write_reg(REG_SHIFT, 7);
+    foreach (raised[index]) begin
+      for (int z = 0; z < ZONES; z++)
+        readout.standing.raised[0][z] = raised[index][z];
+      run_frames(1);
+      read_ranking();
+      for (int z = 0; z < ZONES; z++)
+        readout.standing.raised[0][z] = 0;
+      run_frames(1);
+      read_ranking();
+    end
   endtask
 
   // ----------------------------------------------------------------------
@@ -818,6 +853,44 @@ module genk_tb;
                         shift, updates, below_mean, above_mean, need_below, need_above));
   endtask
 
+  // Every mean equal to one exact value, from a refresh at SHIFT 0 and one
+  // more at the given shift. The breakpoints alternate between that value
+  // and the next, and each byte sees events at the threshold and one count
+  // either side of it.
+  task automatic threshold_edges(int load_count, int update_count, int shift, logic [15:0] mean);
+    for (int swap = 0; swap < 2; swap++) begin
+      int threshold;
+      write_reg(REG_SHIFT, 0);
+      readout.standing = new();
+      readout.standing.set_count(load_count);
+      run_frames(1);
+
+      threshold = 0;
+      for (int i = 0; i < NUM_BREAKPOINTS; i++) begin
+        bit on_mean;
+        on_mean = i % 2 == swap;
+        write_reg(REG_BREAKPOINT + 16'(i), 32'(on_mean ? mean : mean + 16'd1));
+        threshold += int'(on_mean);
+      end
+      for (int p = 0; p < STRIPS; p++)
+        for (int o = 0; o < genk_tb_readout::PROBE_CYCLES; o++)
+          for (int lane = 0; lane < LANES; lane++) begin
+            int k;
+            k = o / 4;
+            readout.probe[p][o][lane] = '0;
+            if (o % 4 == lane)
+              readout.probe[p][o][lane] = {1'b1, 4'(threshold - 1 + (k + lane) % 3), 11'(256 * k + 8 * lane + k)};
+          end
+
+      write_reg(REG_SHIFT, shift);
+      readout.standing.set_count(update_count);
+      run_frames(1);
+      if (scoreboard.means[0][0] != mean)
+        scoreboard.bench_fault($sformatf("threshold edges reach mean %h, not %h", scoreboard.means[0][0], mean));
+      snapshot_all("threshold edges");
+    end
+  endtask
+
   task automatic test_mean();
     int updates;
     int total;
@@ -867,6 +940,11 @@ module genk_tb;
       read_reg_only(REG_ZONE_LOAD);
       read_reg_only(REG_PART_LOAD);
     end
+
+    // 0x0A18 and 0x75E6 between them set bits 1 to 14
+    write_reg(REG_SHOT_LEN, 32);
+    threshold_edges(10, 13, 5, 16'h0A18);
+    threshold_edges(117, 232, 7, 16'h75E6);
     snapshot_all("mean");
   endtask
 
@@ -952,6 +1030,113 @@ module genk_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Run: short refreshes in quick succession
+  // ----------------------------------------------------------------------
+
+  task automatic test_short_reports();
+    int          alone_at [2][STRIPS] = '{'{224, 100, 32, 255, 1, 160, 150, 224},
+                                          '{230, 140, 200, 180, 250, 130, 170, 210}};
+    genk_tb_plan plan;
+    logic [31:0] frames;
+
+    power_up(60000);
+    write_reg(REG_SHOT_LEN, 8);
+    write_reg(REG_AMB_TIMEOUT, 400);
+    write_reg(REG_SHIFT, 1);
+    write_breakpoints(SET_DENSE);
+    for (int p = 0; p < STRIPS; p++) begin
+      readout.event_mode[p] = genk_tb_readout::EVENTS_PROBE;
+      for (int o = 0; o < genk_tb_readout::PROBE_CYCLES; o++)
+        for (int lane = 0; lane < LANES; lane++)
+          readout.probe[p][o][lane] = {1'b1, 4'((3 * o + lane + p) % 16), 11'(o + 64 * lane)};
+    end
+    readout.standing = scene_plan();
+
+    // Normal, which clears the first-refresh flags
+    readout.queue.push_back(scene_plan());
+
+    // Only zone 7 is left, and its short report meets the report of zone 6
+    plan = scene_plan();
+    plan.remark_at[3] = 224;
+    readout.queue.push_back(plan);
+
+    // First marks on zone boundaries, several zones outstanding
+    plan = scene_plan();
+    plan.remark_at[0] = 32;
+    plan.remark_at[2] = 96;
+    plan.remark_at[5] = 160;
+    plan.remark_at[7] = 192;
+    readout.queue.push_back(plan);
+
+    // Refreshes ended again after one to four beats, at odd and even beats
+    plan = scene_plan();
+    for (int p = 0; p < 4; p++) begin
+      plan.remark_at[p]    = 41 + p / 2;
+      plan.remark_again[p] = 41 + p / 2 + p + 1;
+    end
+    plan.remark_at[4]    = 31;
+    plan.remark_again[4] = 32;
+    plan.remark_at[5]    = 32;
+    plan.remark_again[5] = 64;
+    plan.remark_at[6]    = 32;
+    plan.remark_again[6] = 33;
+    plan.remark_at[7]    = 63;
+    plan.remark_again[7] = 66;
+    readout.queue.push_back(plan);
+
+    // Normal, probing the restarted pixels
+    readout.queue.push_back(scene_plan());
+
+    // Restarts every two to four beats, with gaps between the beats
+    plan = scene_plan();
+    for (int p = 0; p < STRIPS; p++) begin
+      plan.restart_every[p] = 2 + p % 3;
+      plan.gap_percent[p]   = 30;
+      plan.beats[p]         = 48;
+    end
+    readout.queue.push_back(plan);
+
+    // Normal
+    readout.queue.push_back(scene_plan());
+
+    // Partition 6 stops at beat 99, so the time-out closes the window on its
+    // refresh, and the next window gives it no first mark
+    plan = scene_plan();
+    plan.beats[6] = 100;
+    readout.queue.push_back(plan);
+    plan = scene_plan();
+    plan.mark_first[6] = 0;
+    readout.queue.push_back(plan);
+
+    // Each partition alone ends a refresh short, twice
+    foreach (alone_at[round, p]) begin
+      plan = scene_plan();
+      plan.remark_at[p] = alone_at[round][p];
+      readout.queue.push_back(plan);
+    end
+
+    // Partition 4 starts a second refresh after a complete one, and its new
+    // zone 0 report replaces the first before the others finish
+    plan = scene_plan();
+    plan.beats[4]     = BEATS + 40;
+    plan.remark_at[4] = BEATS;
+    for (int p = 0; p < STRIPS; p++)
+      if (p != 4)
+        plan.start_delay[p] = 50;
+    readout.queue.push_back(plan);
+
+    write_reg(REG_CTRL, 32'h1);
+    wait_ambient(26);
+    write_reg(REG_CTRL, 32'h0);
+    wait_idle();
+    read_schedule();
+    read_reg(REG_FRAMES, frames);
+    if (frames !== 32'h0016_001A)
+      scoreboard.fail($sformatf("FRAMES read %h after 26 frames with 22 aborted", frames));
+    snapshot_all("short reports");
+  endtask
+
+  // ----------------------------------------------------------------------
   // Run: ambient time-out and abort
   // ----------------------------------------------------------------------
 
@@ -1005,6 +1190,30 @@ module genk_tb;
     read_reg_only(REG_STATUS);
     read_schedule();
     snapshot_all("time-out");
+
+    // Aborted frames with new sums in most zones keep the last schedule.
+    // One times out and the other ends short in zone 7.
+    plan = new();
+    plan.set_scene(readout.random, 70);
+    plan.beats[3] = 200;
+    readout.queue.push_back(plan);
+    run_frames(1);
+    read_schedule();
+    plan = new();
+    plan.set_scene(readout.random, 5);
+    plan.remark_at[2] = 250;
+    readout.queue.push_back(plan);
+    run_frames(1);
+    read_schedule();
+
+    // A time-out of 0 acts as 1, so the close follows the ambient command
+    write_reg(REG_AMB_TIMEOUT, 0);
+    run_frames(2);
+    write_reg(REG_AMB_TIMEOUT, 1);
+    run_frames(1);
+    write_reg(REG_AMB_TIMEOUT, 2);
+    run_frames(1);
+    read_reg_only(REG_FRAMES);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1097,6 +1306,15 @@ module genk_tb;
     wait_transfer();
     if (host.rdata !== 32'h0)
       scoreboard.fail($sformatf("CTRL read across a core reset gave %h, expected 0", host.rdata));
+
+    // The converters busy at the reset are free for the next frame, which
+    // starts at once with a small quota
+    write_reg(REG_QUOTA_TABLE, 32'd5);
+    write_reg(REG_SHOT_LEN, 16);
+    write_reg(REG_CTRL, 32'h1);
+    wait_shot(1);
+    write_reg(REG_CTRL, 32'h0);
+    wait_idle();
 
     // Request in the first reg_clk cycle after rst_n rises
     core_reset(60000);
@@ -1292,6 +1510,10 @@ module genk_tb;
     real         period_ns;
     int unsigned seed;
 
+    // The design's assertions stay off until the first core reset has
+    // ended, since a gate-level run starts from a random state.
+    $assertoff;
+
     // Own variables start defined, whatever the simulator's start state
     clk              = 1'b0;
     reg_clk          = 1'b0;
@@ -1345,17 +1567,18 @@ module genk_tb;
     join_none
 
     case (test_name)
-      "workload":    test_workload();
-      "registers":   test_registers();
-      "ranking":     test_ranking();
-      "allocation":  test_allocation();
-      "mean":        test_mean();
-      "first_marks": test_first_marks();
-      "timeout":     test_timeout();
-      "config":      test_config();
-      "resets":      test_resets();
-      "reset_sweep": test_reset_sweep();
-      default:       scoreboard.fail($sformatf("unknown run %s", test_name));
+      "workload":      test_workload();
+      "registers":     test_registers();
+      "ranking":       test_ranking();
+      "allocation":    test_allocation();
+      "mean":          test_mean();
+      "first_marks":   test_first_marks();
+      "short_reports": test_short_reports();
+      "timeout":       test_timeout();
+      "config":        test_config();
+      "resets":        test_resets();
+      "reset_sweep":   test_reset_sweep();
+      default:         scoreboard.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(16);
     finish_run();

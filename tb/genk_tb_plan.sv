@@ -13,14 +13,17 @@ class genk_tb_plan;
   bit mark_first    [STRIPS];
   int restart_every [STRIPS];
   int remark_at     [STRIPS];
+  int remark_again  [STRIPS];
   int gap_percent   [STRIPS];
   int pause_at      [STRIPS];
   int pause_length  [STRIPS];
 
-  // Ambient counts: base per zone, offset per byte, noise
+  // Ambient counts: base per zone, offset per byte, noise, and one more
+  // for the first pixels of a zone
   int base   [STRIPS][ZONES];
   int offset [STRIPS][8];
   int noise  [STRIPS];
+  int raised [STRIPS][ZONES];
 
   function new();
     for (int p = 0; p < STRIPS; p++) begin
@@ -30,12 +33,15 @@ class genk_tb_plan;
       mark_first[p]    = 1;
       restart_every[p] = 0;
       remark_at[p]     = -1;
+      remark_again[p]  = -1;
       gap_percent[p]   = 0;
       pause_at[p]      = -1;
       pause_length[p]  = 0;
       noise[p]         = 0;
-      for (int z = 0; z < ZONES; z++)
-        base[p][z] = 0;
+      for (int z = 0; z < ZONES; z++) begin
+        base[p][z]   = 0;
+        raised[p][z] = 0;
+      end
       for (int b = 0; b < 8; b++)
         offset[p][b] = 0;
     end
@@ -51,12 +57,15 @@ class genk_tb_plan;
       result.mark_first[p]    = mark_first[p];
       result.restart_every[p] = restart_every[p];
       result.remark_at[p]     = remark_at[p];
+      result.remark_again[p]  = remark_again[p];
       result.gap_percent[p]   = gap_percent[p];
       result.pause_at[p]      = pause_at[p];
       result.pause_length[p]  = pause_length[p];
       result.noise[p]         = noise[p];
-      for (int z = 0; z < ZONES; z++)
-        result.base[p][z] = base[p][z];
+      for (int z = 0; z < ZONES; z++) begin
+        result.base[p][z]   = base[p][z];
+        result.raised[p][z] = raised[p][z];
+      end
       for (int b = 0; b < 8; b++)
         result.offset[p][b] = offset[p][b];
     end
@@ -87,6 +96,8 @@ class genk_tb_plan;
   function logic [7:0] count(int partition, int beat, int byte_index, genk_tb_random random);
     int value;
     value = base[partition][(beat / BEATS_PER_ZONE) % ZONES] + offset[partition][byte_index];
+    if ((beat % BEATS_PER_ZONE) * 8 + byte_index < raised[partition][(beat / BEATS_PER_ZONE) % ZONES])
+      value++;
     if (noise[partition] > 0)
       value += random.between(-noise[partition], noise[partition]);
     if (value < 0)

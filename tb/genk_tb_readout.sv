@@ -14,7 +14,7 @@ class genk_tb_readout;
   localparam int EVENTS_MIXED     = 2;
   localparam int EVENTS_PATTERN   = 3;
   localparam int EVENTS_PROBE     = 4;
-  localparam int EVENTS_SPARSE    = 5;
+  localparam int EVENTS_FLOOD     = 5;
   localparam int PROBE_CYCLES = 32;
 
   genk_tb_random random;
@@ -143,6 +143,7 @@ class genk_tb_readout;
       return;
 
     first = (sent[p] == 0 && active.mark_first[p]) || sent[p] == active.remark_at[p] ||
+            sent[p] == active.remark_again[p] ||
             (active.restart_every[p] > 0 && sent[p] % active.restart_every[p] == 0 &&
              (sent[p] > 0 || active.mark_first[p]));
     if (first)
@@ -191,14 +192,13 @@ class genk_tb_readout;
           for (int lane = 0; lane < LANES; lane++)
             evt[64*p + 16*lane +: 16] = probe[p][offset][lane];
       end
-      EVENTS_SPARSE: begin
+      EVENTS_FLOOD: begin
         for (int lane = 0; lane < LANES; lane++)
-          if (random.chance(30))
-            evt[64*p + 16*lane +: 16] = {1'b1, 4'(random.below(16)), 11'(random.below(PIXELS))};
+          evt[64*p + 16*lane +: 16] = {1'b1, 15'(random.next())};
       end
       default: ;
     endcase
-    if (!open && event_mode[p] != EVENTS_SPARSE && outside_percent > 0 && random.chance(outside_percent))
+    if (!open && event_mode[p] != EVENTS_FLOOD && outside_percent > 0 && random.chance(outside_percent))
       evt[64*p + 16*random.below(LANES) +: 16] = {1'b1, 4'(random.below(16)), 11'(random.below(PIXELS))};
   endfunction
 

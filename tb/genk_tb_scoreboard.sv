@@ -659,7 +659,7 @@ class genk_tb_scoreboard;
       bench_fault("frame started during a write to the frame timing");
     ambient_count++;
     ambient_cycle = c;
-    timeout_cycle = c + amb_timeout;
+    timeout_cycle = c + ((amb_timeout > 0) ? amb_timeout : 1);
     amb_active    = 1;
     amb_start     = c + 2;
     amb_end       = NEVER;
