@@ -36,8 +36,8 @@ step lock signoff lock
 step model python3 -m pytest -q tests/model_test.py
 
 # Testbench on the RTL, at both levels
-step bench_strip signoff run signoff/genk_strip.toml --only lock,design,bench --out "$out/bench_strip"
-step bench_top   signoff run signoff/genk_tds.toml   --only lock,design,bench --out "$out/bench_top"
+step bench_strip signoff run signoff/genk_strip.toml --only lock,design,bench,mutants --out "$out/bench_strip"
+step bench_top   signoff run signoff/genk_tds.toml   --only lock,design,bench,mutants --out "$out/bench_top"
 
 # Partition flow through placement, with its own floorplan and scan check
 step place_strip make check-strip-floorplan
