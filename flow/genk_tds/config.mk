@@ -28,12 +28,16 @@ export TEST_PINS_FREE      = 1
 export ASAP7_USE_VT        = LVT SLVT
 export CORNER              = WC
 
+# Wire estimates of every stage, from the tool's own setup
+export LAYER_PARASITICS_FILE = $(REPO_ROOT)/tools/layer_rc.tcl
+
 # The partitions are hardened blocks with a view for each corner
 export ADDITIONAL_LEFS     = $(TOP_STRIP_VIEWS)/genk_strip.lef
 export ADDITIONAL_LIBS     = $(TOP_STRIP_VIEWS)/genk_strip_slow.lib
 export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(TOP_STRIP_VIEWS)/genk_strip_slow.lib
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(TOP_STRIP_VIEWS)/genk_strip_fast.lib
+export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(TOP_STRIP_VIEWS)/genk_strip_typical.lib
 
 # The platform assigns this list after the design's settings. Override
 # keeps DFFHQx4 out, since it has no scan twin, and lets repair size the
@@ -82,6 +86,48 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The hooks read the constraints again once the tree stands, and the flow
+# no longer names them by then
+export TOP_SDC
+
+export PRE_CTS_TCL  = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# The builder's own limits on slew and skew come from the tool include as
+# CTS_LIMITS
+export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                      -root_buf BUFx12f_ASAP7_75t_L \
+                      $(CTS_LIMITS)
+
+# Spine and taps to the partitions, in SLVT, since their delay adds to
+# the insertion delay of every partition register. Each tap takes the cell
+# of its list that balances it with the others; the last delay buffer
+# ahead of the top's tree likewise.
+export CLOCK_ROOT_CELL   = BUFx12f_ASAP7_75t_SL
+export CLOCK_SPINE_CELL  = BUFx16f_ASAP7_75t_SL
+export CLOCK_TAP_CELLS   = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                           BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
+                           BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CLOCK_DELAY_LIMIT = 16
+
+# The view gives the shortest and longest clock path inside a partition.
+# Flat timing (make flat-top) put the mean of its registers 6 ps below
+# the middle of the two, so the top's tree aims that much earlier.
+export CLOCK_VIEW_CORRECTION = -6
+
+# Repair waits for the post-tree hook, where the port budgets count from
+# the mean arrival of the built tree. Routing took up to 10 ps of hold
+# from scan paths between the tree's leaves, so the tree's repair keeps
+# 15 ps.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+export SHIFT_HOLD_MARGIN      = 10
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
@@ -90,3 +136,22 @@ export SKIP_REPORT_METRICS    = 1
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_grt.tcl
+
+# Fillers alone close the rows. Decap cells carry M1 shapes, which could
+# meet the signal wires, since fill follows detailed routing.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final.tcl
+
+# The partition's own GDS is merged with its cells as instances. Its
+# memories have no layout in the kit.
+export STRIP_GDS           ?= $(REPO_ROOT)/build/genk_strip/final.gds
+export ADDITIONAL_GDS       = $(STRIP_GDS)
+export GDS_ALLOW_EMPTY      = fake.*

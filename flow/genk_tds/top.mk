@@ -13,6 +13,7 @@ TOP_RTL           ?= rtl/common/genk_pkg.sv \
                        $(sort $(wildcard rtl/common/*.sv))) \
                      $(sort $(wildcard rtl/top/*.sv))
 TOP_SCRIPTS        = $(TOP_CONFIG) $(sort $(wildcard flow/genk_tds/*.tcl flow/common/*.tcl))
+TOP_TOOL_FILES     = tools/tools.mk tools/layer_rc.tcl
 TOP_RESULTS        = $(TOP_BUILD)/results/asap7/genk_tds/base
 TOP_STAMPS         = $(TOP_BUILD)/stamps
 TOP_VIEWS          = $(TOP_BUILD)/abstract
@@ -85,7 +86,7 @@ $(TOP_SYNTH_NETLIST): $(TOP_STAMPS)/synth
 # Constraints are checked on the netlist before the outline is drawn
 $(TOP_STAMPS)/floorplan: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_VIEWS)/genk_strip.lef \
                          $(TOP_VIEWS)/genk_strip_slow.lib $(TOP_VIEWS)/genk_strip_fast.lib \
-                         $(TOP_SCRIPTS) tools/tools.mk
+                         $(TOP_SCRIPTS) $(TOP_TOOL_FILES)
 	$(content_stamp)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
@@ -100,7 +101,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 # Placement
 # ----------------------------------------------------------------------
 
-$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS)
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_TOOL_FILES)
 	$(content_stamp)
 
 $(TOP_BUILD)/placed.def: $(TOP_STAMPS)/place
@@ -117,3 +118,113 @@ $(TOP_BUILD)/placed.def: $(TOP_STAMPS)/place
 check-top-floorplan: $(TOP_BUILD)/placed.def
 	$(PYTHON) scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) \
 	  --lef $(TOP_VIEWS)/genk_strip.lef
+
+# ----------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------
+
+.PHONY: cts-top grt-top route-top final-top views-top
+
+FLOW_TOP_LATE = $(FLOW_TOP) CTS_LIMITS='$(PNR_CTS_LIMITS)'
+REPORT_TOP    = $(FLOW_TOP_LATE) run RUN_SCRIPT=$(abspath flow/genk_tds/report_stage.tcl) \
+                RUN_LOG_NAME_STEM=report_$(1) REPORT_STAGE=$(2) REPORT_PARASITICS=$(3)
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_BUILD)/final.gds
+views-top: $(TOP_BUILD)/views/genk_tds.lef
+
+# Builder's tree of the top's registers, the spine to the partitions,
+# then repair behind the tree, and hold repair in scan shift
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/placed.def $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_TOOL_FILES)
+	$(content_stamp)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(FLOW_TOP_LATE) do-cts
+	$(FLOW_TOP_LATE) run RUN_SCRIPT=$(abspath flow/genk_tds/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  SHIFT_STAGE=4_cts
+	$(call REPORT_TOP,cts,4_cts,placement)
+
+# Global route, which must end without overflow, and repair on its wires
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS) $(TOP_TOOL_FILES)
+	$(content_stamp)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
+	$(FLOW_TOP_LATE) do-5_1_grt
+	$(call REPORT_TOP,grt,5_1_grt,global_routing)
+
+# Detailed route and fillers, then the router's own check
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SCRIPTS) $(TOP_TOOL_FILES)
+	$(content_stamp)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
+	$(FLOW_TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_TOP_LATE) run RUN_SCRIPT=$(abspath flow/genk_tds/check_route.tcl) RUN_LOG_NAME_STEM=check_route
+
+# Extraction, the final database, and its GDS with the partition's GDS
+# merged, cells kept as instances
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb $(STRIP_BUILD)/final.gds $(TOP_SCRIPTS)
+	$(content_stamp)
+
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/final
+	$(FLOW_TOP_LATE) STRIP_GDS=$(abspath $(STRIP_BUILD))/final.gds do-finish do-gds
+	$(call REPORT_TOP,final,6_final,spef)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_BUILD)/final.sdc
+	$(FLOW_TOP) OPENROAD_EXE=openroad run RUN_SCRIPT=$(abspath flow/genk_tds/final_picture.tcl) \
+	  RUN_LOG_NAME_STEM=final_picture
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Abstract and one timing view a corner, each in a session of its own,
+# from constraints without the driving cells, as for the partition
+TOP_HANDOFF       = $(TOP_BUILD)/views
+TOP_VIEW_CORNERS  = slow fast typical
+
+$(TOP_HANDOFF)/genk_tds.lef: $(TOP_BUILD)/final.gds
+	rm -rf $(TOP_HANDOFF)
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  results=$(TOP_HANDOFF)/$$corner/results/asap7/genk_tds/base; \
+	  mkdir -p $$results; \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $$results/; \
+	  grep -v '^[[:space:]]*set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $$results/6_final.sdc; \
+	  $(FLOW_TOP) WORK_HOME=$(abspath $(TOP_HANDOFF))/$$corner CORNERS=$$corner \
+	    do-generate_abstract || exit 1; \
+	  cp $$results/genk_tds_$$corner.lib $(TOP_HANDOFF)/; \
+	done
+	cp $(TOP_HANDOFF)/slow/results/asap7/genk_tds/base/genk_tds.lef $@
+
+# ----------------------------------------------------------------------
+# Flat timing of both levels
+# ----------------------------------------------------------------------
+
+# Clock arrival at every port register of the top and the partitions,
+# and slack, from both levels' final netlists and parasitics
+.PHONY: flat-top
+
+STRIP_MEMORY_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+
+flat-top: $(TOP_BUILD)/final.gds $(STRIP_BUILD)/final.gds
+	$(FLOW_TOP) run RUN_SCRIPT=$(abspath flow/genk_tds/report_flat.tcl) RUN_LOG_NAME_STEM=report_flat \
+	  TOP_NETLIST=$(abspath $(TOP_BUILD))/final.v TOP_PARASITICS=$(abspath $(TOP_BUILD))/final.spef \
+	  STRIP_NETLIST=$(abspath $(STRIP_BUILD))/final.v STRIP_PARASITICS=$(abspath $(STRIP_BUILD))/final.spef \
+	  STRIP_MEMORY_LIBS='$(STRIP_MEMORY_LIBS)' FLAT_REPORT=$(abspath $(TOP_BUILD))/flat_clock.rpt
+
+# ----------------------------------------------------------------------
+# Trial of the emitter bus at the east edge
+# ----------------------------------------------------------------------
+
+# Times a copy of the routed base with the emit_cmd pins at the east
+# edge, before the tree is frozen. The base database is left as it is.
+.PHONY: trial-emit-east
+
+trial-emit-east: $(TOP_BUILD)/final.gds
+	$(FLOW_TOP) run RUN_SCRIPT=$(abspath flow/genk_tds/emit_east_trial.tcl) RUN_LOG_NAME_STEM=emit_east_trial \
+	  TRIAL_REPORT=$(abspath $(TOP_BUILD))/emit_east_trial.rpt
