@@ -35,7 +35,8 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
      - An M6 spine with equal taps to every channel, clock pin at the middle
        of the partition's west edge, port registers within 25 ps of the mean
        and insertion at most 350 ps, checked by flat timing.
-     - Flat timing after the base clock tree (not yet run)
+     - Flat timing and the clock budget check after the base clock tree:
+       port registers within 20.8 ps, insertion 330.9 ps at SS
    * - R3
      - The ``emit_cmd`` path to the east edge was estimated from the
        north-west corner while the registers could sit anywhere in the west
@@ -49,7 +50,7 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
        vertical in ASAP7.
      - Medium
      - The spine runs on M6 and the channel branches on M7.
-     - Top clock tree and routing run (not yet run)
+     - Top clock tree and routing run (routed clean, clock skew 35 ps)
    * - R5
      - With a shift of 3 and a constant count of 5, a mean rising from 0
        stops at 1,273 while a mean falling from above reaches 1,280, so two
@@ -87,7 +88,8 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
      - Medium
      - The ``reg_clk`` flip-flops head chain 0 behind a lockup latch, and the
        shift constraints time both clocks from one source.
-     - Scan shift simulation and shift-mode timing (not yet run)
+     - Scan shift simulation through every chain of the top; shift-mode
+       timing of the routed top
    * - R10
      - The top's revision allowance was taken as 600 cells, while 3% of
        16,000 is 480.

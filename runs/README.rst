@@ -71,3 +71,13 @@ otherwise; ideal clocks before the clock tree.
      -
      - 29,494
      - 3,986
+   * - ``005-top-to-gds``
+     - ``genk_tds``
+     - GDS and views
+     - +49.0
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 31,719
+     - 4,203

@@ -1,0 +1,17 @@
+name,figure,value
+genk_strip,bench_ambient_to_fire_cycles,22
+genk_strip,bench_conversion_interval_cycles,20
+genk_strip,bench_event_latency_cycles,5
+genk_strip,bench_events_per_cycle,4
+genk_strip,cell_area_um2,1935.2
+genk_strip,core_area_um2,8195.71
+genk_strip,die_area_um2,8398.08
+genk_strip,excepted_endpoints,0
+genk_strip,exceptions,2
+genk_strip,hold_slack_ns,0.010882
+genk_strip,period_ns,1.111
+genk_strip,power_mw,42.293
+genk_strip,setup_slack_ns,0.03769
+genk_strip,synth_cells,10177
+genk_strip,timed_endpoints,10570
+genk_strip,wire_length_um,125014
