@@ -12,7 +12,7 @@ light in turn and drives the emitter command bus.
 The design has one top level, `genk_tds`, and one partition, `genk_strip`,
 which is placed eight times and holds eight SRAM macros.
 
-![Floorplan of genk_tds: eight partitions in a row, shared logic at the west end](doc/images/genk_tds.png)
+![Routed genk_tds: eight partitions in a row, shared logic at the west end](doc/images/genk_tds.png)
 
 The picture is made by `make picture` from the latest layout of the top.
 
