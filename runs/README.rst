@@ -74,10 +74,10 @@ otherwise; ideal clocks before the clock tree.
    * - ``005-top-to-gds``
      - ``genk_tds``
      - GDS and views
-     - +49.0
+     - +107.5
      - 0
-     - +5.6 (FF)
+     - +8.5 (FF)
+     - 1 track
      - 0
-     - 0
-     - 31,719
-     - 4,203
+     - 31,744
+     - 

@@ -21,9 +21,11 @@ The picture is made by `make picture` from the latest layout of the top.
 The design is **not signed off**. Both levels have full-size RTL and pass
 the testbench. The partition has been taken to GDS and passes its whole
 sign-off (SIGNOFF PASS, `runs/006-strip-signoff.rst`). The top has been routed to GDS at
-900 MHz, and its timing and layout checks pass, but it has had no whole
-sign-off run, its grid fails the IR-drop limit when fed from bumps, and
-the revision (ECO) is not started. Every open item is listed in
+900 MHz and its timing, DRC and LVS pass, but its whole sign-off run fails
+on IR drop (7.4% against 1.5%), on configuration entries still missing
+(crossings, an unread input, the partitions' scan inputs in the
+equivalence checks) and on the record, and the revision (ECO) is not
+started. Every open item is listed in
 `signoff/pending` and in the table below.
 
 ## Targets and results
@@ -34,7 +36,7 @@ measurement and the run that made it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 900 MHz (1.111 ns) | setup +37.7 ps at SS, hold +10.9 ps at FF, routed | `runs/003-strip-to-gds.rst` |
-| Core clock, top | 900 MHz (1.111 ns) | setup +49.0 ps at SS, hold +5.6 ps at FF, routed | `runs/005-top-to-gds.rst` |
+| Core clock, top | 900 MHz (1.111 ns) | setup +107.5 ps at SS, hold +8.5 ps at FF, routed; flat func setup +32.0 ps, hold +9.4 ps | `runs/005-top-to-gds.rst` |
 | Events per cycle per partition | at least 4 | 4.0 | testbench `workload` |
 | Conversion interval | at most 20 cycles | 20.0 | testbench `workload` |
 | Event to assignment | at most 6 cycles | 5 cycles | testbench, every run |
@@ -43,8 +45,8 @@ measurement and the run that made it.
 | Partition utilization | 54% | 55.3% after routing | `runs/003-strip-to-gds.rst` |
 | Channel width | at most 12 um | 10.368 um | `runs/004-top-place.rst` |
 | Static IR drop, partition | 0.5% (share of 2%) | VDD 0.252%, VSS 0.275% | `runs/003-strip-to-gds.rst` |
-| Static IR drop, top | 1.5% (share of 2%) | 17.7% VDD, 38.3% VSS from bumps on the first grid (fails) | `signoff/pending` |
-| Top clock | insertion at most 350 ps, port registers within 25 ps | 330.9 ps, 20.8 ps (flat) | `make check-clocks` |
+| Static IR drop, top | 1.5% (share of 2%) | 7.38% VDD, 7.65% VSS from bumps (fails) | `runs/005-top-to-gds.rst` |
+| Top clock | insertion at most 350 ps, port registers within 25 ps | 330.4 ps, 20.8 ps (flat) | `runs/005-top-to-gds.rst` |
 | Partition clock | insertion at most 350 ps, port registers within 25 ps | 199 ps, 12.7 ps | `runs/003-strip-to-gds.rst` |
 | Cells, partition | about 22,000 | 10,185 synthesized | `runs/000-synthesis.rst` |
 | Cells, top logic | about 16,000 | 16,598 synthesized | `runs/000-synthesis.rst` |
