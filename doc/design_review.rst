@@ -44,7 +44,8 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
      - High
      - Registers at the north-west corner, balanced to the mean, and a trial
        timing run with the pins at the east edge before the tree is frozen.
-     - Trial timing run of the routed base top (not yet run)
+     - Trial timing run with the pins on the east edge, before the tree is
+       frozen: +115.4 ps against the 556 ps budget (estimated wires)
    * - R4
      - A west-to-east clock trunk on M7 cannot be routed, since M7 is
        vertical in ASAP7.
