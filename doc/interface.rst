@@ -362,7 +362,9 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 Every register is 32 bits wide and addressed by word. A read of an unused
 address returns 0 and a write to it or to a read-only register has no
-effect. No register has a side effect on read, so an access that is repeated
+effect. Write data bits outside a register's fields have no effect; no field
+takes bits 31 to 27, so ``reg_wdata[31:27]`` is not read. No register has a
+side effect on read, so an access that is repeated
 after a reset (section 6) is harmless. A write takes effect in the core no
 later than ``reg_ack`` rises.
 
