@@ -159,7 +159,15 @@ $(STRIP_BUILD)/final.gds: $(STRIP_RESULTS)/5_route.odb
 STRIP_VIEWS        = $(STRIP_BUILD)/views
 STRIP_VIEW_CORNERS = slow fast typical
 
-$(STRIP_VIEWS)/genk_strip.lef: $(STRIP_BUILD)/final.gds
+# The abstract gives each M5 supply stripe as segments of 5.4 um, the pitch
+# of the top's M6 straps, since the top's drop analysis attaches the
+# partition's current at the centre of each supply pin shape. The top lays
+# one strap of each net inside every segment.
+STRIP_SUPPLY_SEGMENT = 5.4
+segment_supply_pins  = $(PYTHON) scripts/segment_supply_pins.py $(1) $(2) \
+                         --layer M5 --pitch $(STRIP_SUPPLY_SEGMENT)
+
+$(STRIP_VIEWS)/genk_strip.lef: $(STRIP_BUILD)/final.gds scripts/segment_supply_pins.py
 	rm -rf $(STRIP_VIEWS)
 	for corner in $(STRIP_VIEW_CORNERS); do \
 	  results=$(STRIP_VIEWS)/$$corner/results/asap7/genk_strip/base; \
@@ -170,7 +178,7 @@ $(STRIP_VIEWS)/genk_strip.lef: $(STRIP_BUILD)/final.gds
 	    do-generate_abstract || exit 1; \
 	  cp $$results/genk_strip_$$corner.lib $(STRIP_VIEWS)/; \
 	done
-	cp $(STRIP_VIEWS)/slow/results/asap7/genk_strip/base/genk_strip.lef $@
+	$(call segment_supply_pins,$(STRIP_VIEWS)/slow/results/asap7/genk_strip/base/genk_strip.lef,$@)
 
 # ----------------------------------------------------------------------
 # Landing checks

@@ -147,6 +147,7 @@ signoff:
 
 	$(call signoff_step,floorplan_strip,$(MAKE) check-strip-floorplan)
 	$(call signoff_step,floorplan_top,$(MAKE) check-top-floorplan)
+	$(call signoff_step,bumps_top,$(MAKE) check-bumps-top)
 	$(call signoff_step,slvt_strip,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_FINAL))
 	$(call signoff_step,slvt_top,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_FINAL))
 

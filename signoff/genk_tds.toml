@@ -2,7 +2,8 @@
 # genk_tds.toml                Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/genk_tds.limits.toml"
+# The bump list is written by make bumps-top from the routed top
+include = ["signoff/genk_tds.limits.toml", "signoff/genk_tds.bumps.toml"]
 design = "designs/genk_tds.json"
 
 # Partition views: the routed partition's by default; the early check in

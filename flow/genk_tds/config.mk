@@ -70,7 +70,7 @@ export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL         = $(FLOW_DIR)/common/check_supply.tcl
+export POST_PDN_TCL         = $(TOP_FLOW)/post_pdn.tcl
 
 # ----------------------------------------------------------------------
 # Placement

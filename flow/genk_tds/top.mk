@@ -44,7 +44,7 @@ STRIP_CORNERS  = slow fast typical
 # The views come from an SDC without set_driving_cell, which would count
 # the driver of the clock port into every arc.
 $(TOP_STAMPS)/abstract: $(STRIP_DATABASE) $(wildcard $(basename $(STRIP_DATABASE)).spef) \
-                         $(STRIP_SDC) $(STRIP_CONFIG) flow/genk_tds/top.mk
+                         $(STRIP_SDC) $(STRIP_CONFIG) flow/genk_tds/top.mk scripts/segment_supply_pins.py
 	@test -n "$(STRIP_DATABASE)" || (echo "abstract-strip: no placed database in $(STRIP_RESULTS)"; false)
 	$(content_stamp)
 
@@ -60,7 +60,7 @@ $(TOP_VIEWS)/genk_strip.lef $(TOP_VIEWS)/genk_strip_slow.lib $(TOP_VIEWS)/genk_s
 	    ABSTRACT_SOURCE=$(STRIP_STAGE) NUM_CORES=$(TOP_THREADS) do-generate_abstract || exit 1; \
 	  cp $$results/genk_strip_$$corner.lib $(TOP_VIEWS)/; \
 	done
-	cp $(TOP_VIEWS)/slow/results/asap7/genk_strip/base/genk_strip.lef $(TOP_VIEWS)/
+	$(call segment_supply_pins,$(TOP_VIEWS)/slow/results/asap7/genk_strip/base/genk_strip.lef,$(TOP_VIEWS)/genk_strip.lef)
 	echo "$(STRIP_DATABASE)" > $(TOP_VIEWS)/source.txt
 
 # ----------------------------------------------------------------------
@@ -228,3 +228,23 @@ flat-top: $(TOP_BUILD)/final.gds $(STRIP_BUILD)/final.gds
 trial-emit-east: $(TOP_BUILD)/final.gds
 	$(FLOW_TOP) run RUN_SCRIPT=$(abspath flow/genk_tds/emit_east_trial.tcl) RUN_LOG_NAME_STEM=emit_east_trial \
 	  TRIAL_REPORT=$(abspath $(TOP_BUILD))/emit_east_trial.rpt
+
+# ----------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------
+
+# The bumps' feed points for the top's drop analysis, a 43.2 um lattice
+# with 16 um pads on the M9 straps. bumps-top rewrites the committed list
+# from the routed top; check-bumps-top fails where the list and the layout
+# differ.
+.PHONY: bumps-top check-bumps-top
+
+TOP_BUMPS     = signoff/genk_tds.bumps.toml
+bump_sources  = $(PYTHON) scripts/bump_sources.py $(1) $(2) --layer M9 --pitch 43.2 --pad 16
+
+bumps-top: $(TOP_BUILD)/final.gds
+	$(call bump_sources,$(TOP_BUILD)/final.def,$(TOP_BUMPS))
+
+check-bumps-top: $(TOP_BUILD)/final.gds
+	$(call bump_sources,$(TOP_BUILD)/final.def,$(TOP_BUILD)/bumps.toml)
+	diff -u $(TOP_BUMPS) $(TOP_BUILD)/bumps.toml
