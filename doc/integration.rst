@@ -76,9 +76,15 @@ pins lie as listed below.
      - ``scan_out``
      - M4
 
-The partition routes on M1 to M5. Its supply pins are the M5 straps
-(0.12 um wide at a 5.4 um pitch), which cross the whole partition including
-the memory column.
+The partition routes on M1 to M5. Its supply pins are six M5 stripes of
+each net (0.12 um wide, one VDD and VSS pair every 4.32 um), which run the
+whole height of the partition, across the memory column too. The LEF gives
+each stripe as 60 abutting segments of 5.4 um, from the south edge up. A
+static drop analysis attaches a block's current at the middle of each supply
+pin shape, and the segments spread the partition's current along the stripe
+as its rows draw it. The next level must lay its straps so that each meets
+exactly one segment of every stripe it crosses (the top's grid check does
+this).
 
 2.2 Top
 -------
@@ -97,6 +103,50 @@ the north-west corner, the register port and the clocks, resets and test
 inputs on the west edge, and ``scan_out`` on the east edge. The top routes
 signals on M2 to M7, over the partitions on M6 and M7 only. M8 and M9 carry
 only the supply mesh, whose M9 straps are the top's supply pins.
+
+2.3 Supply
+----------
+
+The top's grid is listed below. The M6 straps cross every partition stripe
+once in each of its segments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - horizontal, on the rows
+     - 0.018
+     - 0.54
+   * - M5 (channels and west region)
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+
+The top is fed from bumps on a 43.2 um lattice centred on the die, 7
+columns by 8 rows, VDD and VSS in a checkerboard. Each bump has a 16 um pad
+that lands on the two M9 straps of its net beneath it, and its columns lie
+on the strap grid. The static drop at the top's workload (339.8 mW) is given
+in the README's table; the partition's own drop adds to it.
 
 3. Clocks and resets
 ====================

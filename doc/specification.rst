@@ -242,12 +242,31 @@ qualifies the held read data. Synchronizers are instantiated through a
 wrapper module. The constraints bound each crossing by a maximum delay of
 one ``clk`` period and remove its hold check.
 
-The top's clock enters at the west edge and runs east on a horizontal spine
-on M6, in reserved tracks at double spacing. Each channel between partitions
-is fed from the spine through a tap of equal length, never from the previous
-channel, and runs north and south on M7 to the clock pin of the partition to
-its east. The partition's clock pin is at the middle of its west edge, and
-its own tree balances the south-edge and north-edge port registers.
+The top's clock enters at the west edge, where a root buffer beside the port
+drives both the top's own tree and the spine driver. The partitions' clock
+pins lie at the middle of their west edges, on the line of the clock port,
+so the spine runs straight along the row at their mean height and no channel
+needs a vertical branch. The spine driver stands in the channel between
+partitions 3 and 4 and feeds four taps, which stand in the channels between
+partitions 0 and 1, 2 and 3, 4 and 5, and 6 and 7. Each tap drives the clock
+pins of the two partitions beside it, and no tap hangs on another, so every
+partition lies behind three buffers and about 285 um of wire. The root, the
+spine driver and the taps are SLVT. The spine's nets are routed with the
+top's other clock nets on M4 to M7 at double spacing, and no layer is
+reserved for them.
+
+Once the tree is timed at the slow corner, each tap is tried with every size
+of a list of five buffers, the latest tap at its fastest sets the aim, and
+each tap keeps the size that comes nearest it. Because a tap is 5 um from
+one of its pins and 31 um from the other, the two partitions of a pair
+differ by 2 to 5 ps. Delay buffers ahead of the top's own tree then bring
+its registers to the mean arrival at the partitions' pins plus the latency
+inside a partition, which is taken from the partition's timing view. The
+``reg_clk`` tree is delayed to the same mean, because scan shift times both
+clocks from one source. The extracted spine reaches the partitions' pins in
+104 to 110 ps at SS. Inside the partition, the clock pin is at the middle
+of the west edge, and the partition's own tree balances its south-edge and
+north-edge port registers.
 
 Port budgets count from the mean clock arrival at the registers, so every
 port register of the top and of the eight partitions must be clocked at one
@@ -390,11 +409,47 @@ M7, and uses M8 and M9 for power alone.
 
 Inside a partition, the grid uses the followpins on M1 and M2 and stripes on
 M5, which are the partition's supply pins. The top adds M6 and M7 straps
-that meet the partitions' M5 stripes, and an M8 and M9 mesh fed from bump
-sources. The static IR-drop limit of 2% per rail is shared between the
+that meet the partitions' M5 stripes, and an M8 and M9 mesh fed from bumps
+on a 43.2 um lattice, VDD and VSS in a checkerboard, each with a 16 um pad
+on the two M9 straps of its net beneath it. The partition's abstract gives
+each M5 stripe as segments of 5.4 um, the pitch of the top's M6 straps, and
+every strap meets one segment of each stripe. The drop analysis attaches a
+block's current at the middle of each supply pin shape, so whole stripes
+would take each partition's 60 mA at six points. The static IR-drop limit of 2% per rail is shared between the
 levels, since their drops add: 0.5% inside a partition and 1.5% in the top.
 For the analysis each ``fakeregfile_128x64`` draws 1.5 mW and each
 ``fakeram7_256x32`` 1.0 mW at full activity.
+
+5.4 Outlines at RTL freeze
+--------------------------
+
+The RTL is frozen at commit ``c5135ef``, the last commit that changed it. A
+later change of the RTL needs a reason from a sign-off report, a review or a
+failing test.
+
+The outlines of both levels at the freeze are given in the table below, as
+read from their routed layouts. The partition's core is sized from its
+netlist at 54% utilization (section 5.1), and the top's outline follows from
+the row of partitions, the channels and the bands (section 5.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``genk_strip``
+     - 25.920 x 324.000
+     - 8,398
+     - 25.380 x 322.920
+     - 8,196
+   * - ``genk_tds``
+     - 322.218 x 349.110
+     - 112,490
+     - 320.058 x 346.950
+     - 111,044
 
 6. Port budgets
 ===============
