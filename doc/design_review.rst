@@ -32,11 +32,15 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
        partition 0 and 7, so the far partitions' port registers lie 100 ps
        or more from the mean arrival.
      - High
-     - An M6 spine with equal taps to every channel, clock pin at the middle
-       of the partition's west edge, port registers within 25 ps of the mean
-       and insertion at most 350 ps, checked by flat timing.
-     - Flat timing and the clock budget check after the base clock tree:
-       port registers within 20.8 ps, insertion 330.9 ps at SS
+     - A spine from a driver at the middle of the row, with one tap in every
+       other channel driving the two partitions beside it, so that every
+       partition lies behind three buffers and no tap hangs on another.
+       Clock pin at the middle of the partition's west edge, port registers
+       within 25 ps of the mean and insertion at most 350 ps, checked by
+       flat timing.
+     - Flat timing and the clock budget check on the routed top
+       (``make flat-timing check-clocks``): port registers spread over
+       20.8 ps, insertion 330.4 ps at SS
    * - R3
      - The ``emit_cmd`` path to the east edge was estimated from the
        north-west corner while the registers could sit anywhere in the west
@@ -50,8 +54,13 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
      - A west-to-east clock trunk on M7 cannot be routed, since M7 is
        vertical in ASAP7.
      - Medium
-     - The spine runs on M6 and the channel branches on M7.
-     - Top clock tree and routing run (routed clean, clock skew 35 ps)
+     - The partitions' clock pins lie on the line of the clock port, so the
+       spine runs straight along the row at their height and needs no
+       branch in a channel. Its nets are routed with the other clock nets at
+       double spacing.
+     - Top clock tree and routing run: no router marker, one track of global
+       route overflow at one M7 edge of the west region; port skew at
+       sign-off 7.7 ps
    * - R5
      - With a shift of 3 and a constant count of 5, a mean rising from 0
        stops at 1,273 while a mean falling from above reaches 1,280, so two

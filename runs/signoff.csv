@@ -15,3 +15,20 @@ genk_strip,setup_slack_ns,0.03769
 genk_strip,synth_cells,10177
 genk_strip,timed_endpoints,10570
 genk_strip,wire_length_um,125014
+genk_tds,bench_ambient_to_fire_cycles,22
+genk_tds,bench_conversion_interval_cycles,20
+genk_tds,bench_event_latency_cycles,5
+genk_tds,bench_events_per_cycle,4
+genk_tds,cell_area_um2,4237.02
+genk_tds,core_area_um2,111044
+genk_tds,die_area_um2,112490
+genk_tds,excepted_endpoints,208
+genk_tds,exceptions,12
+genk_tds,hold_slack_ns,0.008541
+genk_tds,max_delays_ns,11.111
+genk_tds,period_ns,1.111
+genk_tds,power_mw,339.765
+genk_tds,setup_slack_ns,0.10746
+genk_tds,synth_cells,16574
+genk_tds,timed_endpoints,24464
+genk_tds,wire_length_um,426082
