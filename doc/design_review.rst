@@ -40,7 +40,7 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
        flat timing.
      - Flat timing and the clock budget check on the routed top
        (``make flat-timing check-clocks``): port registers spread over
-       20.8 ps, insertion 330.4 ps at SS
+       18.6 ps, insertion 329.5 ps at SS
    * - R3
      - The ``emit_cmd`` path to the east edge was estimated from the
        north-west corner while the registers could sit anywhere in the west

@@ -177,5 +177,7 @@ functional operation.
 5. Open items
 =============
 
-The block is not signed off. The items still open, with their figures, are
-in ``signoff/pending`` and in the README's table.
+Both levels of the base design pass sign-off. The revision with the new
+pixel and converter budgets and the emitter bus on the east edge is not
+started. The open items, with their figures, are in ``signoff/pending`` and
+in the README.

@@ -81,3 +81,23 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 31,744
      - 
+   * - ``006-strip-signoff``
+     - ``genk_strip``
+     - whole sign-off, SIGNOFF PASS
+     - +37.7
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 13,507
+     - 1,935
+   * - ``007-top-signoff``
+     - ``genk_tds``
+     - whole sign-off, every check passed
+     - +107.5
+     - 0
+     - +8.5 (FF)
+     - 1 track
+     - 0
+     - 31,744
+     - 4,237

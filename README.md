@@ -18,15 +18,28 @@ The picture is made by `make picture` from the latest layout of the top.
 
 ## Status
 
-The design is **not signed off**. Both levels have full-size RTL and pass
-the testbench. The partition has been taken to GDS and passes its whole
-sign-off (SIGNOFF PASS, `runs/006-strip-signoff.rst`). The top has been routed to GDS at
-900 MHz and its timing, DRC and LVS pass, but its whole sign-off run fails
-on IR drop (7.4% against 1.5%), on configuration entries still missing
-(crossings, an unread input, the partitions' scan inputs in the
-equivalence checks) and on the record, and the revision (ECO) is not
-started. Every open item is listed in
-`signoff/pending` and in the table below.
+The base design is signed off. `make signoff` rebuilt both levels from the
+repository, and both gave SIGNOFF PASS with every own check passing
+(`runs/007-top-signoff.rst`): flat timing, the clock budgets, scan shift,
+the four-state reset check, the floorplans, the SLVT share and the bump
+list. The revision (ECO) is not started; it is listed in `signoff/pending`.
+
+The RTL is frozen at commit `c5135ef`, and a later RTL change needs a reason
+from a sign-off report, a review or a failing test. The partition's outline
+is 25.920 x 324.000 um (8,398 um2), with a core of 25.380 x 322.920 um
+(8,196 um2) sized at 54% utilization. The top's outline is 322.218 x 349.110
+um (112,490 um2), with a core of 320.058 x 346.950 um (111,044 um2).
+
+Known weaknesses, none of which fails a check today:
+
+- The top's testbench alone catches 76.7% of the partition's mutants, under
+  the 85% that binds at a release. The partition's own bench brings it to
+  86.7%, and none of the seven that the top's bench misses can show at the
+  top's pins in a mode the specification allows (`runs/007-top-signoff.rst`).
+- The top's global route ends with one track of overflow at one M7 edge of
+  the west region, which detailed routing resolves without a marker.
+- The testbench never raises `test_mode`, so the reset synchronizers' bypass
+  branch is not covered (99.5% of branches).
 
 ## Targets and results
 
@@ -36,7 +49,7 @@ measurement and the run that made it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 900 MHz (1.111 ns) | setup +37.7 ps at SS, hold +10.9 ps at FF, routed | `runs/003-strip-to-gds.rst` |
-| Core clock, top | 900 MHz (1.111 ns) | setup +107.5 ps at SS, hold +8.5 ps at FF, routed; flat func setup +32.0 ps, hold +9.4 ps | `runs/005-top-to-gds.rst` |
+| Core clock, top | 900 MHz (1.111 ns) | setup +107.5 ps at SS, hold +8.5 ps at FF, routed; flat func setup +37.7 ps, hold +8.5 ps | `runs/007-top-signoff.rst` |
 | Events per cycle per partition | at least 4 | 4.0 | testbench `workload` |
 | Conversion interval | at most 20 cycles | 20.0 | testbench `workload` |
 | Event to assignment | at most 6 cycles | 5 cycles | testbench, every run |
@@ -45,11 +58,11 @@ measurement and the run that made it.
 | Partition utilization | 54% | 55.3% after routing | `runs/003-strip-to-gds.rst` |
 | Channel width | at most 12 um | 10.368 um | `runs/004-top-place.rst` |
 | Static IR drop, partition | 0.5% (share of 2%) | VDD 0.252%, VSS 0.275% | `runs/003-strip-to-gds.rst` |
-| Static IR drop, top | 1.5% (share of 2%) | 7.38% VDD, 7.65% VSS from bumps (fails) | `runs/005-top-to-gds.rst` |
-| Top clock | insertion at most 350 ps, port registers within 25 ps | 330.4 ps, 20.8 ps (flat) | `runs/005-top-to-gds.rst` |
+| Static IR drop, top | 1.5% (share of 2%) | 0.904% VDD, 0.772% VSS from bumps | `runs/007-top-signoff.rst` |
+| Top clock | insertion at most 350 ps, port registers within 25 ps | 329.5 ps, 18.6 ps (flat) | `runs/007-top-signoff.rst` |
 | Partition clock | insertion at most 350 ps, port registers within 25 ps | 199 ps, 12.7 ps | `runs/003-strip-to-gds.rst` |
-| Cells, partition | about 22,000 | 10,185 synthesized | `runs/000-synthesis.rst` |
-| Cells, top logic | about 16,000 | 16,598 synthesized | `runs/000-synthesis.rst` |
+| Cells, partition | about 22,000 | 10,177 synthesized (10,185 at the first synthesis) | `runs/006-strip-signoff.rst`, `runs/000-synthesis.rst` |
+| Cells, top logic | about 16,000 | 16,574 synthesized (16,598 at the first synthesis) | `runs/007-top-signoff.rst`, `runs/000-synthesis.rst` |
 
 The figures come from the commit that holds this README. The memories have
 only a typical timing and power model, so every figure that passes through
@@ -61,10 +74,11 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It compares the locked limits, runs the reference model's tests and the
-testbench at both levels, takes the partition through placement with its own
-floorplan and scan check, proves the placed netlist equal to the RTL, and
-runs the early sign-off of both levels. Other targets:
+It compares the locked limits, runs the reference model's tests, runs the
+testbench at both levels with coverage and mutants, takes the partition
+through placement with its own floorplan and scan check, proves the placed
+netlist equal to the RTL, and runs the early sign-off of both levels. The
+benches and the flows run side by side on four cores each. Other targets:
 
 | Target | Result |
 |---|---|
@@ -77,6 +91,7 @@ runs the early sign-off of both levels. Other targets:
 | `make signoff` | Every level rebuilt, both sign-offs and every own check |
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
 | `make flat-timing check-clocks` | Flat timing across the hierarchy and the clock budgets |
+| `make bumps-top`, `check-bumps-top` | Supply bump list of the top, written or compared with the layout |
 
 ## Tools
 
