@@ -192,13 +192,20 @@ ci:
 include tools/checks.mk
 
 # ----------------------------------------------------------------------
-# Picture of the top for the README
+# Pictures of both levels for the documents
 # ----------------------------------------------------------------------
 
-README_DEF ?= $(firstword $(wildcard build/genk_tds/final.def) build/genk_tds/placed.def)
+README_DEF   ?= $(firstword $(wildcard build/genk_tds/final.def) build/genk_tds/placed.def)
+STRIP_PICTURE_DEF = $(firstword $(wildcard build/genk_strip/final.def) build/genk_strip/placed.def)
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: picture
 picture:
-	TOP_DEF=$(README_DEF) PARTITION_LEF=build/genk_tds/abstract/genk_strip.lef PICTURE=doc/images/genk_tds.png \
+	PICTURE_DEF=$(README_DEF) PICTURE_LEFS=build/genk_tds/abstract/genk_strip.lef \
+	  PICTURE=doc/images/genk_tds.png PICTURE_RESOLUTION=0.45 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/readme_picture.tcl
+	PICTURE_DEF=$(STRIP_PICTURE_DEF) PICTURE=doc/images/genk_strip.png PICTURE_RESOLUTION=0.2 \
+	  PICTURE_LEFS="$(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256x32.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/readme_picture.tcl
+
 include scripts/signoff.mk

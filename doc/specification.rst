@@ -388,6 +388,12 @@ The partition holds less than half the planned cells with every unit at
 full size, so the outline is narrower than planned. ``NUM_BREAKPOINTS`` is 15, the largest
 accepted value; each breakpoint costs about 180 cells.
 
+The routed partition is shown below, south at the bottom, with the memory
+column at the east edge and the supply hidden (``make picture``).
+
+.. image:: images/genk_strip.png
+   :alt: Routed genk_strip, logic strip on the west and memory column on the east
+
 5.2 Top
 -------
 
