@@ -1,0 +1,402 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# compare_clock_tree.py        Clock tree of two layouts compared
+# ----------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from collections import deque
+
+GATE_PREFIX = "ICG"
+LATCH_PREFIXES = ("DHL", "DLL")
+LIST_LIMIT = 40
+
+CONNECTION = re.compile(r"\(|\)|\+|[^\s()+]+")
+PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+
+
+class InputError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        try:
+            handle = open(path, errors="replace")
+        except OSError as error:
+            raise InputError(f"cannot read LEF {path}: {error.strerror}")
+        macro = pin = None
+        in_obs = False
+        with handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                keyword = words[0]
+                if keyword == "MACRO":
+                    macro = words[1]
+                    masters[macro] = {"class": "", "pins": {}}
+                    pin = None
+                    in_obs = False
+                elif macro is None:
+                    continue
+                elif keyword == "END" and len(words) > 1:
+                    if pin is not None and words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+                elif keyword == "END":
+                    in_obs = False
+                elif keyword == "OBS":
+                    in_obs = True
+                elif keyword == "PIN":
+                    pin = words[1]
+                    masters[macro]["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL"}
+                elif pin is not None and keyword in ("DIRECTION", "USE"):
+                    masters[macro]["pins"][pin][keyword.lower()] = words[1].rstrip(";")
+                elif pin is None and not in_obs and keyword == "CLASS":
+                    masters[macro]["class"] = words[1].rstrip(";")
+    if not masters:
+        raise InputError("no cell masters in the LEFs")
+    return masters
+
+
+def read_def(path):
+    """Units, components and net connections of a DEF, without the routing."""
+    try:
+        handle = open(path, errors="replace")
+    except OSError as error:
+        raise InputError(f"cannot read DEF {path}: {error.strerror}")
+    units = None
+    components = {}
+    nets = {}
+    complete = set()
+    section = None
+    statement = ""
+    net = None
+    connecting = False
+    with handle:
+        for line in handle:
+            stripped = line.strip()
+            if section is None:
+                words = stripped.split()
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(words[3])
+                elif words[:1] in (["COMPONENTS"], ["NETS"]):
+                    section = words[0]
+                elif words[:2] == ["END", "DESIGN"]:
+                    complete.add("END DESIGN")
+                continue
+            if stripped == "END " + section:
+                complete.add(section)
+                section = None
+                continue
+
+            if section == "COMPONENTS":
+                statement += " " + stripped
+                if not stripped.endswith(";"):
+                    continue
+                words = statement.split()
+                placed = PLACEMENT.search(statement)
+                statement = ""
+                if len(words) >= 3 and words[0] == "-":
+                    location = None
+                    if placed:
+                        location = (int(placed.group(1)), int(placed.group(2)), placed.group(3))
+                    components[words[1]] = (words[2], location)
+                continue
+
+            # Connections stand ahead of the first '+' outside parentheses
+            if net is None and stripped.startswith("-"):
+                tokens = CONNECTION.findall(stripped[1:])
+                net = tokens.pop(0)
+                nets[net] = []
+                connecting = True
+                depth = 0
+            elif connecting:
+                tokens = CONNECTION.findall(stripped)
+            else:
+                tokens = []
+            for token in tokens:
+                if token == "(":
+                    depth += 1
+                    names = []
+                elif token == ")":
+                    depth -= 1
+                    if len(names) >= 2:
+                        nets[net].append((names[0], names[1]))
+                elif depth == 0:
+                    connecting = False
+                    break
+                else:
+                    names.append(token)
+            if stripped.endswith(";"):
+                net = None
+                connecting = False
+
+    missing = [part for part in ("COMPONENTS", "NETS", "END DESIGN") if part not in complete]
+    if missing:
+        raise InputError(f"DEF {path} is cut short or lacks {', '.join(missing)}")
+    if not units:
+        raise InputError(f"DEF {path} gives no distance units")
+    return {"path": path, "units": units, "components": components, "nets": nets}
+
+
+# ----------------------------------------------------------------------
+# Tree tracing
+# ----------------------------------------------------------------------
+
+def signal_pins(master):
+    inputs = [name for name, pin in master["pins"].items()
+              if pin["direction"] == "INPUT" and pin["use"] in ("SIGNAL", "CLOCK")]
+    outputs = [name for name, pin in master["pins"].items()
+               if pin["direction"] == "OUTPUT" and pin["use"] in ("SIGNAL", "CLOCK")]
+    return inputs, outputs
+
+
+def classify(master_name, master, pin_name):
+    """Role of a cell pin that a clock net reaches, and the pin that continues the tree."""
+    pin = master["pins"][pin_name]
+    if master["class"] == "BLOCK":
+        return "macro", None
+    inputs, outputs = signal_pins(master)
+    if master_name.startswith(GATE_PREFIX) and pin["use"] == "CLOCK" and len(outputs) == 1:
+        return "gate", outputs[0]
+    if len(inputs) == 1 and len(outputs) == 1 and pin["use"] != "CLOCK":
+        return "buffer", outputs[0]
+    if pin["use"] == "CLOCK":
+        return ("latch" if master_name.startswith(LATCH_PREFIXES) else "register"), None
+    return "other", None
+
+
+def trace(design, masters, clocks):
+    components = design["components"]
+    nets = design["nets"]
+    units = design["units"]
+
+    net_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance != "PIN":
+                net_of[(instance, pin)] = net
+
+    problems = []
+    cells = {}
+    sinks = {}
+    queue = deque()
+    for clock in clocks:
+        roots = [net for net, connections in nets.items() if ("PIN", clock) in connections]
+        if not roots:
+            problems.append(f"clock port {clock} drives no net in {design['path']}")
+        queue.extend((clock, net) for net in roots)
+
+    seen = set()
+    while queue:
+        clock, net = queue.popleft()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in nets[net]:
+            if instance == "PIN":
+                if pin not in clocks:
+                    sinks[f"PIN/{pin}"] = {"net": net, "kind": "port", "cell": None, "clock": clock}
+                continue
+            if instance not in components:
+                problems.append(f"net {net} names instance {instance}, which is not a component")
+                continue
+            master_name, location = components[instance]
+            master = masters.get(master_name)
+            if master is None or pin not in master["pins"]:
+                problems.append(f"no LEF pin {master_name}/{pin} for instance {instance}")
+                continue
+            if master["pins"][pin]["direction"] == "OUTPUT":
+                continue
+            kind, output = classify(master_name, master, pin)
+            if output is None:
+                sinks[f"{instance}/{pin}"] = {"net": net, "kind": kind, "cell": (master_name, location),
+                                              "clock": clock}
+                continue
+            if location is None:
+                problems.append(f"tree cell {instance} is not placed")
+                location = (0, 0, "-")
+            driven = net_of.get((instance, output))
+            cells[instance] = {"master": master_name, "kind": kind,
+                               "x": location[0] / units, "y": location[1] / units,
+                               "orient": location[2], "input": net, "output": driven or "-", "clock": clock}
+            if driven:
+                queue.append((clock, driven))
+    return cells, sinks, problems
+
+
+# ----------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------
+
+def compare(base, revision):
+    base_cells, base_sinks = base
+    revision_cells, revision_sinks = revision
+    differences = []
+    for name in sorted(base_cells.keys() | revision_cells.keys()):
+        old = base_cells.get(name)
+        new = revision_cells.get(name)
+        if new is None:
+            differences.append(("removed", name, old["master"], ""))
+            continue
+        if old is None:
+            differences.append(("added", name, "", new["master"]))
+            continue
+        if old["master"] != new["master"]:
+            differences.append(("resized", name, old["master"], new["master"]))
+        if (old["x"], old["y"]) != (new["x"], new["y"]):
+            differences.append(("moved", name, f"({old['x']:.3f}, {old['y']:.3f})",
+                                f"({new['x']:.3f}, {new['y']:.3f})"))
+        if old["orient"] != new["orient"]:
+            differences.append(("turned", name, old["orient"], new["orient"]))
+        if old["input"] != new["input"]:
+            differences.append(("input net", name, old["input"], new["input"]))
+    for pin in sorted(base_sinks.keys() | revision_sinks.keys()):
+        old = base_sinks.get(pin)
+        new = revision_sinks.get(pin)
+        if new is None:
+            differences.append(("sink removed", pin, old["net"], ""))
+        elif old is None:
+            differences.append(("sink added", pin, "", new["net"]))
+        elif old["net"] != new["net"]:
+            differences.append(("sink net", pin, old["net"], new["net"]))
+    return differences
+
+
+def moved_sink_cells(base_sinks, revision_sinks):
+    count = 0
+    for pin in base_sinks.keys() & revision_sinks.keys():
+        old = base_sinks[pin]["cell"]
+        new = revision_sinks[pin]["cell"]
+        if old is not None and old != new:
+            count += 1
+    return count
+
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+def rule(title):
+    return ["", "-" * 70, title, "-" * 70]
+
+
+def count_table(trees, clocks):
+    groups = (("tree cells", 0, "cells", ("gate", "buffer")),
+              ("sinks", 1, "pins", ("register", "latch", "macro", "port", "other")))
+    lines = [f"{'':<22} {'base':>8} {'revision':>9}"]
+    for label, index, unit, kinds in groups:
+        rows = [(label, None, None)]
+        rows += [(f"  on {clock}", "clock", clock) for clock in clocks]
+        rows += [(f"  {kind} {unit}", "kind", kind) for kind in kinds]
+        for name, field, value in rows:
+            counts = [sum(1 for item in trees[side][index].values() if field is None or item[field] == value)
+                      for side in ("base", "revision")]
+            lines.append(f"{name:<22} {counts[0]:>8} {counts[1]:>9}")
+    return lines
+
+
+def tree_listing(label, cells, sinks):
+    lines = rule(f"{label} tree cells")
+    lines.append(f"{'cell':<40} {'master':<24} {'x':>10} {'y':>10} {'orient':<6} "
+                 f"{'input net':<28} output net")
+    for name in sorted(cells):
+        cell = cells[name]
+        lines.append(f"{name:<40} {cell['master']:<24} {cell['x']:>10.3f} {cell['y']:>10.3f} "
+                     f"{cell['orient']:<6} {cell['input']:<28} {cell['output']}")
+    lines += rule(f"{label} sinks")
+    lines.append(f"{'pin':<56} {'kind':<9} net")
+    for pin in sorted(sinks):
+        lines.append(f"{pin:<56} {sinks[pin]['kind']:<9} {sinks[pin]['net']}")
+    return lines
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description="Compare the clock trees of a base and a revision DEF.")
+    parser.add_argument("--base", required=True, help="base DEF")
+    parser.add_argument("--revision", required=True, help="revision DEF")
+    parser.add_argument("--lef", action="append", required=True, help="cell or block LEF, repeated")
+    parser.add_argument("--clock", action="append", required=True, help="clock port, repeated")
+    parser.add_argument("--report", help="full report with both trees listed")
+    return parser.parse_args()
+
+
+def main():
+    args = parse_args()
+
+    try:
+        masters = read_lefs(args.lef)
+        designs = {"base": read_def(args.base), "revision": read_def(args.revision)}
+    except InputError as error:
+        print(f"FAIL  no comparison: {error}")
+        return 1
+
+    trees = {}
+    problems = []
+    for label, design in designs.items():
+        cells, sinks, found = trace(design, masters, args.clock)
+        trees[label] = (cells, sinks)
+        problems += found
+
+    differences = compare(trees["base"], trees["revision"])
+    cell_count = len(trees["base"][0].keys() | trees["revision"][0].keys())
+    sink_count = len(trees["base"][1].keys() | trees["revision"][1].keys())
+    compared = f"{cell_count} tree cells and {sink_count} sinks compared"
+    treeless = [label for label, (cells, sinks) in trees.items() if not cells or not sinks]
+
+    # Summary
+    summary = [f"base      {args.base}",
+               f"revision  {args.revision}",
+               f"clocks    {' '.join(args.clock)}",
+               ""]
+    summary += count_table(trees, args.clock)
+    moved_sinks = moved_sink_cells(trees["base"][1], trees["revision"][1])
+    summary.append(f"sink cells moved or resized: {moved_sinks} (not compared)")
+
+    # Differences and problems
+    listing = []
+    if differences:
+        listing += rule("Differences")
+        listing.append(f"{'change':<13} {'cell or pin':<56} {'base':<28} revision")
+        for change, name, old, new in differences:
+            listing.append(f"{change:<13} {name:<56} {old:<28} {new}")
+    if problems:
+        listing += rule("Problems")
+        listing += problems
+
+    noun = "difference" if len(differences) == 1 else "differences"
+    if treeless:
+        verdict = f"FAIL  clock tree not found in the {' and '.join(treeless)} DEF, {compared}"
+    elif problems:
+        verdict = (f"FAIL  clock tree not fully traced, {len(problems)} problems, "
+                   f"{len(differences)} {noun}, {compared}")
+    elif differences:
+        verdict = f"FAIL  clock tree differs, {len(differences)} {noun} in {compared}"
+    else:
+        verdict = f"PASS  clock tree identical, {compared}"
+
+    print("\n".join(summary + listing[:LIST_LIMIT]))
+    if len(listing) > LIST_LIMIT:
+        print(f"... {len(listing) - LIST_LIMIT} more lines in the report")
+    print("\n" + verdict)
+
+    if args.report:
+        body = summary + listing
+        for label in trees:
+            body += tree_listing(label.capitalize(), *trees[label])
+        with open(args.report, "w") as report:
+            report.write("\n".join(body + ["", verdict]) + "\n")
+    return 1 if verdict.startswith("FAIL") else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
