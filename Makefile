@@ -192,6 +192,7 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/genk_tds/top.mk
+include eco/eco.mk
 include tools/checks.mk
 
 # ----------------------------------------------------------------------
@@ -212,3 +213,6 @@ picture:
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/readme_picture.tcl
 
 include scripts/signoff.mk
+include eco/checks.mk
+include tools/equiv_revision.mk
+include scripts/handoff.mk

@@ -19,7 +19,7 @@ VERTICAL_PIN_LAYERS = {"M5", "M7"}
 SIGNAL_LAYERS = ("M2", "M7")
 POWER_ONLY_LAYERS = {"M8", "M9"}
 
-WEST_PORTS = ("emit_", "reg_", "clk", "rst_n", "scan_in", "scan_en", "test_mode")
+WEST_PORTS = ("reg_", "clk", "rst_n", "scan_in", "scan_en", "test_mode")
 
 
 def statements(path, section):
@@ -107,6 +107,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--emit-edge", choices=("west", "east"), default="west",
+                        help="edge of the emitter command bus: west in the base, east in the revision")
     args = parser.parse_args()
 
     faults = []
@@ -183,6 +185,8 @@ def main():
             side, layers = "north", VERTICAL_PIN_LAYERS
         elif name.startswith("scan_out"):
             side, layers = "east", HORIZONTAL_PIN_LAYERS
+        elif name.startswith("emit_"):
+            side, layers = args.emit_edge, HORIZONTAL_PIN_LAYERS
         elif name.startswith(WEST_PORTS):
             side, layers = "west", HORIZONTAL_PIN_LAYERS
         else:

@@ -7,7 +7,7 @@
 STA            ?= sta
 SIGNOFF        ?= signoff
 FLAT_BUILD     ?= build/flat
-FLAT_SDC        = constraints/genk_tds.sdc
+FLAT_SDC       ?= constraints/genk_tds.sdc
 FLAT_MODES      = func shift
 FLAT_CORNERS    = SS FF
 FLAT_SESSIONS   = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
@@ -23,11 +23,16 @@ FLAT_SESSIONS   = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 FLAT_SOURCE    ?= flow
 SIGNOFF_OUT     = build/signoff
 
+# Sign-off runs that FLAT_SOURCE=signoff reads: the base's by default, the
+# revision's with genk_strip_eco and genk_tds_eco
+FLAT_STRIP_RUN ?= genk_strip
+FLAT_TOP_RUN   ?= genk_tds
+
 ifeq ($(FLAT_SOURCE),signoff)
-FLAT_STRIP_NETLIST = $(SIGNOFF_OUT)/genk_strip/layout/final.v
-FLAT_TOP_NETLIST   = $(SIGNOFF_OUT)/genk_tds/layout/final.v
-flat_strip_spef    = $(SIGNOFF_OUT)/genk_strip/parasitics/$(1).spef
-flat_top_spef      = $(SIGNOFF_OUT)/genk_tds/parasitics/$(1).spef
+FLAT_STRIP_NETLIST = $(SIGNOFF_OUT)/$(FLAT_STRIP_RUN)/layout/final.v
+FLAT_TOP_NETLIST   = $(SIGNOFF_OUT)/$(FLAT_TOP_RUN)/layout/final.v
+flat_strip_spef    = $(SIGNOFF_OUT)/$(FLAT_STRIP_RUN)/parasitics/$(1).spef
+flat_top_spef      = $(SIGNOFF_OUT)/$(FLAT_TOP_RUN)/parasitics/$(1).spef
 FLAT_TOP_CLOCK     = propagated
 else ifeq ($(FLAT_SOURCE),flow)
 FLAT_STRIP_NETLIST = build/genk_strip/final.v
@@ -117,13 +122,20 @@ check-clocks: $(FLAT_BUILD)/func_SS/clock_arrivals.tsv scripts/check_clock_budge
 # ----------------------------------------------------------------------
 
 # Every step runs, whatever the one before it gave, and the target fails
-# at the end if any step failed
+# at the end if any step failed. The base comes first, then the revision
+# on its routed databases.
 SIGNOFF_STEPS   = $(SIGNOFF_OUT)/steps
 
 # RELEASE=1 holds both levels to the release bars, and RECORD=1 writes
 # each level's figures to runs/signoff.csv, to be committed after a change
 # that moves them
 SIGNOFF_FLAGS   = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+
+STRIP_ECO_FINAL = $(STRIP_ECO_BUILD)/final.v
+TOP_ECO_FINAL   = $(TOP_ECO_BUILD)/final.v
+ECO_CHECKS      = build/checks_eco
+ECO_FLAT        = FLAT_SOURCE=signoff FLAT_BUILD=build/flat_eco FLAT_SDC=$(TOP_ECO_SDC) \
+                  FLAT_STRIP_RUN=genk_strip_eco FLAT_TOP_RUN=genk_tds_eco
 
 define signoff_step
 	@start=$$(date +%s); \
@@ -155,6 +167,32 @@ signoff:
 	$(call signoff_step,bumps_top,$(MAKE) check-bumps-top)
 	$(call signoff_step,slvt_strip,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_FINAL))
 	$(call signoff_step,slvt_top,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_FINAL))
+
+	$(call signoff_step,build_strip_eco,$(MAKE) eco-strip views-strip-eco)
+	$(call signoff_step,build_top_eco,$(MAKE) eco-top views-top-eco)
+
+	$(call signoff_step,signoff_strip_eco,$(SIGNOFF) run signoff/genk_strip_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_strip_eco)
+	$(call signoff_step,signoff_top_eco,$(SIGNOFF) run signoff/genk_tds_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_tds_eco)
+
+	$(call signoff_step,flat_timing_eco,$(MAKE) -k -j2 flat-timing $(ECO_FLAT))
+	$(call signoff_step,clocks_eco,$(MAKE) check-clocks $(ECO_FLAT))
+
+	$(call signoff_step,reset_x_eco,$(MAKE) check-reset-x NETLIST="$(TOP_ECO_FINAL) $(STRIP_ECO_FINAL)" CHECKS_BUILD=$(ECO_CHECKS))
+	$(call signoff_step,scan_strip_eco,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_ECO_FINAL) CHECKS_BUILD=$(ECO_CHECKS))
+	$(call signoff_step,scan_top_eco,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_ECO_FINAL) TOP_NETLIST=$(TOP_ECO_FINAL) CHECKS_BUILD=$(ECO_CHECKS))
+
+	$(call signoff_step,floorplan_strip_eco,$(PYTHON) scripts/check_floorplan.py --def $(STRIP_ECO_BUILD)/final.def --config $(STRIP_CONFIG) $(addprefix --lef ,$(STRIP_LEFS)))
+	$(call signoff_step,floorplan_top_eco,$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_ECO_BUILD)/final.def --config $(TOP_CONFIG) --lef $(TOP_VIEWS)/genk_strip.lef --emit-edge east)
+	$(call signoff_step,bumps_top_eco,$(call bump_sources,$(TOP_ECO_BUILD)/final.def,$(TOP_ECO_BUILD)/bumps.toml) && diff -u $(TOP_BUMPS) $(TOP_ECO_BUILD)/bumps.toml)
+	$(call signoff_step,slvt_strip_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_ECO_FINAL))
+	$(call signoff_step,slvt_top_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_ECO_FINAL))
+
+	$(call signoff_step,clock_tree_strip,$(MAKE) check-clock-tree-strip)
+	$(call signoff_step,clock_tree_top,$(MAKE) check-clock-tree-top)
+	$(call signoff_step,cells_strip,$(MAKE) count-cells-strip)
+	$(call signoff_step,cells_top,$(MAKE) count-cells-top)
+	$(call signoff_step,equiv_strip_eco,$(MAKE) equiv-revision-strip)
+	$(call signoff_step,equiv_top_eco,$(MAKE) equiv-revision-top)
 
 	@echo
 	@echo "Sign-off steps"

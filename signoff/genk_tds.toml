@@ -3,8 +3,7 @@
 # ----------------------------------------------------------------------
 
 # The bump list is written by make bumps-top from the routed top
-include = ["signoff/genk_tds.limits.toml", "signoff/genk_tds.bumps.toml"]
-design = "designs/genk_tds.json"
+include = ["signoff/genk_tds.limits.toml", "signoff/genk_tds.bumps.toml", "signoff/genk_tds.common.toml"]
 
 # Partition views: the routed partition's by default; the early check in
 # continuous integration points this at the views of the placed partition.
@@ -29,20 +28,7 @@ name = "shift"
 sdc  = ["constraints/genk_tds.sdc"]
 
 # ----------------------------------------------------------------------
-# Ports beyond the specification's budgets
-# ----------------------------------------------------------------------
-
-# Scan, test and any port in shift: the top's own budgets, at least 20% of
-# the period outside the block
-[[timing.port]]
-name      = "*"
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 3
-input_ns  = [0.0, 0.2]
-output_ns = [0.0, 0.2]
-
-# ----------------------------------------------------------------------
-# Partition and memories
+# Partition
 # ----------------------------------------------------------------------
 
 [[macro]]
@@ -50,62 +36,3 @@ name = "genk_strip"
 lef  = "$strip_views/genk_strip.lef"
 gds  = "build/genk_strip/final.gds"
 lib  = { slow = "$strip_views/genk_strip_slow.lib", fast = "$strip_views/genk_strip_fast.lib", typical = "$strip_views/genk_strip_typical.lib" }
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["sim/models/fakeregfile_128x64.v"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["sim/models/fakeram7_256x32.v"]
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-# The partitions' scan_in pins are tied low in the RTL and driven by the
-# top's chains in the layout. The partition's own sign-off proves that its
-# outputs and registers do not depend on scan_in while scan_en is 0.
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0, "genk_strip/scan_in" = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops and chains are inserted after the floorplan, and the chains reach the partitions' scan_in pins"
-
-# ----------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
-reason = "asynchronous resets, asserted at once and released through synchronizers"
-
-# Register port: a four-phase handshake between reg_clk and clk
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_port.request", "u_reg_block.acknowledge"]
-reason = "request and acknowledge levels of the four-phase register handshake, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
-to     = ["u_reg_block.command_write", "u_reg_block.command_addr", "u_reg_block.command_wdata"]
-reason = "held request, stable while the request level is high; captured through the clock gate that the synchronized request opens"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_block.read_data"]
-to     = ["u_reg_port.reg_rdata"]
-reason = "read data held while the acknowledge level is high; captured through the clock gate that the synchronized acknowledge opens"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches that end each partition chain and follow the reg_clk head of chain 0"
-
-[[allow]]
-what   = "unread_input"
-names  = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register field takes write data above bit 26, and writes to bits outside the fields have no effect"

@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------
+# genk_strip.common.toml       Partition sign-off shared by both revisions
+# ----------------------------------------------------------------------
+
+design = "designs/genk_strip.json"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/genk_strip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/genk_strip.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Ports beyond the pixel and converter budgets, which each revision gives
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name     = ["ctl_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name      = ["load_*", "stat_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.667]
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after the floorplan"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches that end each partition chain and follow the reg_clk head of chain 0"
+
+# ----------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------
+
+# Short reports and partition resets are judged at the partition's own
+# ports, where the top's bench cannot see them.
+[[extra_bench]]
+top      = "genk_strip_tb"
+files    = ["tb/genk_tb_pkg.sv", "tb/genk_strip_tb.sv"]
+plusargs = ["+test=shorts", "+test=resets"]
