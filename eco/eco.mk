@@ -23,8 +23,10 @@ views-top-eco: $(TOP_ECO_BUILD)/views/genk_tds.lef
 
 # The partition's budgets of the base already hold the revision's, so its
 # routed database passes into the revision unchanged. The stage times it
-# against the revision's budgets first and stops if a port path fails.
-STRIP_ECO_FILES = final.def final.gds final.v final.spef final.sdc
+# against the revision's budgets, stops if a port path fails, and writes
+# the revision's DEF from the base database. GDS, netlist, parasitics and
+# views are the base's, since the layout is the same.
+STRIP_ECO_FILES = final.gds final.v final.spef final.sdc
 
 $(STRIP_ECO_STAMPS)/eco: $(STRIP_BUILD)/final.gds $(STRIP_VIEWS)/genk_strip.lef $(STRIP_SDC) \
                          eco/genk_strip/budgets.tcl eco/eco.mk
@@ -38,7 +40,8 @@ $(STRIP_ECO_BUILD)/final.gds: $(STRIP_ECO_STAMPS)/eco
 	  > $(STRIP_ECO_BUILD)/orfs/results/asap7/genk_strip/base/6_base.sdc
 	$(FLOW_STRIP) WORK_HOME=$(abspath $(STRIP_ECO_BUILD))/orfs CORNERS='slow fast' \
 	  run RUN_SCRIPT=$(abspath eco/genk_strip/budgets.tcl) RUN_LOG_NAME_STEM=6_eco_budgets \
-	  BASE_SPEF=$(abspath $(STRIP_BUILD))/final.spef ECO_REPORT=$(abspath $(STRIP_ECO_BUILD))/budgets.rpt
+	  BASE_SPEF=$(abspath $(STRIP_BUILD))/final.spef ECO_REPORT=$(abspath $(STRIP_ECO_BUILD))/budgets.rpt \
+	  ECO_DEF=$(abspath $(STRIP_ECO_BUILD))/final.def
 	for file in $(STRIP_ECO_FILES); do cp $(STRIP_BUILD)/$$file $(STRIP_ECO_BUILD)/$$file; done
 	cp -r $(STRIP_BUILD)/views $(STRIP_ECO_BUILD)/views
 
@@ -75,9 +78,12 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_STAMPS)/eco
 	  ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) ECO_SEGMENT_LENGTH=$(ECO_SEGMENT_LENGTH)
 	$(FLOW_TOP_ECO) run RUN_SCRIPT=$(abspath flow/common/check_route.tcl) RUN_LOG_NAME_STEM=check_route
 
-# Extraction, the final database, and its GDS with the partition merged
+# Extraction, the final database, and its GDS with the partition merged.
+# The two run in calls of their own, since under make -j the GDS merge
+# could start before the final DEF is written.
 $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_RESULTS)/5_route.odb
-	$(FLOW_TOP_ECO) do-finish do-gds
+	$(FLOW_TOP_ECO) do-finish
+	$(FLOW_TOP_ECO) do-gds
 	$(FLOW_TOP_ECO) run RUN_SCRIPT=$(abspath flow/common/report_stage.tcl) \
 	  RUN_LOG_NAME_STEM=report_final REPORT_STAGE=6_final REPORT_PARASITICS=spef
 	for file in def v spef sdc; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_ECO_BUILD)/final.$$file; done

@@ -133,4 +133,18 @@ foreach {check delay} $checks {
 }
 close $summary
 
+# Worst setup path of each budgeted port group, as the neighbouring blocks
+# see it
+if {$mode eq "func" && [dict exists $checks setup]} {
+  set ports_report $reports/ports.rpt
+  close [open $ports_report w]
+  foreach {group direction} {pix_* from cnv_* to emit_* to} {
+    set ports [get_ports -quiet $group]
+    if {[llength $ports]} {
+      report_checks -$direction $ports -path_delay max -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 >> $ports_report
+    }
+  }
+}
+
 puts "handoff_timing: $level $mode $corner done"

@@ -134,6 +134,10 @@ SIGNOFF_FLAGS   = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECOR
 STRIP_ECO_FINAL = $(STRIP_ECO_BUILD)/final.v
 TOP_ECO_FINAL   = $(TOP_ECO_BUILD)/final.v
 ECO_CHECKS      = build/checks_eco
+# The locked limits' port budgets bind ahead of any in the revision's
+# sign-off configuration, so the revision's written constraints are held
+# to its budgets here.
+ECO_BUDGETS     = --budget 'pix_*:input:556' --budget 'cnv_*:output:611' --budget 'emit_*:output:556'
 ECO_FLAT        = FLAT_SOURCE=signoff FLAT_BUILD=build/flat_eco FLAT_SDC=$(TOP_ECO_SDC) \
                   FLAT_STRIP_RUN=genk_strip_eco FLAT_TOP_RUN=genk_tds_eco
 
@@ -168,6 +172,8 @@ signoff:
 	$(call signoff_step,slvt_strip,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_FINAL))
 	$(call signoff_step,slvt_top,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_FINAL))
 
+	# The partition's revision is the base layout, which its frozen table
+	# holds to the base, so its floorplan is checked once, in the base.
 	$(call signoff_step,build_strip_eco,$(MAKE) eco-strip views-strip-eco)
 	$(call signoff_step,build_top_eco,$(MAKE) eco-top views-top-eco)
 
@@ -181,7 +187,7 @@ signoff:
 	$(call signoff_step,scan_strip_eco,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_ECO_FINAL) CHECKS_BUILD=$(ECO_CHECKS))
 	$(call signoff_step,scan_top_eco,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_ECO_FINAL) TOP_NETLIST=$(TOP_ECO_FINAL) CHECKS_BUILD=$(ECO_CHECKS))
 
-	$(call signoff_step,floorplan_strip_eco,$(PYTHON) scripts/check_floorplan.py --def $(STRIP_ECO_BUILD)/final.def --config $(STRIP_CONFIG) $(addprefix --lef ,$(STRIP_LEFS)))
+	$(call signoff_step,budgets_top_eco,$(PYTHON) scripts/check_port_budgets.py --sdc $(TOP_ECO_BUILD)/final.sdc $(ECO_BUDGETS))
 	$(call signoff_step,floorplan_top_eco,$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_ECO_BUILD)/final.def --config $(TOP_CONFIG) --lef $(TOP_VIEWS)/genk_strip.lef --emit-edge east)
 	$(call signoff_step,bumps_top_eco,$(call bump_sources,$(TOP_ECO_BUILD)/final.def,$(TOP_ECO_BUILD)/bumps.toml) && diff -u $(TOP_BUMPS) $(TOP_ECO_BUILD)/bumps.toml)
 	$(call signoff_step,slvt_strip_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_ECO_FINAL))

@@ -2,7 +2,10 @@
 # genk_tds_eco.toml            Sign-off configuration, top revision
 # ----------------------------------------------------------------------
 
-include = ["signoff/genk_tds.limits.toml", "signoff/genk_tds.bumps.toml", "signoff/genk_tds.common.toml"]
+# The revised budgets are read first, although the locked limits' base
+# budgets still bind for the same ports
+include = ["signoff/genk_tds_eco.budgets.toml", "signoff/genk_tds.limits.toml",
+           "signoff/genk_tds.bumps.toml", "signoff/genk_tds.common.toml"]
 
 [vars]
 strip_views = "build/genk_strip_eco/views"
@@ -24,27 +27,6 @@ sdc  = ["$top_sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["$top_sdc"]
-
-# ----------------------------------------------------------------------
-# Revised port budgets
-# ----------------------------------------------------------------------
-
-# Pixel readout and converter bank behind longer repeater chains, and the
-# emitter command bus at the east edge
-[[timing.port]]
-name     = ["pix_*"]
-modes    = ["func"]
-input_ns = [0.0, 0.556]
-
-[[timing.port]]
-name      = ["cnv_*"]
-modes     = ["func"]
-output_ns = [0.0, 0.611]
-
-[[timing.port]]
-name      = ["emit_*"]
-modes     = ["func"]
-output_ns = [0.0, 0.556]
 
 # ----------------------------------------------------------------------
 # Partition

@@ -37,3 +37,7 @@ close $report
 if {$failing} {
   utl::error FLW 960 "Port paths fail the revision's budgets; the partition needs its own ECO."
 }
+
+# The revision's own database: the base's layout, written anew from the
+# routed base database by this stage
+write_def $::env(ECO_DEF)
