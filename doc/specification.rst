@@ -543,25 +543,177 @@ without new cells.
 The port registers sit at the partition's south and north edges, so these
 paths have far more slack than the reserve.
 
-7. Revision provisions
-======================
+7. Revision
+===========
 
-The revision is planned into the base design.
+The next stepping moves the pixel readout and the converter bank behind
+longer repeater chains and puts the emitter driver on the east side of the
+package. Both revisions are delivered. The revision is built as an ECO on
+the routed base databases with the clock tree frozen, and the base stays
+buildable as it is.
 
-* The ``emit_cmd`` registers stand at the north-west corner of the west
-  region, balanced to the mean arrival. For the east edge, the 32 bits cross
-  the die on M6 through repeaters placed in the north band, about 380 um.
-  Clock-to-output (90 ps) plus the repeated wire (about 0.45 ps/um, 170 ps),
-  with the 5% derate on it and on the launch clock, is estimated at 300 ps
-  against 1,111 - 556 - 33 = 522 ps.
-* Before the base tree is frozen, a trial timing run of the base database
-  with the ``emit_cmd`` pins moved to the east edge confirms that path.
-* The clock tree, its cells and their places are frozen. No register moves,
-  so no sink moves.
-* Cells added or moved are counted against 3% of that level's own standard
-  cells in the routed base database. The count leaves out tap and filler
-  cells, and at the top it leaves out the partitions, which are macros there.
-  The routed base gives 13,733 cells in a partition and 31,771 at the top
-  (runs 008 and 010 in ``runs/``), so the allowance is 411 cells in a
-  partition and 953 at the top, rounded down. A cell counts once whether it is added,
-  removed, resized or moved.
+7.1 Budgets
+-----------
+
+The revision's top budgets are given in the table below. The partition's
+budgets follow from them as in section 6, with the top's share of 56 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base, top
+     - Revision, top
+     - Revision, partition
+     - Partition constraints
+   * - ``pix_*`` inputs
+     - 444 ps
+     - 556 ps
+     - 612 ps
+     - 620 ps
+   * - ``cnv_*`` outputs
+     - 500 ps
+     - 611 ps
+     - 667 ps
+     - 676 ps
+   * - ``emit_*`` outputs
+     - 556 ps, west edge
+     - 556 ps, east edge
+     - 
+     - 
+
+The partition's constraints were written with the reserve of section 6, so
+their 620 ps and 676 ps already hold the revision's 612 ps and 667 ps, and
+the partition's routed database passes into the revision unchanged. Its
+revision stage times the base database against those constraints and stops
+if a port path fails. The top's revision constraints keep every base
+constraint and set the two new budgets on ``pix_*`` and ``cnv_*``.
+
+7.2 Frozen parts
+----------------
+
+The following stay as in the routed base database:
+
+* the RTL, frozen at commit ``c5135ef``, and the base's scripts, constraints
+  and make targets,
+* the clock tree, with its cells, their masters, places and orientations,
+  and every sink on the same tree net,
+* the outlines of both levels, and every pin of both levels except the 32
+  ``emit_cmd`` pins of the top,
+* the 32 ``emit_cmd`` registers at the north-west corner of the west region,
+  and every other cell of the base, which is neither moved, resized nor
+  removed,
+* the partition as a whole.
+
+7.3 Emitter bus at the east edge
+--------------------------------
+
+Each ``emit_cmd`` pin moves from the west edge to the east edge on the same
+M4 track, so the order is unchanged: ``emit_cmd[0]`` at y = 347.100 um,
+then every 0.384 um down to ``emit_cmd[31]`` at y = 335.196 um, above
+``scan_out[7]`` at 334.908 um. The bus leaves each bit's port buffer at the
+north-west corner and runs east along the north band, about 290 um from
+the west end of the band to the pin.
+
+The repeaters are chosen from the wire's resistance and capacitance and the
+buffers' slow-corner LVT tables. M6 has 11.9 ohm and 0.176 fF per um and M4
+20.3 ohm and 0.189 fF per um. Each stage is taken as the buffer's table
+delay at its wire and next input load plus the distributed wire delay
+(0.38 rcL\ :sup:`2` + 0.69 rL C\ :sub:`in`), and its output slew as the
+table's slew combined with 2.2 times the wire delay. The figures for the
+290 um bus are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Segments
+     - Delay on M6
+     - Slew on M6
+     - Delay on M4
+     - Slew on M4
+   * - ``BUFx6f``
+     - 1
+     - 134 ps
+     - 187 ps
+     - 195 ps
+     - 303 ps
+   * - ``BUFx6f``
+     - 2
+     - 120 ps
+     - 69 ps
+     - 154 ps
+     - 95 ps
+   * - ``BUFx6f``
+     - 3
+     - 129 ps
+     - 44 ps
+     - 153 ps
+     - 54 ps
+   * - ``BUFx12f``
+     - 2
+     - 102 ps
+     - 55 ps
+     - 136 ps
+     - 86 ps
+   * - ``BUFx4f``
+     - 2
+     - 143 ps
+     - 90 ps
+     - 178 ps
+     - 113 ps
+
+Two ``BUFx6f_ASAP7_75t_L`` repeaters a bit split the bus into two segments
+of 145 um, the last ending at the pin. One segment leaves the slew near or
+above the limit of 250 ps, and a third segment only adds delay. The
+stronger ``BUFx12f`` would gain 18 ps for 1.8 times the area and twice the
+input load on the port buffer, and the path has far more slack than that
+(+321.5 ps at the west edge in the base, +204.2 ps with the repeaters after
+extraction, run 011). The repeaters stand at
+x = 32.2 um and x = 177.2 um, in the band row of their bit, counted from
+the north. The ECO script finds the rows and a free gap in each by query,
+so no base cell moves, and the router then chooses M6 for the long
+segments. The bus is repaired only if it still fails setup, slew or
+capacitance on global routes, and the script stops rather than repair the
+rest of the top.
+
+The routed revision is shown below (``make picture``). The bus pins stand
+at the north end of the east edge, and the bus runs along the north band.
+
+.. image:: images/genk_tds_eco.png
+   :alt: Routed genk_tds revision, emit_cmd pins at the north end of the east edge
+
+7.4 Cell count
+--------------
+
+Cells added or moved are counted against 3% of that level's own standard
+cells in the routed base database. The count leaves out tap and filler
+cells, and at the top it leaves out the partitions, which are macros there.
+The routed base gives 13,733 cells in a partition and 31,771 at the top
+(runs 008 and 010 in ``runs/``), so the allowance is 411 cells in a
+partition and 953 at the top, rounded down. A cell counts once whether it is
+added, removed, resized or moved. The revision adds 64 repeaters at the top
+and changes nothing in the partition (run 011).
+
+7.5 Build and sign-off
+----------------------
+
+``make eco-strip eco-top`` builds the revision from the routed base
+databases into ``build/genk_strip_eco`` and ``build/genk_tds_eco``. The top's
+stage moves the pins, places and wires the repeaters inside one incremental
+global route, routes the touched nets in detail, fills the rows again and
+writes its own routed database, from which the flow's final stage extracts
+the wires and merges the GDS. A change of the RTL or of a test would be a
+patch in ``eco/`` applied by make to a copy. None is needed.
+
+Each revision has its own sign-off configuration with the same limits, its
+own port budgets and a frozen table against the base's routed DEF:
+``genk_strip_eco`` keeps the netlist, placement, clock tree, pins and
+layers, and ``genk_tds_eco`` keeps the ports, clock tree, logic, placement,
+pins, pin order and outline, with the ``emit_cmd`` pins alone excepted.
+The project's own checks of the revision compare the clock trees cell by
+cell and sink by sink (``make check-clock-tree-strip check-clock-tree-top``),
+count the changed cells against 3% (``make count-cells-strip
+count-cells-top``) and prove each revised netlist equal to the base's final
+netlist (``make equiv-revision-strip equiv-revision-top``). ``make signoff``
+runs both revisions.

@@ -151,3 +151,23 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,733 / 31,771
      - 1,962 / 4,200
+   * - ``011-revision``
+     - ``genk_strip_eco``
+     - whole sign-off, SIGNOFF PASS, layout of the base
+     - +56.6
+     - 0
+     - +8.5 (FF)
+     - 1 track
+     - 0
+     - 13,733
+     - 1,962
+   * - ``011-revision``
+     - ``genk_tds_eco``
+     - ECO stage and whole sign-off, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +10.7 (FF)
+     - 1 track
+     - 0
+     - 31,835
+     - 4,209

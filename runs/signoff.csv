@@ -15,6 +15,22 @@ genk_strip,setup_slack_ns,0.056565
 genk_strip,synth_cells,10177
 genk_strip,timed_endpoints,10570
 genk_strip,wire_length_um,122435
+genk_strip_eco,bench_ambient_to_fire_cycles,22
+genk_strip_eco,bench_conversion_interval_cycles,20
+genk_strip_eco,bench_event_latency_cycles,5
+genk_strip_eco,bench_events_per_cycle,4
+genk_strip_eco,cell_area_um2,1962.06
+genk_strip_eco,core_area_um2,8195.71
+genk_strip_eco,die_area_um2,8398.08
+genk_strip_eco,excepted_endpoints,0
+genk_strip_eco,exceptions,2
+genk_strip_eco,hold_slack_ns,0.008489
+genk_strip_eco,period_ns,1.111
+genk_strip_eco,power_mw,42.3796
+genk_strip_eco,setup_slack_ns,0.056565
+genk_strip_eco,synth_cells,10177
+genk_strip_eco,timed_endpoints,10570
+genk_strip_eco,wire_length_um,122435
 genk_tds,bench_ambient_to_fire_cycles,22
 genk_tds,bench_conversion_interval_cycles,20
 genk_tds,bench_event_latency_cycles,5
@@ -32,3 +48,20 @@ genk_tds,setup_slack_ns,0.027238
 genk_tds,synth_cells,17210
 genk_tds,timed_endpoints,24464
 genk_tds,wire_length_um,406663
+genk_tds_eco,bench_ambient_to_fire_cycles,22
+genk_tds_eco,bench_conversion_interval_cycles,20
+genk_tds_eco,bench_event_latency_cycles,5
+genk_tds_eco,bench_events_per_cycle,4
+genk_tds_eco,cell_area_um2,4209.29
+genk_tds_eco,core_area_um2,111044
+genk_tds_eco,die_area_um2,112490
+genk_tds_eco,excepted_endpoints,208
+genk_tds_eco,exceptions,12
+genk_tds_eco,hold_slack_ns,0.010662
+genk_tds_eco,max_delays_ns,11.111
+genk_tds_eco,period_ns,1.111
+genk_tds_eco,power_mw,340.435
+genk_tds_eco,setup_slack_ns,0.027177
+genk_tds_eco,synth_cells,17210
+genk_tds_eco,timed_endpoints,24464
+genk_tds_eco,wire_length_um,416193

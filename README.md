@@ -18,23 +18,40 @@ The picture is made by `make picture` from the latest layout of the top.
 
 ## Status
 
-The base design is signed off. Both levels were rebuilt after the
-global-route work of `runs/008-global-route.rst`, and `make signoff`, run
-in a clean clone, gave SIGNOFF PASS at both levels with every own check
-passing (`runs/010-rebuilt-signoff.rst`): flat timing, the clock budgets,
+Release 1.0 hands over two revisions of the design. The base revision has
+the requirement's budgets and the emitter command bus on the west edge. The
+revision (ECO) raises the pixel readout budget to 556 ps and the converter
+budget to 611 ps and moves the emitter command bus to the east edge. It is
+built on the routed base databases with the clock tree frozen
+(`doc/specification.rst`, section 7), and `make handoff` builds the views of
+both (`doc/handoff.rst`).
+
+| Revision | Level | Sign-off | Run |
+|---|---|---|---|
+| base | `genk_strip` | SIGNOFF PASS, 29 passed | `runs/010-rebuilt-signoff.rst` |
+| base | `genk_tds` | SIGNOFF PASS, 30 passed | `runs/010-rebuilt-signoff.rst` |
+| revision | `genk_strip_eco` | SIGNOFF PASS, 29 passed | `runs/011-revision.rst` |
+| revision | `genk_tds_eco` | SIGNOFF PASS, 30 passed | `runs/011-revision.rst` |
+
+Every own check passes on both revisions: flat timing, the clock budgets,
 scan shift, the four-state reset check, the floorplans, the SLVT share and
-the bump list. The design is not released: the partition fails the release
-bar on mutants (`runs/009-partition-mutants.rst`). The revision (ECO) is not
-started; it is listed in `signoff/pending`.
+the bump list, and for the revision the clock tree comparison, the cell
+count against 3%, the equivalence with the base's final netlists and its
+written port budgets. Neither revision is signed off at the release bars:
+at a release the partition is judged by the top's testbench alone, which
+catches 23 of its 30 mutants against a bar of 26
+(`runs/009-partition-mutants.rst`), so the top's levels check cannot pass a
+release either.
 
 The RTL is frozen at commit `c5135ef`, and a later RTL change needs a reason
-from a sign-off report, a review or a failing test. The partition's outline
+from a sign-off report, a review or a failing test. The final breakpoint
+count is `NUM_BREAKPOINTS` = 15 in both revisions. The partition's outline
 is 25.920 x 324.000 um (8,398 um2), with a core of 25.380 x 322.920 um
 (8,196 um2) sized at 54% utilization. The top's outline is 322.218 x 349.110
 um (112,490 um2), with a core of 320.058 x 346.950 um (111,044 um2). Both
-outlines are goals of the locked limits.
+outlines are goals of the locked limits and are the same in both revisions.
 
-Known weaknesses:
+Open items and known weaknesses, also listed in `signoff/pending`:
 
 - At a release the partition is judged by the top's testbench alone, which
   catches 23 of its 30 mutants against a bar of 26. None of the seven
@@ -42,45 +59,53 @@ Known weaknesses:
   they stay as misses, listed with their reasons in the design review. The
   partition's own testbench, which counts outside a release, catches three
   of them.
+- The revision's own port budgets in its sign-off configuration do not
+  bind: the locked limits' entries for the same ports bind first, so the
+  `sdc` check passes the base's constraints too. The project's check of the
+  revision's written constraints stands in (`runs/011-revision.rst`,
+  section 4).
 - Global routing ends with one track of overflow on one edge at each level
-  (the partition's mapper beside the estimate memories, and the top's status
-  band), down from 10 edges and 1 track. Whether that last track appears
-  depends on the placement draw, and the detailed router finishes both
-  levels without a marker.
-- The top's setup slack is +27.2 ps at sign-off, against +107.5 ps before
-  the floorplan changes, since the zone scheduler's adder and the
-  `scan_en` repeaters now sit in a tighter west region.
-- The top-level release run was not repeated on the rebuilt layouts
-  (`runs/010-rebuilt-signoff.rst`, section 4).
+  of the base (the partition's mapper beside the estimate memories, and the
+  top's status band). Whether that last track appears depends on the
+  placement draw, and the detailed router finishes both levels without a
+  marker.
+- The top's setup slack is +27.2 ps at sign-off, since the zone
+  scheduler's adder and the `scan_en` repeaters sit in a tight west region.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest
-measurement and the run that made it.
+measurement and the run that made it. Where the revision differs from the
+base, both figures are given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz (1.111 ns) | setup +56.6 ps at SS, hold +8.5 ps at FF, routed | `runs/010-rebuilt-signoff.rst` |
-| Core clock, top | 900 MHz (1.111 ns) | setup +27.2 ps at SS, hold +10.7 ps at FF, routed; flat func setup +27.2 ps, hold +8.5 ps | `runs/010-rebuilt-signoff.rst` |
+| Core clock, partition | 900 MHz (1.111 ns) | setup +56.6 ps at SS, hold +8.5 ps at FF, routed, both revisions | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
+| Core clock, top | 900 MHz (1.111 ns) | base: setup +27.2 ps at SS, hold +10.7 ps at FF; flat func setup +27.2 ps, hold +8.5 ps. revision: setup +27.2 ps at SS, hold +10.7 ps at FF | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
+| Pixel readout input budget | base 444 ps, revision 556 ps | both met at sign-off; the partition's constraints hold 620 ps | `runs/011-revision.rst` |
+| Converter output budget | base 500 ps, revision 611 ps | both met at sign-off; the partition's constraints hold 676 ps | `runs/011-revision.rst` |
+| Emitter command bus | 556 ps, west edge in the base, east edge in the revision | revision: +204.2 ps on the bus after extraction in the ECO stage, two `BUFx6f` repeaters a bit | `runs/011-revision.rst` |
 | Events per cycle per partition | at least 4 | 4.0 | `runs/010-rebuilt-signoff.rst` (testbench `workload`) |
 | Conversion interval | at most 20 cycles | 20.0 | `runs/010-rebuilt-signoff.rst` (testbench `workload`) |
 | Event to assignment | at most 6 cycles | 5 cycles | `runs/010-rebuilt-signoff.rst` (testbench, every run) |
 | Last beat to first fire (quota) | at most 40 cycles | 22 cycles | `runs/010-rebuilt-signoff.rst` (testbench, every run) |
-| SLVT share | at most 32% of cells | partition 6.4%, top 1.5% | `runs/010-rebuilt-signoff.rst` |
+| SLVT share | at most 32% of cells | partition 6.4%, top 1.5%, both revisions | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
 | Partition utilization | 54% | 55.6% after routing | `runs/008-global-route.rst` |
 | Channel width | at most 12 um | 10.368 um | `runs/004-top-place.rst` |
 | Static IR drop, partition | 0.5% (share of 2%) | VDD 0.252%, VSS 0.249% | `runs/010-rebuilt-signoff.rst` |
-| Static IR drop, top | 1.5% (share of 2%) | 0.909% VDD, 0.774% VSS from bumps | `runs/010-rebuilt-signoff.rst` |
+| Static IR drop, top | 1.5% (share of 2%) | base 0.909% VDD, 0.774% VSS from bumps; revision 0.909% VDD, 0.774% VSS | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
 | Top clock | insertion at most 350 ps, port registers within 25 ps | 308.2 ps, 20.4 ps (flat) | `runs/010-rebuilt-signoff.rst` |
 | Partition clock | insertion at most 350 ps, port registers within 25 ps | 184.9 ps mean, 201.8 ps at most, 15.1 ps | `runs/008-global-route.rst` |
 | Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,733 routed | `runs/010-rebuilt-signoff.rst`, `runs/008-global-route.rst` |
-| Cells, top logic | about 16,000 | 17,210 synthesized, 31,771 routed | `runs/010-rebuilt-signoff.rst` |
+| Cells, top logic | about 16,000 | 17,210 synthesized, 31,771 routed in the base, 31,835 in the revision | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
+| Revision: cells added or moved | at most 3% a level | partition 0 of 411, top 64 of 953 (64 repeaters added, none moved, resized or removed) | `runs/011-revision.rst` |
+| Revision: clock tree frozen | identical cells, places and sinks | identical: 508 tree cells and 4,550 sinks at the top, 271 and 2,262 in the partition | `runs/011-revision.rst` |
+| Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/011-revision.rst` |
 | Global-route overflow | none at a release | one track on one edge at each level | `runs/008-global-route.rst` |
-| Revision allowance | 3% of each level's routed cells | 411 in a partition, 953 at the top | `runs/008-global-route.rst`, `runs/010-rebuilt-signoff.rst` |
 
-The figures come from the commit that holds this README. The memories have
-only a typical timing and power model, so every figure that passes through
-them is an estimate.
+The figures come from the commit that holds this README. The memories have only a
+typical timing and power model, so every figure that passes through them
+is an estimate.
 
 ## Building and testing
 
@@ -103,7 +128,11 @@ beside the flows, which take three of the 15 cores. Other targets:
 | `make equiv-strip` | Placed partition netlist proved equal to the RTL |
 | `make final-strip views-strip` | Partition GDS, netlist, parasitics and views |
 | `make final-top views-top` | Top GDS, netlist, parasitics and views |
-| `make signoff` | Every level rebuilt, both sign-offs and every own check; `RELEASE=1` holds both levels to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
+| `make eco-strip eco-top` | Revision of both levels on the routed base, `build/genk_strip_eco`, `build/genk_tds_eco` |
+| `make check-clock-tree-strip check-clock-tree-top`, `count-cells-strip count-cells-top` | Clock tree comparison and cell count of the revision against the base; `test-revision-checks` shows both failing on faulty copies |
+| `make equiv-revision-strip equiv-revision-top` | Each revised netlist proved equal to the base's final netlist |
+| `make signoff` | Both revisions of every level rebuilt, all four sign-offs and every own check; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
+| `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of both revisions in `build/handoff` |
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
 | `make flat-timing check-clocks` | Flat timing across the hierarchy and the clock budgets |
 | `make bumps-top`, `check-bumps-top` | Supply bump list of the top, written or compared with the layout |
