@@ -96,9 +96,10 @@ The target depends on the files themselves, so it builds any view that is
 missing or older than its database through the targets above.
 ``make handoff HANDOFF_REVISIONS=base`` restricts it to the base. The
 partition's constraints are the same in both revisions, because its base
-budgets already hold a reserve that covers the revision's. Its revision is
-expected to be the base database passed on unchanged, so its files should
-equal the base's.
+budgets already hold a reserve that covers the revision's. Its revision
+is the base layout passed on unchanged: the revision's stage writes the DEF
+anew from the base database, and the GDS, netlist, parasitics and views are
+the base's.
 
 1.3 Parasitics
 --------------
@@ -229,5 +230,50 @@ Its capture clock passes the scheduler's clock gate::
                             -1318.7   data arrival time
                               22.1   slack (MET)
 
-The revision's views and reports are made by the same target once its
-databases are complete. This note gives no figures for them.
+3.3 Revision results
+--------------------
+
+The revision was timed by ``make -j2 handoff``, which times both revisions
+with the same script. Its summaries equal the base's at both levels, since
+the worst paths of every session lie away from the ports whose budgets or
+pins changed. The slow session of ``func`` also reports the worst setup
+path of each budgeted port group (``timing/func_slow/ports.rpt``). The
+table below gives the top's figures of both revisions from those reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Base budget
+     - Base slack
+     - Revision budget
+     - Revision slack
+   * - ``pix_*`` inputs
+     - 444 ps
+     - +369.4 ps
+     - 556 ps
+     - +257.4 ps
+   * - ``cnv_*`` outputs
+     - 500 ps
+     - +407.8 ps
+     - 611 ps
+     - +296.7 ps
+   * - ``emit_*`` outputs
+     - 556 ps, west edge
+     - +344.8 ps
+     - 556 ps, east edge
+     - +227.6 ps
+
+The revision's bus path to ``emit_cmd[26]`` ends with its two repeaters.
+From the port buffer to the pin it takes 120 ps, as planned in the
+specification, section 7.3
+(``build/handoff/eco/genk_tds/timing/func_slow/ports.rpt``)::
+
+        1    9.1   44.2   38.0  482.6 ^ rebuffer13390/Y (BUFx3_ASAP7_75t_L)
+        1   18.4   46.6   42.0  524.6 ^ eco_emit_cmd_26_repeater_0/Y (BUFx6f_ASAP7_75t_L)
+        1   19.4   49.4   52.6  577.2 ^ eco_emit_cmd_26_repeater_1/Y (BUFx6f_ASAP7_75t_L)
+                   88.3   25.8  603.0 ^ emit_cmd[26] (out)
+
+These figures come from the flow's extraction and the hand-off's timing
+sessions. Sign-off's own figures are in the record of the revision's run
+(``runs/011-revision.rst``).

@@ -11,34 +11,18 @@ test, and what is still open.
 1. Views
 ========
 
-``make`` builds the hand-off views of both levels into ``build/``. The table
-lists them by level. Every view is rebuilt from the repository; none is
-committed.
+``make handoff`` collects the hand-off views of both levels of both
+revisions into ``build/handoff/REVISION/LEVEL/``, where the revision is
+``base`` or ``eco``. Each folder holds the GDS (the top's with the
+partitions merged), the LEF abstract, Liberty of the slow, typical and fast
+corners, the netlist, SPEF for each corner, resolved constraints of each
+mode and timing reports. Every view is rebuilt from the repository; none is
+committed. The hand-off views are described in *Genk-TDS hand-off views*.
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - ``genk_strip``
-     - ``genk_tds``
-   * - GDS, cells as instances
-     - ``build/genk_strip/final.gds``
-     - ``build/genk_tds/final.gds``
-   * - LEF abstract
-     - ``build/genk_strip/views/genk_strip.lef``
-     - ``build/genk_tds/views/genk_tds.lef``
-   * - Liberty, slow, typical and fast
-     - ``build/genk_strip/views/genk_strip_CORNER.lib``
-     - ``build/genk_tds/views/genk_tds_CORNER.lib``
-   * - Netlist
-     - ``build/genk_strip/final.v``
-     - ``build/genk_tds/final.v``
-   * - Parasitics
-     - ``build/genk_strip/final.spef``
-     - ``build/genk_tds/final.spef``
-   * - Constraints
-     - ``constraints/genk_strip.sdc``
-     - ``constraints/genk_tds.sdc``
+The revision differs from the base only at the top: its ``emit_cmd`` pins
+stand at the north end of the east edge, in the same order and on the same
+M4 tracks, and its budgets are 556 ps for ``pix_*`` and 611 ps for
+``cnv_*`` (*Genk-TDS specification*, section 7).
 
 Each Liberty view is written in a session with only its own corner loaded,
 from the level's constraints without their driving cells. With several

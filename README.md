@@ -151,4 +151,5 @@ steps they run are listed in `tools/README.rst`.
 | `doc/specification.rst` | Structure, clocking, floorplan and budgets |
 | `doc/interface.rst` | Ports, registers and cycle relations |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
+| `doc/handoff.rst` | Hand-off views of both revisions, how they are made, breakpoint count and timing |
 | `runs/` | Table of runs and a record of each run that decided something |
