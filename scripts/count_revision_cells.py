@@ -5,95 +5,12 @@
 
 import argparse
 import math
-import re
 import sys
 from fractions import Fraction
 
+from layout_reader import InputError, read_def, read_lefs
+
 LEFT_OUT = ("TAPCELL", "FILLER")
-PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
-
-
-class InputError(Exception):
-    pass
-
-
-# ----------------------------------------------------------------------
-# Readers
-# ----------------------------------------------------------------------
-
-def read_classes(paths):
-    classes = {}
-    for path in paths:
-        try:
-            handle = open(path, errors="replace")
-        except OSError as error:
-            raise InputError(f"cannot read LEF {path}: {error.strerror}")
-        macro = pin = None
-        in_obs = False
-        with handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                    classes[macro] = ""
-                    pin = None
-                    in_obs = False
-                elif macro is None:
-                    continue
-                elif words[0] == "END" and len(words) > 1:
-                    if words[1] == pin:
-                        pin = None
-                    elif words[1] == macro:
-                        macro = None
-                elif words[0] == "END":
-                    in_obs = False
-                elif words[0] == "OBS":
-                    in_obs = True
-                elif words[0] == "PIN":
-                    pin = words[1]
-                elif words[0] == "CLASS" and pin is None and not in_obs:
-                    classes[macro] = words[1].rstrip(";")
-    if not classes:
-        raise InputError("no cell masters in the LEFs")
-    return classes
-
-
-def read_components(path):
-    try:
-        handle = open(path, errors="replace")
-    except OSError as error:
-        raise InputError(f"cannot read DEF {path}: {error.strerror}")
-    units = None
-    components = {}
-    inside = False
-    finished = False
-    statement = ""
-    with handle:
-        for line in handle:
-            if not inside:
-                words = line.split()
-                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                    units = int(words[3])
-                inside = words[:1] == ["COMPONENTS"]
-                continue
-            stripped = line.strip()
-            if stripped == "END COMPONENTS":
-                finished = True
-                break
-            statement += " " + stripped
-            if not stripped.endswith(";"):
-                continue
-            words = statement.split()
-            placed = PLACEMENT.search(statement)
-            statement = ""
-            if len(words) >= 3 and words[0] == "-":
-                location = (int(placed.group(1)), int(placed.group(2)), placed.group(3)) if placed else None
-                components[words[1]] = (words[2], location)
-    if not finished or not units:
-        raise InputError(f"DEF {path} has no complete COMPONENTS section or no distance units")
-    return units, components
 
 
 def standard_cells(components, classes, path):
@@ -148,9 +65,11 @@ def main():
     args = parse_args()
 
     try:
-        classes = read_classes(args.lef)
-        base_units, base_components = read_components(args.base)
-        revision_units, revision_components = read_components(args.revision)
+        classes = {name: master["class"] for name, master in read_lefs(args.lef).items()}
+        base_layout = read_def(args.base)
+        revision_layout = read_def(args.revision)
+        base_units, base_components = base_layout["units"], base_layout["components"]
+        revision_units, revision_components = revision_layout["units"], revision_layout["components"]
         base = standard_cells(base_components, classes, args.base)
         revision = standard_cells(revision_components, classes, args.revision)
     except InputError as error:
