@@ -191,3 +191,49 @@ in the table below.
 
 The worst setup path of both revisions lies inside the west region, so the
 revised budgets leave the worst slack where it was.
+
+6. make signoff from a clean clone
+==================================
+
+``make signoff`` was run in a clean clone of commit ``dd69259`` with a
+build folder of its own. It rebuilt both levels of the base from the RTL,
+the revision on them, ran the four sign-offs and every own check, and
+passed every step in 99 minutes:
+
+.. code-block:: text
+
+   signoff_strip    PASS    667 s
+   signoff_top      PASS   1692 s
+   build_top_eco    PASS     85 s
+   signoff_strip_eco PASS    869 s
+   signoff_top_eco  PASS   1610 s
+   flat_timing_eco  PASS    345 s
+   budgets_top_eco  PASS      0 s
+   clock_tree_top   PASS     12 s
+   cells_top        PASS     11 s
+   equiv_top_eco    PASS      1 s
+
+The verdicts of the four sign-offs were:
+
+.. code-block:: text
+
+   SIGNOFF PASS genk_strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS genk_tds: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS genk_strip_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS genk_tds_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check of each revision passed against the rows written in
+sections 1 and 5. The revision's top database from the clean clone is
+byte for byte the one of sections 2 to 5 (DEF and netlist compared by
+SHA-256). Flat timing of the revision across both levels gave:
+
+.. code-block:: text
+
+   mode   corner  top clock   setup WNS  setup TNS  hold WNS  hold TNS  boundary setup  boundary hold  result
+   func   SS      propagated       27.2        0.0      22.0       0.0            65.5           29.0    PASS
+   func   FF      propagated      231.0        0.0       8.5       0.0           231.0           31.4    PASS
+   shift  SS      propagated      847.6        0.0      22.0       0.0           847.6           29.0    PASS
+   shift  FF      propagated      897.7        0.0       8.5       0.0           897.7           31.4    PASS
+
+and the clock budgets held: ``clk`` insertion 308.2 ps, port registers
+within 20.4 ps of the mean, the same as the base, since the tree is frozen.

@@ -171,3 +171,14 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 31,835
      - 4,209
+   * - ``011-revision``
+     - all four
+     - ``make signoff`` in a clean clone, SIGNOFF PASS at every level of
+       both revisions, every own check passing
+     - +56.6 / +27.2
+     - 0
+     - +8.5 / +10.7 (FF)
+     - 1 track / 1 track
+     - 0
+     - 13,733 / 31,835
+     - 1,962 / 4,209

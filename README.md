@@ -28,16 +28,17 @@ both (`doc/handoff.rst`).
 
 | Revision | Level | Sign-off | Run |
 |---|---|---|---|
-| base | `genk_strip` | SIGNOFF PASS, 29 passed | `runs/010-rebuilt-signoff.rst` |
-| base | `genk_tds` | SIGNOFF PASS, 30 passed | `runs/010-rebuilt-signoff.rst` |
-| revision | `genk_strip_eco` | SIGNOFF PASS, 29 passed | `runs/011-revision.rst` |
-| revision | `genk_tds_eco` | SIGNOFF PASS, 30 passed | `runs/011-revision.rst` |
+| base | `genk_strip` | SIGNOFF PASS, 29 passed | `runs/011-revision.rst`, section 6 |
+| base | `genk_tds` | SIGNOFF PASS, 30 passed | `runs/011-revision.rst`, section 6 |
+| revision | `genk_strip_eco` | SIGNOFF PASS, 30 passed | `runs/011-revision.rst`, section 6 |
+| revision | `genk_tds_eco` | SIGNOFF PASS, 31 passed | `runs/011-revision.rst`, section 6 |
 
-Every own check passes on both revisions: flat timing, the clock budgets,
-scan shift, the four-state reset check, the floorplans, the SLVT share and
-the bump list, and for the revision the clock tree comparison, the cell
-count against 3%, the equivalence with the base's final netlists and its
-written port budgets. Neither revision is signed off at the release bars:
+All four come from one `make signoff` in a clean clone, which rebuilt both
+revisions from the RTL. Every own check of that run passes on both
+revisions: flat timing, the clock budgets, scan shift, the four-state reset
+check, the floorplans, the SLVT share and the bump list, and for the
+revision the clock tree comparison, the cell count against 3%, the
+equivalence with the base's final netlists and its written port budgets. Neither revision is signed off at the release bars:
 at a release the partition is judged by the top's testbench alone, which
 catches 23 of its 30 mutants against a bar of 26
 (`runs/009-partition-mutants.rst`), so the top's levels check cannot pass a
@@ -103,7 +104,10 @@ base, both figures are given.
 | Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/011-revision.rst` |
 | Global-route overflow | none at a release | one track on one edge at each level | `runs/008-global-route.rst` |
 
-The figures come from the commit that holds this README. The memories have only a
+The sign-off figures come from `make signoff` in a clean clone of commit
+`dd69259` (`runs/011-revision.rst`, section 6). Later commits changed
+documents, the hand-off reports and the shared reader of the revision's
+own checks, whose results were repeated unchanged. The memories have only a
 typical timing and power model, so every figure that passes through them
 is an estimate.
 
