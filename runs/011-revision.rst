@@ -237,3 +237,26 @@ SHA-256). Flat timing of the revision across both levels gave:
 
 and the clock budgets held: ``clk`` insertion 308.2 ps, port registers
 within 20.4 ps of the mean, the same as the base, since the tree is frozen.
+
+7. Release runs of the revision
+===============================
+
+Both revisions' levels were then held to the release bars in the same
+clone, one after the other (``signoff run signoff/genk_strip_eco.toml
+--release``, then ``signoff/genk_tds_eco.toml``). The partition failed on
+its mutants alone, as the base did in run 009, and the top on the
+partition's verdict alone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 688 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL genk_strip_eco (not signed off): 29 passed; failed: mutants
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail genk_strip: .../signoff_release/genk_strip_eco/report.json says FAIL
+   SIGNOFF FAIL genk_tds_eco (not signed off): 30 passed; failed: levels
+
+The survivors are the seven of run 009, which change no top-level pin in a
+mode the specification allows. Every other check of both levels passed at
+the release bars, the top's own mutants among them.

@@ -42,7 +42,8 @@ equivalence with the base's final netlists and its written port budgets. Neither
 at a release the partition is judged by the top's testbench alone, which
 catches 23 of its 30 mutants against a bar of 26
 (`runs/009-partition-mutants.rst`), so the top's levels check cannot pass a
-release either.
+release either. The revision's release runs failed on these two checks
+alone (`runs/011-revision.rst`, section 7).
 
 The RTL is frozen at commit `c5135ef`, and a later RTL change needs a reason
 from a sign-off report, a review or a failing test. The final breakpoint
