@@ -53,7 +53,8 @@ is 25.920 x 324.000 um (8,398 um2), with a core of 25.380 x 322.920 um
 um (112,490 um2), with a core of 320.058 x 346.950 um (111,044 um2). Both
 outlines are goals of the locked limits and are the same in both revisions.
 
-Open items and known weaknesses, also listed in `signoff/pending`:
+Open items and known weaknesses (the first three also stand in
+`signoff/pending`):
 
 - At a release the partition is judged by the top's testbench alone, which
   catches 23 of its 30 mutants against a bar of 26. None of the seven
@@ -62,10 +63,11 @@ Open items and known weaknesses, also listed in `signoff/pending`:
   partition's own testbench, which counts outside a release, catches three
   of them.
 - The revision's own port budgets in its sign-off configuration do not
-  bind: the locked limits' entries for the same ports bind first, so the
-  `sdc` check passes the base's constraints too. The project's check of the
-  revision's written constraints stands in (`runs/011-revision.rst`,
-  section 4).
+  bind, which the sign-off command does not allow for: the locked limits'
+  entries for the same ports bind first, so the `sdc` check passes the
+  base's constraints too. Its pending row starts with `tool:`, and the
+  project's check of the revision's written constraints stands in
+  (`scripts/check_port_budgets.py`, `runs/011-revision.rst`, section 4).
 - Global routing ends with one track of overflow on one edge at each level
   of the base (the partition's mapper beside the estimate memories, and the
   top's status band). Whether that last track appears depends on the
