@@ -8,8 +8,10 @@ are delivered in two revisions: the base design, and the revision whose
 port budgets and emitter pins are given in the *Genk-TDS specification*,
 sections 6 and 7. ``make handoff`` collects the views of every level of
 both revisions into ``build/handoff/REVISION/LEVEL/``, writes the resolved
-constraints of each mode and times each level in every mode. None of these
-files is committed.
+constraints of each mode and times each level in every mode and corner.
+It runs after sign-off and takes the netlist and parasitics of each level
+from that level's sign-off run, so that its slack is the signed-off slack.
+None of these files is committed.
 
 1. Views
 ========
@@ -18,8 +20,8 @@ files is committed.
 ---------
 
 Each level's folder holds the files below, where ``LEVEL`` is
-``genk_strip`` or ``genk_tds``. The source is a file of the level's own
-build folder.
+``genk_strip`` or ``genk_tds`` and ``RUN`` is the level's sign-off output
+folder (section 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -31,40 +33,46 @@ build folder.
    * - ``LEVEL.gds``
      - Routed layout with the standard cells as instances. The top's GDS
        holds the partition merged.
-     - ``final.gds``
+     - ``final.gds`` of the build folder
    * - ``LEVEL.lef``
      - Abstract
-     - ``views/LEVEL.lef``
+     - ``views/LEVEL.lef`` of the build folder
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
      - Timing views, each written in a session with only its own corner
        loaded, from the constraints without their driving cells
-     - ``views/LEVEL_CORNER.lib``
+     - ``views/LEVEL_CORNER.lib`` of the build folder
    * - ``LEVEL.v``
-     - Netlist without physical cells
-     - ``final.v``
+     - Netlist without physical cells, written by sign-off from the
+       routed DEF
+     - ``RUN/layout/final.v``
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
-     - Parasitics, one extraction (section 1.3)
-     - ``final.spef``
+     - Parasitics that sign-off extracted at SS, FF and TT (section 1.4)
+     - ``RUN/parasitics/SS.spef``, ``FF.spef``, ``TT.spef``
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of each mode, resolved against the layout (section 1.4)
+     - Constraints of each mode, resolved against the layout (section 1.5)
      - Timing session
+   * - ``sources.rpt``
+     - Sign-off runs and files that the level's views were checked
+       against (section 1.3)
+     - Source check
    * - ``timing/MODE_CORNER/``
      - Worst setup and hold paths, summary, parasitic annotation and log of
        one session (section 3)
      - Timing session
    * - ``timing/summary.rpt``
-     - Summaries of the level's four sessions
+     - Summaries of the level's six sessions
      - Timing sessions
 
-The timing sessions read run-time copies of the kit's sequential Liberty,
-which are kept in ``build/handoff/liberty/``.
+``build/handoff/signoff_slack.rpt`` compares every session's worst slack
+with the figures of its sign-off run (section 3.2). The timing sessions
+read run-time copies of the kit's sequential Liberty, which are kept in
+``build/handoff/liberty/``.
 
 1.2 Revisions
 -------------
 
 One set of rules serves both revisions. They differ only in the folders
-they read, the top's constraints and the targets that build the views, as
-listed in the table below.
+they read and in the top's constraints, as listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -82,37 +90,68 @@ listed in the table below.
    * - Top build folder
      - ``build/genk_tds``
      - ``build/genk_tds_eco``
-   * - Abstract and timing views
-     - ``make views-strip views-top``
-     - ``make views-strip-eco views-top-eco``
+   * - Partition sign-off run
+     - ``build/signoff/genk_strip``
+     - ``build/signoff/genk_strip_eco``
+   * - Top sign-off run
+     - ``build/signoff/genk_tds``
+     - ``build/signoff/genk_tds_eco``
    * - Top constraints
      - ``constraints/genk_tds.sdc``
      - ``constraints/genk_tds_eco.sdc``, which sources the base's
-   * - Partition timing views read at the top
-     - ``build/genk_tds/abstract``
-     - ``build/genk_tds_eco/abstract``
 
-The target depends on the files themselves, so it builds any view that is
-missing or older than its database through the targets above.
-``make handoff HANDOFF_REVISIONS=base`` restricts it to the base. The
-partition's constraints are the same in both revisions, because its base
-budgets already hold a reserve that covers the revision's. Its revision
-is the base layout passed on unchanged: the revision's stage writes the DEF
-anew from the base database, and the GDS, netlist, parasitics and views are
-the base's.
+``make handoff HANDOFF_REVISIONS=base`` restricts the target to the base.
+The partition's constraints are the same in both revisions, because its
+base budgets already hold a reserve that covers the revision's. Its
+revision is the base layout passed on unchanged: the revision's stage
+writes the DEF anew from the base database, and the GDS, netlist,
+parasitics and views are the base's.
 
-1.3 Parasitics
+1.3 Order and sources
+---------------------
+
+The hand-off is made by ``make -j4 handoff`` once all four sign-off runs
+of ``make signoff`` have ended. It needs, for each level and revision, the
+run's ``report.json``, ``layout/final.odb``, ``layout/final.v`` and
+``parasitics/SS.spef``, ``FF.spef`` and ``TT.spef``, and the build folder's
+``final.def``, ``final.gds`` and ``views/``. A missing sign-off output
+stops the target, since no rule makes one.
+
+The target never rebuilds a layout, because the files of the build folders
+are no prerequisites of it. Instead, a source check compares their content
+with the SHA-256 sums that each sign-off run records for its inputs. The
+level's ``final.def`` and ``final.gds`` must be inputs of its own run, and
+the partition's abstract and timing views are held to the top's run, which
+read them. The target fails where a file differs, so a layout made again
+after its sign-off is not handed off with figures that belong to the
+earlier one. Note that the flow's GDS carries the time at which it was
+streamed, so a GDS streamed again from an unchanged DEF also fails the
+check until sign-off is run again. The top's own views are read by no
+sign-off run, and the check only sees that they exist.
+
+1.4 Parasitics
 --------------
 
 The kit has one set of extraction rules with a single process corner, and
-the flow's final step extracts the routed layout once. The slow, fast and
-typical SPEF files of a level are therefore copies of one file. Sign-off
-extracts the layout again with its own via resistances, so its slack can
-differ by a few picoseconds from the figures of section 3.2. The
-partition's setup slack in ``func`` at the slow corner, for example, is
-7.4 ps larger at sign-off.
+sign-off extracts each level with it once a corner, with its own via
+resistances (17.2 ohm a cut on V1 to V3, down to 6.3 ohm on V8 and V9).
+The SS, FF and TT files of a run therefore hold the same values.
 
-1.4 Constraints
+The flow's final extraction is not used. It comes from the router's own
+extractor, which gave the partition 22.02 pF of net capacitance against
+20.67 pF at sign-off (6.5% more), the top 62.63 pF against 58.96 pF, and
+no via resistance. Timed with the flow's SPEF on sign-off's database, in
+the same session, the partition's setup slack in ``func`` at SS was
+49.2 ps, against 56.6 ps with sign-off's SPEF, and the top's 22.1 ps
+against 27.2 ps. An extraction of the partition by sign-off's rules
+without its via resistances gave 59.4 ps. The vias therefore cost that
+path 2.8 ps, and the difference between the two extractors the remaining
+10.2 ps. These sessions were run by hand in ``openroad`` with
+``scripts/handoff_timing.tcl``, the capacitances were summed from the
+``*D_NET`` totals of the SPEF files, and the reports are kept in
+``build/h_handoff/diag/``.
+
+1.5 Constraints
 ---------------
 
 The committed constraints take the mode from the environment variable
@@ -120,13 +159,10 @@ The committed constraints take the mode from the environment variable
 of the built tree, through a procedure that the sign-off command provides.
 Neither of the two travels with the views. The hand-off constraints of each
 mode are therefore written by ``write_sdc`` from that mode's timing session
-at the slow corner, after the routed netlist and its parasitics are read. Every
+at the slow corner, after the layout and its parasitics are read. Every
 budget then names the register nearest the mean arrival as its
-``-reference_pin``. The fast sessions of the base chose the same reference
-registers in both modes. Read back in place of the committed constraints,
-the written files of the base gave the same slack at the slow corner in
-both modes at both levels. Times are in ps and capacitances in fF, the
-units of the kit's Liberty.
+``-reference_pin``. Times are in ps and capacitances in fF, the units of
+the kit's Liberty.
 
 2. Breakpoint count
 ===================
@@ -149,96 +185,285 @@ against which it is compared.
 3.1 Sessions
 ------------
 
-Each level is timed by ``sta``, in one session for each mode and corner.
-The checks of each corner are listed in the table below.
+Each level is timed by ``openroad`` with ``scripts/handoff_timing.tcl``,
+in one session for each mode and corner. Setup and hold are checked at
+every corner, as sign-off reports them. The Liberty of each corner is
+listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 25 25 50
 
    * - Corner
      - Kit Liberty
-     - Checks
+     - Parasitics
    * - slow
      - SS
-     - Setup and hold
+     - ``LEVEL_slow.spef``
    * - fast
      - FF
-     - Hold
+     - ``LEVEL_fast.spef``
+   * - typical
+     - TT
+     - ``LEVEL_typical.spef``
 
-A session reads the level's hand-off netlist and the SPEF of its corner,
-and the committed constraints of its mode with the clock tree taken as
-built. The partition's memories are read by the kit's Liberty, which has
-only a typical view, so the constraints derate them by 10%. At the top the
-partitions are black boxes, read by the timing views that the top was built
-against. The kit's clock gates pass the falling clock edge only under a
-condition on their enables, which leaves the registers behind a gate held
-open untimed in ``shift``. The sessions therefore read copies of the
-sequential Liberty without that condition.
+A session reads the layout database of the level's sign-off run, the SPEF
+of its corner, and the committed constraints of its mode with the clock
+tree taken as built, and propagates every clock that reaches the layout.
+The partition's memories are read by the kit's Liberty, which has only a
+typical view, so the constraints derate them by 10%. At the top the
+partitions are black boxes, read by the timing views that the top's
+sign-off read. The kit's clock gates pass the falling clock edge only
+under a condition on their enables, which leaves the registers behind a
+gate held open untimed in ``shift``. The sessions therefore read copies of
+the sequential Liberty without that condition, as sign-off does.
+
+The session reads the database and not the netlist, because the procedure
+behind the port budgets leaves the clock pins of blocks out of the mean
+arrival only when it can tell blocks from registers, which takes the
+database. Read from the netlist, the partition's twelve memory clock pins
+moved the mean, the budgets took another reference register, and the
+port paths read up to 2.0 ps more slack than at sign-off (``shift`` setup
+at SS 882.0 ps against 880.0 ps).
 
 ``setup.rpt`` and ``hold.rpt`` give the ten worst paths of every path group
 with the clock paths expanded, and ``summary.rpt`` gives the worst slack
 (WNS), the total negative slack (TNS) and the number of failing endpoints.
 A session fails, and the target with it, when a file cannot be read, a
 macro has no timing view, a loaded net has no parasitics or a check finds
-no path.
+no path. The comparison fails when a figure is missing on either side or
+differs by more than 2 ps from sign-off.
 
-Without a layout database, the sign-off procedure behind the budgets cannot
-tell a hard macro from a register. In a top session it counts the eight
-partitions' clock pins as sinks of the tree, which sign-off leaves out.
-This moves the mean arrival 0.3 ps earlier than the registers alone would
-place it, and the top's port budgets count from the register nearest that
-mean.
+3.2 Results against sign-off
+----------------------------
 
-3.2 Base results
-----------------
+Both revisions were timed by
+``make -k -j4 handoff HANDOFF_BUILD=build/h_handoff/run``. The table below
+gives the worst slack in ps of each session
+(``build/h_handoff/run/REVISION/LEVEL/timing/summary.rpt``) beside the
+figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of
+the sign-off run of the same level (``build/signoff/RUN/report.json``,
+from ``make signoff``). Every figure agrees to 0.05 ps, the rounding of the
+summaries (``build/h_handoff/run/signoff_slack.rpt``).
 
-The base was timed by ``make -j4 handoff HANDOFF_REVISIONS=base``, which
-runs ``sta -no_init -no_splash -exit scripts/handoff_timing.tcl`` once a
-session. Every check of both levels is met. The partition's summary
-(``build/handoff/base/genk_strip/timing/summary.rpt``) reads::
+.. list-table::
+   :header-rows: 1
 
-   level       mode   corner  check     wns_ps     tns_ps  failing
-   genk_strip  func   slow    setup       49.2        0.0        0
-   genk_strip  func   slow    hold        21.3        0.0        0
-   genk_strip  func   fast    hold         7.8        0.0        0
-   genk_strip  shift  slow    setup      882.5        0.0        0
-   genk_strip  shift  slow    hold        21.3        0.0        0
-   genk_strip  shift  fast    hold         7.8        0.0        0
+   * - Revision
+     - Level
+     - Mode
+     - Corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - base
+     - genk_strip
+     - func
+     - SS
+     - 56.6
+     - 56.6
+     - 22.0
+     - 22.0
+   * - base
+     - genk_strip
+     - func
+     - FF
+     - 256.0
+     - 256.0
+     - 8.5
+     - 8.5
+   * - base
+     - genk_strip
+     - func
+     - TT
+     - 240.5
+     - 240.5
+     - 13.2
+     - 13.2
+   * - base
+     - genk_strip
+     - shift
+     - SS
+     - 880.0
+     - 880.0
+     - 22.0
+     - 22.0
+   * - base
+     - genk_strip
+     - shift
+     - FF
+     - 922.7
+     - 922.7
+     - 8.5
+     - 8.5
+   * - base
+     - genk_strip
+     - shift
+     - TT
+     - 907.2
+     - 907.2
+     - 13.2
+     - 13.2
+   * - base
+     - genk_tds
+     - func
+     - SS
+     - 27.2
+     - 27.2
+     - 29.4
+     - 29.4
+   * - base
+     - genk_tds
+     - func
+     - FF
+     - 214.3
+     - 214.3
+     - 10.7
+     - 10.7
+   * - base
+     - genk_tds
+     - func
+     - TT
+     - 202.6
+     - 202.6
+     - 18.2
+     - 18.2
+   * - base
+     - genk_tds
+     - shift
+     - SS
+     - 847.2
+     - 847.2
+     - 26.6
+     - 26.6
+   * - base
+     - genk_tds
+     - shift
+     - FF
+     - 881.0
+     - 881.0
+     - 10.7
+     - 10.7
+   * - base
+     - genk_tds
+     - shift
+     - TT
+     - 869.3
+     - 869.3
+     - 18.2
+     - 18.2
+   * - eco
+     - genk_strip
+     - func
+     - SS
+     - 56.6
+     - 56.6
+     - 22.0
+     - 22.0
+   * - eco
+     - genk_strip
+     - func
+     - FF
+     - 256.0
+     - 256.0
+     - 8.5
+     - 8.5
+   * - eco
+     - genk_strip
+     - func
+     - TT
+     - 240.5
+     - 240.5
+     - 13.2
+     - 13.2
+   * - eco
+     - genk_strip
+     - shift
+     - SS
+     - 880.0
+     - 880.0
+     - 22.0
+     - 22.0
+   * - eco
+     - genk_strip
+     - shift
+     - FF
+     - 922.7
+     - 922.7
+     - 8.5
+     - 8.5
+   * - eco
+     - genk_strip
+     - shift
+     - TT
+     - 907.2
+     - 907.2
+     - 13.2
+     - 13.2
+   * - eco
+     - genk_tds
+     - func
+     - SS
+     - 27.2
+     - 27.2
+     - 29.4
+     - 29.4
+   * - eco
+     - genk_tds
+     - func
+     - FF
+     - 214.8
+     - 214.8
+     - 10.7
+     - 10.7
+   * - eco
+     - genk_tds
+     - func
+     - TT
+     - 203.5
+     - 203.5
+     - 18.2
+     - 18.2
+   * - eco
+     - genk_tds
+     - shift
+     - SS
+     - 846.0
+     - 846.0
+     - 26.6
+     - 26.6
+   * - eco
+     - genk_tds
+     - shift
+     - FF
+     - 881.5
+     - 881.5
+     - 10.7
+     - 10.7
+   * - eco
+     - genk_tds
+     - shift
+     - TT
+     - 870.2
+     - 870.2
+     - 18.2
+     - 18.2
 
-The top's summary (``build/handoff/base/genk_tds/timing/summary.rpt``),
-from the same command, reads::
+The same run failed the source check of the revision's top: its
+``final.gds`` had been streamed again after its sign-off run had read it
+(the GDS header gives 12:24 on the day of the run), while its
+``final.def`` still matched. The revision's top GDS, abstract and timing
+views were therefore not copied by that run, and are not handed off until
+sign-off is run again on them. Its netlist, parasitics, constraints and
+timing reports do not depend on those files and were made.
 
-   level       mode   corner  check     wns_ps     tns_ps  failing
-   genk_tds    func   slow    setup       22.1        0.0        0
-   genk_tds    func   slow    hold        29.5        0.0        0
-   genk_tds    func   fast    hold        11.3        0.0        0
-   genk_tds    shift  slow    setup      844.6        0.0        0
-   genk_tds    shift  slow    hold        25.2        0.0        0
-   genk_tds    shift  fast    hold        11.3        0.0        0
+3.3 Port paths
+--------------
 
-The top's worst setup path in ``func`` runs from the zone scheduler's
-partition pick to a partition load register
-(``build/handoff/base/genk_tds/timing/func_slow/setup.rpt``, same command).
-Its capture clock passes the scheduler's clock gate::
-
-                31.8    1.8 1374.9 ^ u_zone_sched.part_load[215]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
-                      -33.0 1341.9   clock uncertainty
-                       14.9 1356.8   clock reconvergence pessimism
-                      -15.9 1340.9   library setup time
-                            1340.9   data required time
-                            -1318.7   data arrival time
-                              22.1   slack (MET)
-
-3.3 Revision results
---------------------
-
-The revision was timed by ``make -j2 handoff``, which times both revisions
-with the same script. Its summaries equal the base's at both levels, since
-the worst paths of every session lie away from the ports whose budgets or
-pins changed. The slow session of ``func`` also reports the worst setup
-path of each budgeted port group (``timing/func_slow/ports.rpt``). The
-table below gives the top's figures of both revisions from those reports.
+The slow session of ``func`` also reports the worst setup path of each
+budgeted port group (``timing/func_slow/ports.rpt``). The table below gives
+the top's figures of both revisions from the run of section 3.2.
 
 .. list-table::
    :header-rows: 1
@@ -250,30 +475,27 @@ table below gives the top's figures of both revisions from those reports.
      - Revision slack
    * - ``pix_*`` inputs
      - 444 ps
-     - +369.4 ps
+     - +367.3 ps
      - 556 ps
-     - +257.4 ps
+     - +256.6 ps
    * - ``cnv_*`` outputs
      - 500 ps
-     - +407.8 ps
+     - +411.2 ps
      - 611 ps
-     - +296.7 ps
+     - +298.9 ps
    * - ``emit_*`` outputs
      - 556 ps, west edge
-     - +344.8 ps
+     - +347.4 ps
      - 556 ps, east edge
      - +227.6 ps
 
 The revision's bus path to ``emit_cmd[26]`` ends with its two repeaters.
-From the port buffer to the pin it takes 120 ps, as planned in the
-specification, section 7.3
-(``build/handoff/eco/genk_tds/timing/func_slow/ports.rpt``)::
+From the port buffer to the pin it takes 122 ps with sign-off's
+parasitics, against the 120 ps planned for two ``BUFx6f`` segments on M6 in
+the specification, section 7.3
+(``build/h_handoff/run/eco/genk_tds/timing/func_slow/ports.rpt``)::
 
-        1    9.1   44.2   38.0  482.6 ^ rebuffer13390/Y (BUFx3_ASAP7_75t_L)
-        1   18.4   46.6   42.0  524.6 ^ eco_emit_cmd_26_repeater_0/Y (BUFx6f_ASAP7_75t_L)
-        1   19.4   49.4   52.6  577.2 ^ eco_emit_cmd_26_repeater_1/Y (BUFx6f_ASAP7_75t_L)
-                   88.3   25.8  603.0 ^ emit_cmd[26] (out)
-
-These figures come from the flow's extraction and the hand-off's timing
-sessions. Sign-off's own figures are in the record of the revision's run
-(``runs/011-revision.rst``).
+        1    8.9   43.3   37.2  481.7 ^ rebuffer13390/Y (BUFx3_ASAP7_75t_L)
+        1   18.9   47.0   42.4  524.2 ^ eco_emit_cmd_26_repeater_0/Y (BUFx6f_ASAP7_75t_L)
+        1   19.0   48.9   53.2  577.4 ^ eco_emit_cmd_26_repeater_1/Y (BUFx6f_ASAP7_75t_L)
+                   89.1   26.4  603.8 ^ emit_cmd[26] (out)

@@ -10,9 +10,12 @@ set reports $::env(HANDOFF_REPORTS)
 if {$mode ni {func shift}} {
   error "handoff_timing: unknown mode $mode"
 }
+if {$corner ni {slow fast typical}} {
+  error "handoff_timing: unknown corner $corner"
+}
 
-# Setup is signed off at the slow corner, hold at both
-set checks [dict get {slow {setup max hold min} fast {hold min}} $corner]
+# Both checks at every corner, as sign-off reports them
+set checks {setup max hold min}
 
 # Hard macros of each level, with their count, which must be bound to a
 # timing view
@@ -31,7 +34,7 @@ proc readable {path} {
 }
 
 # ----------------------------------------------------------------------
-# Libraries and netlist
+# Libraries and layout
 # ----------------------------------------------------------------------
 
 # The kit's Liberty puts timing groups on some output pins, which the
@@ -41,8 +44,13 @@ sta::suppress_msg 1212
 foreach lib $::env(HANDOFF_LIBERTY) {
   read_liberty [readable $lib]
 }
-read_verilog [readable $::env(HANDOFF_NETLIST)]
-link_design $level
+# The layout database, not its netlist, since the port budgets count the
+# mean clock arrival without the clock pins of blocks, which only the
+# database tells from registers
+read_db [readable $::env(HANDOFF_DATABASE)]
+if {[[ord::get_db_block] getName] ne $level} {
+  error "handoff_timing: $::env(HANDOFF_DATABASE) holds [[ord::get_db_block] getName], not $level"
+}
 
 dict for {macro count} $macros {
   if {![llength [get_lib_cells -quiet */$macro]]} {
@@ -78,7 +86,9 @@ foreach line [split [read $annotation] \n] {
     set driver [get_pins $name]
     set constant [expr {[sta::pin_sim_logic_value $driver] in {0 1}}]
   }
+  # The fanout of an input port holds the port itself
   set loads [get_pins -quiet [get_fanout -from $driver -levels 1 -flat] -filter "direction == input"]
+  set loads [lsearch -all -inline -not -exact [lmap load $loads {get_full_name $load}] $name]
   if {[llength $loads] && !$constant} {
     lappend missing $name
   }
@@ -135,7 +145,7 @@ close $summary
 
 # Worst setup path of each budgeted port group, as the neighbouring blocks
 # see it
-if {$mode eq "func" && [dict exists $checks setup]} {
+if {$mode eq "func" && $corner eq "slow"} {
   set ports_report $reports/ports.rpt
   close [open $ports_report w]
   foreach {group direction} {pix_* from cnv_* to emit_* to} {

@@ -200,6 +200,9 @@ signoff:
 	$(call signoff_step,equiv_strip_eco,$(MAKE) equiv-revision-strip)
 	$(call signoff_step,equiv_top_eco,$(MAKE) equiv-revision-top)
 
+	# Hand-off views and timing reports from the four runs above
+	$(call signoff_step,handoff,$(MAKE) -j4 handoff)
+
 	@echo
 	@echo "Sign-off steps"
 	@cat $(SIGNOFF_STEPS)/summary.txt
