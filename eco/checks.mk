@@ -22,12 +22,20 @@ REVISION_STRIP_LEFS    = $(REVISION_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 REVISION_TOP_ABSTRACT ?= build/genk_tds/abstract/genk_strip.lef
 REVISION_TOP_LEFS      = $(REVISION_STRIP_LEFS) $(REVISION_TOP_ABSTRACT)
 
+# Cell functions, which tell clock buffers, inverters and gates from sinks
+REVISION_KIT_LIBERTY   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+REVISION_LIBERTY_FILE  = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+                         SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+REVISION_LIBERTY       = $(foreach vt,LVT SLVT,$(addprefix $(REVISION_KIT_LIBERTY)/asap7sc7p5t_, \
+                           $(subst %,$(vt),$(REVISION_LIBERTY_FILE))))
+
 REVISION_STRIP_CLOCKS  = clk
 REVISION_TOP_CLOCKS    = clk reg_clk
 
 # $(1): base DEF, $(2): revision DEF, $(3): clock ports, $(4): LEFs, $(5): report
 revision_clock_tree = $(PYTHON) scripts/compare_clock_tree.py --base $(1) --revision $(2) \
-                        $(addprefix --clock ,$(3)) $(addprefix --lef ,$(4)) --report $(5)
+                        $(addprefix --clock ,$(3)) $(addprefix --lef ,$(4)) \
+                        $(addprefix --liberty ,$(REVISION_LIBERTY)) --report $(5)
 
 # $(1): base DEF, $(2): revision DEF, $(3): LEFs, $(4): report
 revision_cell_count = $(PYTHON) scripts/count_revision_cells.py --base $(1) --revision $(2) \
@@ -112,6 +120,23 @@ define revision_fault_tests
 	for change in resized turned removed added; do \
 	  grep -q "^$$change " $(REVISION_FAULTS)/$(1)/tree_cells.rpt || { echo "no cell $$change"; exit 1; }; \
 	done
+
+	@echo "== $(1): two clock buffers on one net swap their output nets"
+	$(REVISION_ALTER) $(2) $(REVISION_FAULTS)/$(1)/tree_swap.def \
+	  --clock-report $(REVISION_FAULTS)/$(1)/tree_base.rpt --swap-tree-outputs
+	$(call revision_expect,$(call revision_clock_tree,$(2),$(REVISION_FAULTS)/$(1)/tree_swap.def,$(3),$(4), \
+	  $(REVISION_FAULTS)/$(1)/tree_swap.rpt),$(REVISION_FAULTS)/$(1)/tree_swap.log,1,^FAIL +clock tree differs)
+	test $$(grep -c '^output net ' $(REVISION_FAULTS)/$(1)/tree_swap.rpt) -eq 2
+	grep -q '^sink driver ' $(REVISION_FAULTS)/$(1)/tree_swap.rpt
+	! grep -Eq '^(moved|resized|turned|input net|sink net) ' $(REVISION_FAULTS)/$(1)/tree_swap.rpt
+
+	@echo "== $(1): one clock buffer renamed"
+	$(REVISION_ALTER) $(2) $(REVISION_FAULTS)/$(1)/tree_name.def \
+	  --clock-report $(REVISION_FAULTS)/$(1)/tree_base.rpt --rename-tree-cell
+	$(call revision_expect,$(call revision_clock_tree,$(2),$(REVISION_FAULTS)/$(1)/tree_name.def,$(3),$(4), \
+	  $(REVISION_FAULTS)/$(1)/tree_name.rpt),$(REVISION_FAULTS)/$(1)/tree_name.log,1,^FAIL +clock tree differs)
+	grep -q '^removed ' $(REVISION_FAULTS)/$(1)/tree_name.rpt
+	grep -Eq '^added +relabelled_' $(REVISION_FAULTS)/$(1)/tree_name.rpt
 
 	@echo "== $(1): no such clock port, and a cut DEF"
 	$(call revision_expect,$(call revision_clock_tree,$(2),$(2),no_clock,$(4),$(REVISION_FAULTS)/$(1)/tree_none.rpt), \

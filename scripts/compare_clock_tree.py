@@ -7,50 +7,61 @@ import argparse
 import sys
 from collections import deque
 
-from layout_reader import InputError, read_def, read_lefs
+from layout_reader import InputError, expression_names, read_def, read_lefs, read_liberty
 
-GATE_PREFIX = "ICG"
-LATCH_PREFIXES = ("DHL", "DLL")
 LIST_LIMIT = 40
+CELL_KINDS = ("gate", "buffer", "inverter", "logic")
+SINK_KINDS = ("register", "latch", "macro", "port", "other")
 
 
 # ----------------------------------------------------------------------
 # Tree tracing
 # ----------------------------------------------------------------------
 
-def signal_pins(master):
-    inputs = [name for name, pin in master["pins"].items()
-              if pin["direction"] == "INPUT" and pin["use"] in ("SIGNAL", "CLOCK")]
-    outputs = [name for name, pin in master["pins"].items()
-               if pin["direction"] == "OUTPUT" and pin["use"] in ("SIGNAL", "CLOCK")]
-    return inputs, outputs
+def bare(expression):
+    text = expression.replace(" ", "")
+    while text.startswith("(") and text.endswith(")"):
+        text = text[1:-1]
+    return text
 
 
-def classify(master_name, master, pin_name):
-    """Role of a cell pin that a clock net reaches, and the pin that continues the tree."""
-    pin = master["pins"][pin_name]
+def classify(master, function, pin):
+    """Role of a cell pin that a clock net reaches, and the outputs that carry the clock on."""
     if master["class"] == "BLOCK":
-        return "macro", None
-    inputs, outputs = signal_pins(master)
-    if master_name.startswith(GATE_PREFIX) and pin["use"] == "CLOCK" and len(outputs) == 1:
-        return "gate", outputs[0]
-    if len(inputs) == 1 and len(outputs) == 1 and pin["use"] != "CLOCK":
-        return "buffer", outputs[0]
-    if pin["use"] == "CLOCK":
-        return ("latch" if master_name.startswith(LATCH_PREFIXES) else "register"), None
-    return "other", None
+        return "macro", []
+    onward = sorted(output for output, expression in function["outputs"].items()
+                    if pin in expression_names(expression))
+    if onward:
+        if function["gate"]:
+            return "gate", onward
+        if len(onward) == 1 and bare(function["outputs"][onward[0]]) == pin:
+            return "buffer", onward
+        if len(onward) == 1 and bare(function["outputs"][onward[0]]) in ("!" + pin, pin + "'"):
+            return "inverter", onward
+        return "logic", onward
+    if pin in function["clocked_by"]:
+        return function["storage"], []
+    return "other", []
 
 
-def trace(design, masters, clocks):
+def trace(design, masters, functions, clocks):
     components = design["components"]
     nets = design["nets"]
     units = design["units"]
 
+    # Each pin's net, and each net's drivers
     net_of = {}
+    drivers = {}
     for net, connections in nets.items():
         for instance, pin in connections:
-            if instance != "PIN":
-                net_of[(instance, pin)] = net
+            if instance == "PIN":
+                if pin in clocks:
+                    drivers.setdefault(net, []).append(f"PIN/{pin}")
+                continue
+            net_of[(instance, pin)] = net
+            master = masters.get(components.get(instance, ("", None))[0])
+            if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers.setdefault(net, []).append(f"{instance}/{pin}")
 
     problems = []
     cells = {}
@@ -68,10 +79,13 @@ def trace(design, masters, clocks):
         if net in seen:
             continue
         seen.add(net)
+        driver = ",".join(sorted(drivers.get(net, []))) or "-"
+        if "," in driver:
+            problems.append(f"clock net {net} has several drivers: {driver}")
         for instance, pin in nets[net]:
             if instance == "PIN":
                 if pin not in clocks:
-                    sinks[f"PIN/{pin}"] = {"net": net, "kind": "port", "cell": None, "clock": clock}
+                    sinks[f"PIN/{pin}"] = {"net": net, "driver": driver, "kind": "port", "clock": clock}
                 continue
             if instance not in components:
                 problems.append(f"net {net} names instance {instance}, which is not a component")
@@ -83,20 +97,29 @@ def trace(design, masters, clocks):
                 continue
             if master["pins"][pin]["direction"] == "OUTPUT":
                 continue
-            kind, output = classify(master_name, master, pin)
-            if output is None:
-                sinks[f"{instance}/{pin}"] = {"net": net, "kind": kind, "cell": (master_name, location),
-                                              "clock": clock}
+            function = functions.get(master_name)
+            if function is None and master["class"] != "BLOCK":
+                problems.append(f"no Liberty cell {master_name} for instance {instance} on clock net {net}")
                 continue
+            kind, onward = classify(master, function, pin)
+            if not onward:
+                sinks[f"{instance}/{pin}"] = {"net": net, "driver": driver, "kind": kind, "clock": clock}
+                continue
+
             if location is None:
                 problems.append(f"tree cell {instance} is not placed")
                 location = (0, 0, "-")
-            driven = net_of.get((instance, output))
-            cells[instance] = {"master": master_name, "kind": kind,
-                               "x": location[0] / units, "y": location[1] / units,
-                               "orient": location[2], "input": net, "output": driven or "-", "clock": clock}
-            if driven:
-                queue.append((clock, driven))
+            outputs = []
+            for output in onward:
+                driven = net_of.get((instance, output))
+                outputs.append(f"{output}:{driven or '-'}")
+                if driven:
+                    queue.append((clock, driven))
+            cell = cells.setdefault(instance, {"master": master_name, "kind": kind,
+                                               "x": location[0] / units, "y": location[1] / units,
+                                               "orient": location[2], "inputs": [], "outputs": outputs,
+                                               "clock": clock})
+            cell["inputs"].append(f"{pin}:{net}")
     return cells, sinks, problems
 
 
@@ -124,8 +147,11 @@ def compare(base, revision):
                                 f"({new['x']:.3f}, {new['y']:.3f})"))
         if old["orient"] != new["orient"]:
             differences.append(("turned", name, old["orient"], new["orient"]))
-        if old["input"] != new["input"]:
-            differences.append(("input net", name, old["input"], new["input"]))
+        if sorted(old["inputs"]) != sorted(new["inputs"]):
+            differences.append(("input net", name, ",".join(sorted(old["inputs"])),
+                                ",".join(sorted(new["inputs"]))))
+        if old["outputs"] != new["outputs"]:
+            differences.append(("output net", name, ",".join(old["outputs"]), ",".join(new["outputs"])))
     for pin in sorted(base_sinks.keys() | revision_sinks.keys()):
         old = base_sinks.get(pin)
         new = revision_sinks.get(pin)
@@ -135,17 +161,9 @@ def compare(base, revision):
             differences.append(("sink added", pin, "", new["net"]))
         elif old["net"] != new["net"]:
             differences.append(("sink net", pin, old["net"], new["net"]))
+        elif old["driver"] != new["driver"]:
+            differences.append(("sink driver", pin, old["driver"], new["driver"]))
     return differences
-
-
-def moved_sink_cells(base_sinks, revision_sinks):
-    count = 0
-    for pin in base_sinks.keys() & revision_sinks.keys():
-        old = base_sinks[pin]["cell"]
-        new = revision_sinks[pin]["cell"]
-        if old is not None and old != new:
-            count += 1
-    return count
 
 
 # ----------------------------------------------------------------------
@@ -157,8 +175,8 @@ def rule(title):
 
 
 def count_table(trees, clocks):
-    groups = (("tree cells", 0, "cells", ("gate", "buffer")),
-              ("sinks", 1, "pins", ("register", "latch", "macro", "port", "other")))
+    groups = (("tree cells", 0, "cells", CELL_KINDS),
+              ("sinks", 1, "pins", SINK_KINDS))
     lines = [f"{'':<22} {'base':>8} {'revision':>9}"]
     for label, index, unit, kinds in groups:
         rows = [(label, None, None)]
@@ -173,16 +191,17 @@ def count_table(trees, clocks):
 
 def tree_listing(label, cells, sinks):
     lines = rule(f"{label} tree cells")
-    lines.append(f"{'cell':<40} {'master':<24} {'x':>10} {'y':>10} {'orient':<6} "
-                 f"{'input net':<28} output net")
+    lines.append(f"{'cell':<40} {'master':<24} {'kind':<8} {'x':>10} {'y':>10} {'orient':<6} "
+                 f"{'input':<32} output")
     for name in sorted(cells):
         cell = cells[name]
-        lines.append(f"{name:<40} {cell['master']:<24} {cell['x']:>10.3f} {cell['y']:>10.3f} "
-                     f"{cell['orient']:<6} {cell['input']:<28} {cell['output']}")
+        lines.append(f"{name:<40} {cell['master']:<24} {cell['kind']:<8} {cell['x']:>10.3f} {cell['y']:>10.3f} "
+                     f"{cell['orient']:<6} {','.join(sorted(cell['inputs'])):<32} {','.join(cell['outputs'])}")
     lines += rule(f"{label} sinks")
-    lines.append(f"{'pin':<56} {'kind':<9} net")
+    lines.append(f"{'pin':<56} {'kind':<9} {'net':<32} driver")
     for pin in sorted(sinks):
-        lines.append(f"{pin:<56} {sinks[pin]['kind']:<9} {sinks[pin]['net']}")
+        sink = sinks[pin]
+        lines.append(f"{pin:<56} {sink['kind']:<9} {sink['net']:<32} {sink['driver']}")
     return lines
 
 
@@ -191,6 +210,8 @@ def parse_args():
     parser.add_argument("--base", required=True, help="base DEF")
     parser.add_argument("--revision", required=True, help="revision DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell or block LEF, repeated")
+    parser.add_argument("--liberty", action="append", required=True,
+                        help="Liberty of the standard cells, repeated; gives each cell's function")
     parser.add_argument("--clock", action="append", required=True, help="clock port, repeated")
     parser.add_argument("--report", help="full report with both trees listed")
     return parser.parse_args()
@@ -201,6 +222,7 @@ def main():
 
     try:
         masters = read_lefs(args.lef)
+        functions = read_liberty(args.liberty)
         designs = {"base": read_def(args.base), "revision": read_def(args.revision)}
     except InputError as error:
         print(f"FAIL  no comparison: {error}")
@@ -209,7 +231,7 @@ def main():
     trees = {}
     problems = []
     for label, design in designs.items():
-        cells, sinks, found = trace(design, masters, args.clock)
+        cells, sinks, found = trace(design, masters, functions, args.clock)
         trees[label] = (cells, sinks)
         problems += found
 
@@ -225,8 +247,6 @@ def main():
                f"clocks    {' '.join(args.clock)}",
                ""]
     summary += count_table(trees, args.clock)
-    moved_sinks = moved_sink_cells(trees["base"][1], trees["revision"][1])
-    summary.append(f"sink cells moved or resized: {moved_sinks} (not compared)")
 
     # Differences and problems
     listing = []

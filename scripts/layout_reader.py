@@ -1,11 +1,15 @@
 # ----------------------------------------------------------------------
-# layout_reader.py            LEF masters and DEF connectivity
+# layout_reader.py            LEF, Liberty and DEF connectivity
 # ----------------------------------------------------------------------
 
+import gzip
 import re
 
 CONNECTION = re.compile(r"\(|\)|\+|[^\s()+]+")
 PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+LIBERTY_GROUP = re.compile(r"^\s*(\w+)\s*\((.*)\)\s*\{")
+LIBERTY_ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?(.*?)\"?\s*;")
+LIBERTY_NAME = re.compile(r"[A-Za-z_][\w\[\]]*")
 
 
 class InputError(Exception):
@@ -53,6 +57,61 @@ def read_lefs(paths):
     if not masters:
         raise InputError("no cell masters in the LEFs")
     return masters
+
+
+def read_liberty(paths):
+    """Cell functions of Liberty files: outputs with their expressions, the
+    pins that clock a flip-flop or latch, and whether it is a clock gate."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        try:
+            handle = opener(path, "rt", errors="replace")
+        except OSError as error:
+            raise InputError(f"cannot read Liberty {path}: {error.strerror}")
+        groups = []
+        cell = pin = None
+        with handle:
+            for line in handle:
+                opened = LIBERTY_GROUP.match(line)
+                if opened:
+                    kind, name = opened.group(1), opened.group(2).strip().strip('"')
+                    groups.append(kind)
+                    if kind == "cell":
+                        cell = cells[name] = {"outputs": {}, "inputs": set(), "clocked_by": set(),
+                                              "storage": None, "gate": False}
+                    elif kind == "pin" and cell is not None and len(groups) == 3:
+                        pin = name
+                    elif kind in ("ff", "latch") and cell is not None:
+                        cell["storage"] = "register" if kind == "ff" else "latch"
+                elif cell is not None:
+                    attribute = LIBERTY_ATTRIBUTE.match(line)
+                    if attribute:
+                        key, value = attribute.groups()
+                        where = groups[-1] if groups else None
+                        if where == "cell" and key == "clock_gating_integrated_cell":
+                            cell["gate"] = True
+                        elif where == "pin" and pin is not None and len(groups) == 3:
+                            if key == "direction" and value == "input":
+                                cell["inputs"].add(pin)
+                            elif key in ("function", "state_function"):
+                                cell["outputs"][pin] = value
+                        elif where in ("ff", "latch") and key in ("clocked_on", "enable"):
+                            cell["clocked_by"].update(LIBERTY_NAME.findall(value))
+                for _ in range(line.count("}")):
+                    if groups:
+                        closed = groups.pop()
+                        if closed == "pin":
+                            pin = None
+                        elif closed == "cell":
+                            cell = None
+    if not cells:
+        raise InputError("no cells in the Liberty files")
+    return cells
+
+
+def expression_names(expression):
+    return set(LIBERTY_NAME.findall(expression))
 
 
 def read_def(path):

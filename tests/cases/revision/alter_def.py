@@ -26,9 +26,12 @@ def read_clock_report(path):
                 continue
             if not words or words[0] in ("cell", "pin") or line.startswith("-"):
                 continue
-            if section == "Base tree cells" and len(words) == 7:
-                cells.append({"name": words[0], "master": words[1], "net": words[5], "output": words[6]})
-            elif section == "Base sinks" and len(words) == 3:
+            if section == "Base tree cells" and len(words) == 8:
+                input_pin, net = words[6].split(",")[0].split(":", 1)
+                output_pin, output = words[7].split(",")[0].split(":", 1)
+                cells.append({"name": words[0], "master": words[1], "kind": words[2], "pin": input_pin,
+                              "net": net, "output_pin": output_pin, "output": output})
+            elif section == "Base sinks" and len(words) == 4:
                 instance, pin = words[0].rsplit("/", 1)
                 sinks.append({"instance": instance, "pin": pin, "kind": words[1], "net": words[2]})
     if not cells or not sinks:
@@ -66,6 +69,9 @@ def parse_args():
     action.add_argument("--move-sink", action="store_true", help="move one register to another tree net")
     action.add_argument("--vary-tree-cells", action="store_true",
                         help="resize, turn and remove one clock buffer each, and add one")
+    action.add_argument("--swap-tree-outputs", action="store_true",
+                        help="swap the output nets of two clock buffers on one input net")
+    action.add_argument("--rename-tree-cell", action="store_true", help="give one clock buffer another name")
     action.add_argument("--change-cells", type=int, metavar="N", help="change N cells outside the tree")
     return parser.parse_args()
 
@@ -73,7 +79,7 @@ def parse_args():
 def main():
     args = parse_args()
     cells, sinks = read_clock_report(args.clock_report)
-    buffers = [cell for cell in cells if cell["master"].startswith("BUF")]
+    buffers = [cell for cell in cells if cell["kind"] == "buffer"]
 
     # Faults to lay into the copy
     shifted = {}
@@ -83,6 +89,8 @@ def main():
     copies = {}
     joined = {}
     parted = {}
+    rewired = {}
+    renamed = {}
     if args.shift_tree_cell:
         shifted[buffers[0]["name"]] = 1
         print(f"tree cell {buffers[0]['name']} moved by one site")
@@ -104,9 +112,31 @@ def main():
         removed.add(leaf["name"])
         copy = copied_buffer["name"] + "_added"
         copies[copied_buffer["name"]] = (copy, 0)
-        joined[copied_buffer["net"]] = f"( {copy} A )"
+        joined[copied_buffer["net"]] = f"( {copy} {copied_buffer['pin']} )"
         print(f"tree cell {resized_buffer['name']} resized, {turned_buffer['name']} turned, {leaf['name']} "
               f"removed, {copy} added on net {copied_buffer['net']}")
+
+    elif args.swap_tree_outputs:
+        # Two leaf buffers on one input net, each driving registers. Only
+        # the tree's connectivity changes: every cell keeps its master,
+        # place and input net, and every sink its net.
+        sink_nets = {sink["net"] for sink in sinks}
+        pairs = {}
+        for cell in buffers:
+            if cell["output"] in sink_nets:
+                pairs.setdefault(cell["net"], []).append(cell)
+        first, second = next(group for group in pairs.values() if len(group) >= 2)[:2]
+        rewired[first["output"]] = (connection(first["name"], first["output_pin"]),
+                                    f"( {second['name']} {second['output_pin']} )")
+        rewired[second["output"]] = (connection(second["name"], second["output_pin"]),
+                                     f"( {first['name']} {first['output_pin']} )")
+        print(f"tree cells {first['name']} and {second['name']} swap their output nets "
+              f"{first['output']} and {second['output']}")
+
+    elif args.rename_tree_cell:
+        cell = buffers[0]
+        renamed[cell["name"]] = "relabelled_" + str(len(cells))
+        print(f"tree cell {cell['name']} renamed to {renamed[cell['name']]}")
 
     tree = {cell["name"] for cell in cells} | {sink["instance"] for sink in sinks}
     pending = args.change_cells or 0
@@ -156,6 +186,9 @@ def main():
                 if name in removed:
                     found.add(name)
                     continue
+                if name in renamed:
+                    line = line.replace(f"- {name} ", f"- {renamed[name]} ", 1)
+                    found.add(name)
                 if name in copies:
                     copy, sites = copies[name]
                     target.write(shift(line.replace(f"- {name} ", f"- {copy} ", 1), sites, site))
@@ -180,13 +213,23 @@ def main():
                     line, count = parted[net].subn("", line, count=1)
                     if count:
                         found.add(("parted", net))
+                if net in rewired:
+                    line, count = rewired[net][0].subn(rewired[net][1], line, count=1)
+                    if count:
+                        found.add(("rewired", net))
                 for name in removed:
                     if name in line:
                         line = re.sub(r"\(\s*" + re.escape(name) + r"\s+\S+\s*\)", "", line)
+                for name, new_name in renamed.items():
+                    line, count = re.subn(r"\(\s*" + re.escape(name) + r"\s+(\S+)\s*\)",
+                                          f"( {new_name} \\1 )", line)
+                    if count:
+                        found.add(("renamed", name))
             target.write(line)
 
     expected = set(shifted) | set(resized) | turned | removed | set(copies) \
-        | {("joined", net) for net in joined} | {("parted", net) for net in parted}
+        | {("joined", net) for net in joined} | {("parted", net) for net in parted} \
+        | {("rewired", net) for net in rewired} | set(renamed) | {("renamed", name) for name in renamed}
     if pending or expected - found:
         missing = sorted(map(str, expected - found))[:5]
         sys.exit(f"alter_def: faults not laid: {missing}, {pending} cells short")
