@@ -182,3 +182,14 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,733 / 31,835
      - 1,962 / 4,209
+   * - ``012-global-route-margin``
+     - both
+     - global route of ten attempts at a margin; none below 100%, layout
+       kept
+     - +34.8 / +11.2 (global route, kept layout)
+     - 
+     - +12.0 / +11.2 (FF)
+     - 1 track / 1 track
+     - 
+     - 13,733 / 31,771
+     - 
