@@ -29,43 +29,23 @@
     "sync": true
   },
   "bench": {
-    "top": "genk_tb",
+    "top": "genk_strip_tb",
     "files": [
-      "rtl/common/genk_sync.sv",
-      "rtl/common/genk_reset_sync.sv",
-      "rtl/top/genk_reg_block.sv",
-      "rtl/top/genk_reg_port.sv",
-      "rtl/top/genk_reset_ctrl.sv",
-      "rtl/top/genk_sequencer.sv",
-      "rtl/top/genk_sorter.sv",
-      "rtl/top/genk_tds.sv",
-      "rtl/top/genk_zone_sched.sv",
       "tb/genk_tb_pkg.sv",
-      "tb/genk_tb.sv",
-      "tb/genk_tb_host.sv",
-      "tb/genk_tb_plan.sv",
-      "tb/genk_tb_readout.sv",
-      "tb/genk_tb_scoreboard.sv"
+      "tb/genk_strip_scoreboard.sv",
+      "tb/genk_strip_tb.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.g_strip[0].u_strip",
+    "data": [],
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
-      "+test=ranking",
+      "+test=thresholds",
       "+test=allocation",
-      "+test=mean",
-      "+test=first_marks",
-      "+test=short_reports",
-      "+test=timeout",
-      "+test=config",
+      "+test=shorts",
       "+test=resets",
-      "+test=reset_sweep",
+      "+test=status",
       "+test=test_mode"
     ]
   },

@@ -581,6 +581,11 @@ logic with these differences:
 * Every clock gate is open, so the status copies follow their counters with
   no snapshot, and ``reg_rdata`` follows the register last read without a
   new request.
+* Every register that only a clock gate enables loads in every cycle. In
+  each partition the breakpoints and the shift then follow
+  ``ctl_cfg_data`` and the zone sums are not defined (section 8.4), so the
+  thresholds, the ranking, the quotas and the emitter commands are not
+  those of functional operation.
 
 8. Partition ``genk_strip``
 ===========================
@@ -645,7 +650,7 @@ of its strip in section 1.1; the others connect only to the top.
    * - ``ctl_cfg_addr[4:0]``
      - in
      - 5
-     - 0 to 14: breakpoint; 15: shift
+     - 0 to 14: breakpoint; 15: shift. A write to 16 to 31 has no effect
    * - ``ctl_cfg_data[15:0]``
      - in
      - 16
@@ -657,7 +662,8 @@ of its strip in section 1.1; the others connect only to the top.
    * - ``ctl_stat_sel[3:0]``
      - in
      - 4
-     - Status counter to read back (section 5.3)
+     - Status counter to read back (section 5.3). Values 9 to 15 read
+       as 0
    * - ``load_valid``
      - out
      - 1
@@ -713,10 +719,38 @@ relations below hold at the partition's pins, in the partition's cycles.
 * ``load_valid`` is high for one cycle per report, at most one report a
   cycle. The report of zone ``z`` leaves at most 8 cycles after beat
   ``32z + 31`` is sampled; short reports leave at most 12 cycles after the
-  event that ended the refresh.
+  event that ended the refresh, and at most 13 when a complete report
+  leaves in between.
 * ``rst_n`` sampled low in cycle ``c`` clears every register at the end of
   that cycle; ``cnv_assign`` and ``load_valid`` are zero from cycle ``c + 1``
   until the reset is released.
+* After a reset the remaining quota is 0, so every qualified event before
+  the next quota load is dropped for quota.
 
 The partition has no ``reg_clk`` logic. The top synchronizes the core reset,
 so the partition's reset is synchronous.
+
+8.3 Short refreshes in quick succession
+---------------------------------------
+
+A refresh can end short while the short reports of an earlier one are still
+waiting. A short report of zone ``z`` that leaves after the event that ended
+a refresh counts for that refresh. A zone that several such refreshes need
+is therefore reported once for all of them, and a zone is never reported
+short twice for one refresh. The order in which waiting zones leave is free.
+
+8.4 Test mode
+-------------
+
+``test_mode`` may change only while ``rst_n`` is low. With ``test_mode`` at 1
+and ``scan_en`` at 0 every clock gate of the partition is open. The means,
+thresholds, grants and the timing of every report are then as in functional
+operation, with these differences:
+
+* Every breakpoint register and the shift take ``ctl_cfg_data`` in every
+  cycle, as if it were written to each of them, whatever ``ctl_cfg_write``
+  and ``ctl_cfg_addr``.
+* ``stat_data`` in cycle ``t + 2`` holds the counter selected in cycle
+  ``t`` as it stood after the samples up to a cycle from ``t - 8`` to
+  ``t``. ``ctl_snapshot`` has no effect.
+* ``load_sum`` is not defined.

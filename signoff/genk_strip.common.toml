@@ -64,14 +64,3 @@ reason = "scan flip-flops and chains are inserted after the floorplan"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches that end each partition chain and follow the reg_clk head of chain 0"
-
-# ----------------------------------------------------------------------
-# Partition bench
-# ----------------------------------------------------------------------
-
-# Short reports and partition resets are judged at the partition's own
-# ports, where the top's bench cannot see them.
-[[extra_bench]]
-top      = "genk_strip_tb"
-files    = ["tb/genk_tb_pkg.sv", "tb/genk_strip_tb.sv"]
-plusargs = ["+test=shorts", "+test=resets"]

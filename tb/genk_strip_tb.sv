@@ -68,35 +68,16 @@ module genk_strip_tb;
   // Testbench state
   // ----------------------------------------------------------------------
 
-  typedef struct {
-    int          zone;
-    int          earliest;
-    int          latest;
-    logic [23:0] sum;
-    bit          sum_known;
-  } full_report_t;
+  localparam int NO_MARK  = -1;
+  localparam int WATCHDOG = 50;
 
-  typedef struct {
-    int zone;
-    int ended;
-    bit seen;
-  } short_report_t;
+  genk_strip_scoreboard board;
+  genk_tb_random        random;
+  string                test_name;
+  int                   period_ps;
+  int                   cycle;
 
-  localparam int FULL_LATENCY  = 8;
-  localparam int SHORT_LATENCY = 12;
-  localparam int NO_MARK       = -1;
-
-  genk_tb_random random;
-  string         test_name;
-  int            period_ps;
-  int            cycle;
-  int            errors;
-  int            printed;
-  int            checked_reports;
-  int            checked_grants;
-  bit            checking;
-
-  // Inputs of the coming cycle, whose strobes and data clear after it
+  // Inputs of the coming cycle; strobes clear after it
   bit          next_reset;
   bit          next_valid;
   bit          next_first;
@@ -106,227 +87,26 @@ module genk_strip_tb;
   bit          next_shot_open;
   bit          next_quota_load;
   logic [15:0] next_quota;
+  bit          next_cfg_write;
+  logic [4:0]  next_cfg_addr;
+  logic [15:0] next_cfg_data;
+  bit          next_snapshot;
+  int          next_stat_sel;
+  bit          hold_cfg_data;
+  logic [15:0] held_cfg_data;
 
-  // Intake and estimates
-  bit            window_was_open;
-  bit            in_refresh;
-  int            next_beat;
-  bit            first_refresh;
-  logic [15:0]   means [PIXELS];
-  bit            known [PIXELS];
-  logic [23:0]   zone_sum;
-  bit            zone_known;
-  int            accept_cycle [BEATS];
-  full_report_t  full_due [$];
-  short_report_t short_due [$];
+  // The workload holds the buses outside their strobes, as the top does
+  bit          quiet;
 
-  // Allocation
-  int            busy_until [CONVERTERS];
-  int            remaining;
-  int            rotation;
-  bit            load_pending;
-  int            load_value;
-  logic [191:0]  predicted [8];
-  int            thresholds_from;
+  // Pixels whose threshold the events of a run aim at
+  int pixel_pool [$];
 
-  function void fail(string text);
-    errors++;
-    if (printed < 40) begin
-      $display("ERROR cycle %0d: %s", cycle, text);
-      printed++;
-    end
-  endfunction
-
-  // ----------------------------------------------------------------------
-  // Model of one cycle
-  // ----------------------------------------------------------------------
-
-  function void model_reset();
-    in_refresh      = 0;
-    next_beat       = 0;
-    first_refresh   = 1;
-    window_was_open = 0;
-    zone_sum        = '0;
-    zone_known      = 1;
-    remaining       = 0;
-    rotation        = 0;
-    load_pending    = 0;
-    for (int k = 0; k < CONVERTERS; k++)
-      busy_until[k] = 0;
-    for (int i = 1; i < 8; i++)
-      predicted[(cycle + i) % 8] = '0;
-    // Beats still in the read-modify-write pipeline may or may not be written
-    for (int beat = 0; beat < BEATS; beat++)
-      if (accept_cycle[beat] >= cycle - 8)
-        for (int b = 0; b < 8; b++)
-          known[8 * beat + b] = 0;
-    full_due.delete();
-    short_due.delete();
-  endfunction
-
-  function void end_short();
-    for (int z = next_beat / BEATS_PER_ZONE; z < ZONES; z++) begin
-      short_report_t entry;
-      entry.zone  = z;
-      entry.ended = cycle;
-      entry.seen  = 0;
-      short_due.push_back(entry);
-    end
-    in_refresh = 0;
-  endfunction
-
-  function void accept(int beat, logic [63:0] data);
-    accept_cycle[beat] = cycle;
-    if (beat % BEATS_PER_ZONE == 0) begin
-      zone_sum   = '0;
-      zone_known = 1;
-    end
-    for (int b = 0; b < 8; b++) begin
-      int pixel;
-      pixel = 8 * beat + b;
-      if (first_refresh) begin
-        means[pixel] = {data[8*b +: 8], 8'h00};
-        known[pixel] = 1;
-      end else begin
-        means[pixel] = mean_update(means[pixel], data[8*b +: 8], RESET_SHIFT);
-      end
-      zone_sum   += 24'(means[pixel]);
-      zone_known  = zone_known && known[pixel];
-    end
-    if (beat % BEATS_PER_ZONE == BEATS_PER_ZONE - 1) begin
-      full_report_t entry;
-      entry.zone      = beat / BEATS_PER_ZONE;
-      entry.earliest  = cycle + 1;
-      entry.latest    = cycle + FULL_LATENCY;
-      entry.sum       = zone_sum;
-      entry.sum_known = zone_known;
-      full_due.push_back(entry);
-    end
-    if (beat == BEATS - 1) begin
-      in_refresh    = 0;
-      first_refresh = 0;
-    end else begin
-      next_beat = beat + 1;
-    end
-  endfunction
-
-  function void intake();
-    if (window_was_open && !next_amb_open && in_refresh)
-      end_short();
-    if (!window_was_open && next_amb_open)
-      in_refresh = 0;
-    window_was_open = next_amb_open;
-    if (!next_valid || !next_amb_open)
-      return;
-    if (next_first) begin
-      if (in_refresh)
-        end_short();
-      in_refresh = 1;
-      accept(0, next_data);
-    end else if (in_refresh) begin
-      accept(next_beat, next_data);
-    end
-  endfunction
-
-  // Every threshold is 0 while the breakpoints keep their reset value, so
-  // every checked event qualifies
-  function void allocate();
-    logic [191:0] words;
-    bit           granted_any;
-    words       = '0;
-    granted_any = 0;
-    if (load_pending) begin
-      remaining    = load_value;
-      rotation     = 0;
-      load_pending = 0;
-    end
-    for (int step = 0; step < LANES; step++) begin
-      int          lane;
-      logic [15:0] word;
-      int          free;
-      lane = (rotation + step) % LANES;
-      word = next_evt[16*lane +: 16];
-      if (!next_shot_open || !word[15])
-        continue;
-      if (cycle < thresholds_from)
-        fail("testbench: event checked before the thresholds were written");
-      free = -1;
-      for (int k = LANE_CONVERTERS * lane; k < LANE_CONVERTERS * (lane + 1); k++)
-        if (free < 0 && busy_until[k] <= cycle)
-          free = k;
-      if (free >= 0 && remaining > 0) begin
-        busy_until[free] = cycle + CONVERT_CYCLES;
-        remaining--;
-        words[12*free +: 12] = {1'b1, word[10:0]};
-        granted_any = 1;
-      end
-    end
-    if (granted_any)
-      rotation = (rotation + 1) % LANES;
-    predicted[(cycle + EVENT_LATENCY) % 8] = words;
-    if (next_quota_load) begin
-      load_pending = 1;
-      load_value   = int'(next_quota);
-    end
-  endfunction
-
-  // ----------------------------------------------------------------------
-  // Output checks of one cycle
-  // ----------------------------------------------------------------------
-
-  function void check_outputs(bit in_reset);
-    logic [191:0] expected;
-    expected = predicted[cycle % 8];
-    predicted[cycle % 8] = '0;
-
-    if (cnv_assign !== expected) begin
-      for (int k = 0; k < CONVERTERS; k++)
-        if (cnv_assign[12*k +: 12] !== expected[12*k +: 12])
-          fail($sformatf("cnv_assign c%0d = %h, expected %h", k, cnv_assign[12*k +: 12], expected[12*k +: 12]));
-    end else if (expected != '0) begin
-      checked_grants++;
-    end
-
-    if (load_valid !== 1'b0 && load_valid !== 1'b1) begin
-      fail("load_valid unknown");
-    end else if (load_valid && in_reset) begin
-      fail("load_valid high during reset");
-    end else if (load_valid && load_short) begin
-      bit matched;
-      matched = 0;
-      if (load_sum !== '0)
-        fail($sformatf("short report of zone %0d with sum %h", load_zone, load_sum));
-      foreach (short_due[i])
-        if (short_due[i].zone == int'(load_zone) && cycle > short_due[i].ended &&
-            cycle <= short_due[i].ended + SHORT_LATENCY) begin
-          short_due[i].seen = 1;
-          matched           = 1;
-        end
-      if (!matched)
-        fail($sformatf("short report of zone %0d that no refresh explains", load_zone));
-      checked_reports++;
-    end else if (load_valid) begin
-      if (full_due.size() == 0 || full_due[0].zone != int'(load_zone) || cycle < full_due[0].earliest) begin
-        fail($sformatf("report of zone %0d not expected", load_zone));
-      end else begin
-        if (full_due[0].sum_known && load_sum !== full_due[0].sum)
-          fail($sformatf("zone %0d sum %h, expected %h", load_zone, load_sum, full_due[0].sum));
-        void'(full_due.pop_front());
-        checked_reports++;
-      end
-    end
-
-    if (full_due.size() > 0 && cycle >= full_due[0].latest) begin
-      fail($sformatf("report of zone %0d missing", full_due[0].zone));
-      void'(full_due.pop_front());
-    end
-    for (int i = short_due.size() - 1; i >= 0; i--)
-      if (cycle >= short_due[i].ended + SHORT_LATENCY) begin
-        if (!short_due[i].seen)
-          fail($sformatf("short report of zone %0d for the refresh ended in cycle %0d missing",
-                         short_due[i].zone, short_due[i].ended));
-        short_due.delete(i);
-      end
+  function automatic int unsigned name_seed(string name);
+    int unsigned seed;
+    seed = 32'h5D3A_0001;
+    for (int i = 0; i < name.len(); i++)
+      seed = seed * 31 + 32'(name[i]);
+    return seed;
   endfunction
 
   // ----------------------------------------------------------------------
@@ -336,34 +116,56 @@ module genk_strip_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Lane words with valid low and fields outside their strobe carry noise
+  function automatic logic [63:0] lane_noise(logic [63:0] lanes);
+    logic [63:0] result;
+    result = lanes;
+    for (int lane = 0; lane < LANES; lane++)
+      if (!lanes[16*lane + 15] && !quiet)
+        result[16*lane +: 16] = {1'b0, 15'(random.next())};
+    return result;
+  endfunction
+
   // Checks the outputs of this cycle, then drives and models its inputs
   task automatic tick();
-    bit in_reset;
+    logic [63:0] lanes;
+    logic [3:0]  select;
     @(negedge clk);
-    in_reset = rst_n === 1'b0;
-    if (checking)
-      check_outputs(in_reset);
+    board.observe(cycle, cnv_assign, load_valid, load_zone, load_short, load_sum, stat_data);
+
+    lanes  = lane_noise(next_evt);
+    select = (next_stat_sel >= 0) ? 4'(next_stat_sel) : quiet ? ctl_stat_sel : 4'(random.below(16));
     rst_n          = !next_reset;
     pix_amb_valid  = next_valid;
-    pix_amb_first  = next_first;
-    pix_amb_data   = next_data;
-    pix_evt        = next_evt;
+    pix_amb_first  = next_valid ? next_first : quiet ? 1'b0 : random.chance(30);
+    pix_amb_data   = next_valid ? next_data : quiet ? pix_amb_data : {random.next(), random.next()};
+    pix_evt        = lanes;
     ctl_amb_open   = next_amb_open;
     ctl_shot_open  = next_shot_open;
     ctl_quota_load = next_quota_load;
-    ctl_quota      = next_quota;
-    if (next_reset) begin
-      model_reset();
-    end else begin
-      intake();
-      allocate();
-    end
+    ctl_quota      = next_quota_load ? next_quota : quiet ? ctl_quota : 16'(random.next());
+    ctl_cfg_write  = next_cfg_write;
+    ctl_cfg_addr   = next_cfg_write ? next_cfg_addr : quiet ? ctl_cfg_addr : 5'(random.next());
+    ctl_cfg_data   = hold_cfg_data ? held_cfg_data : next_cfg_write ? next_cfg_data :
+                     quiet ? ctl_cfg_data : 16'(random.next());
+    ctl_snapshot   = next_snapshot;
+    ctl_stat_sel   = select;
+
+    if (next_reset)
+      board.reset(cycle);
+    else
+      board.inputs(cycle, ctl_amb_open, ctl_shot_open, pix_amb_valid, pix_amb_first, pix_amb_data,
+                   pix_evt, ctl_quota_load, ctl_quota, ctl_cfg_write, ctl_cfg_addr, ctl_cfg_data,
+                   ctl_snapshot, ctl_stat_sel);
+
     next_reset      = 0;
     next_valid      = 0;
     next_first      = 0;
     next_data       = '0;
     next_evt        = '0;
     next_quota_load = 0;
+    next_cfg_write  = 0;
+    next_snapshot   = 0;
   endtask
 
   task automatic idle(int count);
@@ -371,17 +173,70 @@ module genk_strip_tb;
       tick();
   endtask
 
-  function automatic logic [63:0] counts(int level);
+  task automatic reset_for(int count);
+    repeat (count) begin
+      next_reset = 1;
+      tick();
+    end
+  endtask
+
+  task automatic power_up();
+    reset_for(4);
+    idle(2);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Control strobes
+  // ----------------------------------------------------------------------
+
+  task automatic configure(int address, int value);
+    next_cfg_write = 1;
+    next_cfg_addr  = 5'(address);
+    next_cfg_data  = 16'(value);
+    tick();
+  endtask
+
+  task automatic set_breakpoints(logic [15:0] values [NUM_BREAKPOINTS]);
+    for (int i = 0; i < NUM_BREAKPOINTS; i++)
+      configure(i, int'(values[i]));
+  endtask
+
+  task automatic load_quota(int quota);
+    next_quota_load = 1;
+    next_quota      = 16'(quota);
+    tick();
+  endtask
+
+  task automatic snapshot();
+    next_snapshot = 1;
+    tick();
+  endtask
+
+  // Reads every counter once the copy is complete
+  task automatic read_counters();
+    idle(5);
+    for (int n = 0; n < 16; n++) begin
+      next_stat_sel = n;
+      tick();
+    end
+    next_stat_sel = -1;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Ambient stimulus
+  // ----------------------------------------------------------------------
+
+  function automatic logic [63:0] counts(int low, int high);
     logic [63:0] result;
     for (int b = 0; b < 8; b++)
-      result[8*b +: 8] = 8'(level + random.below(24));
+      result[8*b +: 8] = 8'(random.between(low, high));
     return result;
   endfunction
 
-  task automatic beat(bit first, int level);
+  task automatic beat(bit first, logic [63:0] data);
     next_valid = 1;
     next_first = first;
-    next_data  = counts(level);
+    next_data  = data;
     tick();
   endtask
 
@@ -392,44 +247,313 @@ module genk_strip_tb;
     return 0;
   endfunction
 
-  // Beats with first marks at the given positions of the stream
-  task automatic stream(int length, int marks [$], int gap_percent, int level);
+  // Beats with first marks at the given places of the stream
+  task automatic stream(int length, int marks [$], int gap_percent, int low, int high);
     for (int i = 0; i < length; i++) begin
       while (gap_percent > 0 && random.chance(gap_percent))
         tick();
-      beat(marked(i, marks), level);
+      beat(marked(i, marks), counts(low, high));
     end
   endtask
 
-  task automatic window(int length, int marks [$], int gap_percent = 0, int level = 20);
+  task automatic window(int length, int marks [$], int gap_percent = 0, int low = 0, int high = 255);
     next_amb_open = 1;
     tick();
-    stream(length, marks, gap_percent, level);
+    stream(length, marks, gap_percent, low, high);
     idle(2);
     next_amb_open = 0;
-    idle(24);
+    idle(14);
   endtask
 
-  task automatic power_up();
-    repeat (20) begin
-      next_reset = 1;
-      tick();
-    end
-    checking = 1;
-    idle(4);
-    $asserton;
-    window(BEATS, '{0});
-    thresholds_from = cycle;
+  task automatic refresh(int gap_percent = 0, int low = 0, int high = 255);
+    window(BEATS, '{0}, gap_percent, low, high);
   endtask
 
   // ----------------------------------------------------------------------
-  // Run: short refreshes
+  // Event stimulus
+  // ----------------------------------------------------------------------
+
+  function automatic void fill_pool(int first_pixel, int last_pixel);
+    pixel_pool.delete();
+    for (int x = first_pixel; x <= last_pixel; x++)
+      if (board.known_threshold(x))
+        pixel_pool.push_back(x);
+  endfunction
+
+  // An event whose count lies at, just below or away from its threshold
+  function automatic logic [15:0] event_word();
+    int pixel;
+    int level;
+    int count;
+    pixel = pixel_pool[random.below(pixel_pool.size())];
+    level = board.threshold_at(pixel);
+    case (random.below(4))
+      0:       count = level;
+      1:       count = level - 1;
+      2:       count = level + 1;
+      default: count = random.below(16);
+    endcase
+    if (count < 0)
+      count = 0;
+    if (count > 15)
+      count = 15;
+    return {1'b1, 4'(count), 11'(pixel)};
+  endfunction
+
+  // Events on the lanes that the mask and the rate pick, for one cycle
+  function automatic logic [63:0] event_lanes(int percent, logic [3:0] mask = 4'hF);
+    logic [63:0] lanes;
+    lanes = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane] && random.chance(percent))
+        lanes[16*lane +: 16] = event_word();
+    return lanes;
+  endfunction
+
+  task automatic shot(int length, int percent, int quota = -1, logic [3:0] mask = 4'hF);
+    if (quota >= 0)
+      load_quota(quota);
+    next_shot_open = 1;
+    for (int i = 0; i < length; i++) begin
+      next_evt = event_lanes(percent, mask);
+      tick();
+    end
+    next_shot_open = 0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: sustained workload
+  // ----------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [15:0] spread [NUM_BREAKPOINTS];
+    int          first_cycle;
+    int          shots;
+
+    quiet = 1;
+    power_up();
+    for (int i = 0; i < NUM_BREAKPOINTS; i++)
+      spread[i] = 16'(16'h0800 + 16'h0C00 * i);
+    set_breakpoints(spread);
+    idle(2);
+
+    first_cycle = cycle;
+    refresh(0, 8, 200);
+    idle(4);
+    fill_pool(0, PIXELS - 1);
+
+    // Eight shots of four events a cycle, as the sequencer paces them
+    shots = 8;
+    for (int i = 0; i < shots; i++) begin
+      load_quota(16'hFFFF);
+      tick();
+      shot(RESET_SHOT_LEN, 100);
+      idle(2);
+    end
+    idle(12);
+
+    snapshot();
+    read_counters();
+
+    $display("FIGURE cycles %0d", cycle - first_cycle);
+    $display("FIGURE events_per_cycle %0.2f", real'(board.checked_events) / real'(board.window_cycles));
+    $display("FIGURE event_latency_cycles %0d", board.latency_max);
+    $display("FIGURE conversion_interval_cycles %0d", board.interval_min);
+    $display("FIGURE mean_conversion_interval_cycles %0.2f",
+             real'(board.interval_sum) / real'(board.interval_count));
+    $display("FIGURE assignments %0d", board.assignments);
+    $display("FIGURE assignments_per_cycle %0.3f", real'(board.assignments) / real'(board.window_cycles));
+    if (board.latency_min != EVENT_LATENCY || board.latency_max != EVENT_LATENCY)
+      board.fail($sformatf("event to assignment %0d to %0d cycles, expected %0d", board.latency_min,
+                           board.latency_max, EVENT_LATENCY));
+    if (board.interval_min != CONVERT_CYCLES)
+      board.fail($sformatf("shortest conversion interval %0d cycles, expected %0d", board.interval_min,
+                           CONVERT_CYCLES));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: breakpoint table and shift
+  // ----------------------------------------------------------------------
+
+  // Events at every pixel of the last beats refreshed, spaced so that no
+  // lane runs out of converters
+  task automatic probe_thresholds(int pixels);
+    fill_pool(0, PIXELS - 1);
+    load_quota(16'hFFFF);
+    next_shot_open = 1;
+    for (int i = 0; i < pixels; i++) begin
+      next_evt = (i % 5 == 0) ? event_lanes(100) : '0;
+      tick();
+    end
+    next_shot_open = 0;
+    idle(6);
+  endtask
+
+  task automatic test_thresholds();
+    logic [15:0] values [NUM_BREAKPOINTS];
+
+    // Written in the first cycle after reset and used by the beat after it
+    reset_for(3);
+    next_amb_open = 1;
+    configure(0, 0);
+    configure(1, 16'h0100);
+    stream(BEATS, '{0}, 0, 0, 255);
+    idle(2);
+    next_amb_open = 0;
+    idle(12);
+    probe_thresholds(200);
+
+    // Every breakpoint at the bottom, then at the top of its range
+    for (int i = 0; i < NUM_BREAKPOINTS; i++)
+      values[i] = 16'h0000;
+    set_breakpoints(values);
+    refresh(10, 0, 255);
+    probe_thresholds(150);
+    for (int i = 0; i < NUM_BREAKPOINTS; i++)
+      values[i] = (i % 2) ? 16'hFFFF : 16'hFF00;
+    set_breakpoints(values);
+    refresh(0, 250, 255);
+    probe_thresholds(150);
+
+    // Unsorted table with entries equal to reachable means
+    for (int i = 0; i < NUM_BREAKPOINTS; i++)
+      values[i] = {8'(random.below(256)), (i % 3 == 0) ? 8'h00 : 8'(random.below(256))};
+    values[3]  = 16'h8000;
+    values[4]  = 16'h8000;
+    values[9]  = 16'h0001;
+    values[14] = 16'hFEFF;
+    set_breakpoints(values);
+    refresh(0, 0, 255);
+    probe_thresholds(150);
+
+    // Writes to the addresses above the shift change nothing
+    for (int address = 16; address < 32; address++)
+      configure(address, int'(random.next()));
+
+    // Every shift, each on a refresh that starts from the last one's means
+    for (int value = 0; value < 8; value++) begin
+      configure(15, {13'(random.next()), 3'(value)});
+      refresh(value == 3 ? 20 : 0, (value % 2) ? 0 : 100, (value % 2) ? 255 : 140);
+    end
+    probe_thresholds(150);
+
+    // A write in cycle w is used by the beat of cycle w + 1
+    next_amb_open = 1;
+    tick();
+    stream(40, '{0}, 0, 0, 255);
+    idle(8);
+    configure(15, 0);
+    configure(2, 16'h4000);
+    stream(40, '{NO_MARK}, 0, 0, 255);
+    idle(8);
+    configure(15, 7);
+    stream(BEATS - 80, '{NO_MARK}, 0, 0, 255);
+    // The last beat's thresholds are seen by an event five cycles later
+    next_amb_open = 0;
+    idle(4);
+    load_quota(16'hFFFF);
+    next_shot_open = 1;
+    for (int b = 0; b < 4; b++)
+      next_evt[16*b +: 16] = {1'b1, 4'(board.threshold_at(8 * (BEATS - 1) + 2 * b)), 11'(8 * (BEATS - 1) + 2 * b)};
+    tick();
+    for (int b = 0; b < 4; b++)
+      next_evt[16*b +: 16] = {1'b1, 4'(board.threshold_at(8 * (BEATS - 1) + 2 * b + 1) - 1),
+                              11'(8 * (BEATS - 1) + 2 * b + 1)};
+    tick();
+    next_shot_open = 0;
+    idle(12);
+    snapshot();
+    read_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: quota, rotation and the grant loop
+  // ----------------------------------------------------------------------
+
+  task automatic test_allocation();
+    logic [15:0] values [NUM_BREAKPOINTS];
+
+    power_up();
+    for (int i = 0; i < NUM_BREAKPOINTS; i++)
+      values[i] = 16'(16'h1000 * i + 16'h0400);
+    set_breakpoints(values);
+    refresh(0, 0, 255);
+    idle(4);
+    fill_pool(0, PIXELS - 1);
+
+    // Every quota from none to above one cycle's lanes, all four lanes
+    // qualified in each cycle
+    for (int quota = 0; quota <= 9; quota++) begin
+      load_quota(quota);
+      next_shot_open = 1;
+      for (int i = 0; i < 30; i++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          next_evt[16*lane +: 16] = {1'b1, 4'hF, 11'(pixel_pool[random.below(pixel_pool.size())])};
+        tick();
+      end
+      next_shot_open = 0;
+      idle(22);
+    end
+
+    // Reload within a shot, in the cycle of a grant and back to back
+    load_quota(3);
+    next_shot_open = 1;
+    for (int i = 0; i < 120; i++) begin
+      if (i % 7 == 3 || i == 50 || i == 51) begin
+        next_quota_load = 1;
+        next_quota      = 16'(random.below(6));
+      end
+      next_evt = event_lanes(70);
+      tick();
+    end
+    next_shot_open = 0;
+    idle(22);
+
+    // Quota loads outside the window, and windows of one cycle
+    for (int i = 0; i < 12; i++) begin
+      load_quota(random.below(5));
+      idle(random.below(3));
+      next_shot_open = 1;
+      next_evt       = event_lanes(100);
+      tick();
+      next_shot_open = 0;
+      next_evt       = event_lanes(50);
+      tick();
+      idle(random.below(25));
+    end
+
+    // Lanes alone and in pairs, with the converters saturated
+    for (int mask = 1; mask < 16; mask++) begin
+      shot(30 + random.below(20), 30 + 5 * mask, 16'hFFFF, 4'(mask));
+      next_evt = event_lanes(60);
+      idle(1 + random.below(20));
+    end
+
+    // A long shot with a large quota that runs out, and events outside
+    shot(300, 90, 700);
+    for (int i = 0; i < 40; i++) begin
+      next_evt = event_lanes(80);
+      tick();
+    end
+    idle(22);
+    snapshot();
+    read_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: short and complete refreshes
   // ----------------------------------------------------------------------
 
   task automatic test_shorts();
     int ends [$] = '{1, 2, 31, 32, 33, 63, 64, 95, 96, 127, 128, 150, 191, 192, 200, 223, 224, 250, 255};
 
     power_up();
+
+    // A first refresh ended short keeps the first-refresh flag
+    window(100, '{0});
+    snapshot();
+    read_counters();
+    window(BEATS, '{0}, 5, 0, 255);
 
     // One refresh ended by a first mark, the next one by the window
     foreach (ends[i])
@@ -438,77 +562,218 @@ module genk_strip_tb;
     // The window closes on a refresh of each length
     foreach (ends[i])
       window(ends[i], '{0});
+    snapshot();
+    read_counters();
 
     // First marks one to four beats apart, at odd and even beats
     window(120, '{0, 40, 41, 43, 46, 50, 51, 52, 96, 98});
     window(200, '{0, 31, 32, 63, 64, 66, 127, 131, 190, 191});
     window(100, '{0, 1, 2, 3, 4, 5, 6, 7, 8}, 30);
     window(160, '{0, 29, 33, 34, 37, 38, 39, 95, 97, 99}, 25);
+    window(80, '{0, 3, 7, 12, 18, 25, 33, 42, 52, 63, 75}, 10);
+    window(90, '{0, 32, 36, 40, 44, 48, 52, 56}, 0);
 
-    // A window without a first mark drops every beat
+    // Beats before the first mark and after the last beat are dropped
     window(60, '{NO_MARK});
-    window(BEATS, '{0});
-    shot(30, 1, 1, 40);
-    idle(8);
+    window(BEATS + 20, '{10});
+    window(BEATS, '{0}, 40, 0, 255);
+    next_amb_open = 1;
+    tick();
+    next_amb_open = 0;
+    tick();
+    next_amb_open = 1;
+    stream(BEATS, '{0, 200}, 0, 0, 255);
+    next_amb_open = 0;
+    stream(3, '{0, 1}, 0, 0, 255);
+    idle(14);
+    snapshot();
+    read_counters();
   endtask
 
   // ----------------------------------------------------------------------
-  // Run: one-cycle resets with converters busy and quota left
+  // Run: resets alone, in traffic and at their shortest
   // ----------------------------------------------------------------------
-
-  task automatic shot(int length, int every, bit load, int quota);
-    if (load) begin
-      next_quota_load = 1;
-      next_quota      = 16'(quota);
-      tick();
-    end
-    next_shot_open = 1;
-    for (int i = 0; i < length; i++) begin
-      if (i % every == 0)
-        for (int lane = 0; lane < LANES; lane++)
-          next_evt[16*lane +: 16] = {1'b1, 4'(random.below(16)), 11'(random.below(PIXELS))};
-      tick();
-    end
-    next_shot_open = 0;
-  endtask
 
   task automatic test_resets();
     power_up();
+    refresh(0, 0, 255);
+    idle(4);
+    fill_pool(0, PIXELS - 1);
 
     for (int offset = 0; offset < 8; offset++) begin
-      // Reset in the window with quota left, while the last events are
-      // granted and later while every converter is busy
-      shot(3 + offset, 1, 1, 1000);
+      // One-cycle reset in the window with quota left, while grants are
+      // in flight and every converter is busy
+      shot(3 + offset, 100, 1000);
       next_reset     = 1;
       next_shot_open = 1;
       tick();
-      // The window stays open with no quota load, so nothing is granted
-      shot(30, 1, 0, 0);
-      idle(8);
-      shot(40, 2, 1, 5 + offset);
-      idle(24);
+      // No quota load after the reset, so every qualified event is refused
+      shot(30, 100);
+      idle(6);
+      snapshot();
+      read_counters();
+      shot(40, 60, 5 + offset);
+      idle(22);
     end
 
-    // Two-cycle reset, and a reset in the middle of a refresh
-    shot(20, 1, 1, 1000);
-    next_reset = 1;
+    // The first cycle after a reset: quota load, event, configuration
+    // write, snapshot and first mark
+    reset_for(1);
+    load_quota(2);
+    shot(10, 100);
+    idle(22);
+    reset_for(2);
+    next_shot_open = 1;
+    next_evt       = event_lanes(100);
     tick();
-    next_reset = 1;
-    tick();
-    shot(30, 1, 0, 0);
-    idle(24);
+    next_shot_open = 0;
+    idle(4);
+    snapshot();
+    read_counters();
+    reset_for(1);
+    snapshot();
+    read_counters();
+    reset_for(1);
+    configure(15, 0);
     next_amb_open = 1;
-    tick();
-    stream(70, '{0}, 0, 30);
+    stream(BEATS, '{0}, 0, 0, 255);
+    next_amb_open = 0;
+    idle(16);
+    fill_pool(0, PIXELS - 1);
+    next_amb_open = 1;
+    reset_for(1);
+    stream(BEATS, '{0}, 0, 0, 255);
+    next_amb_open = 0;
+    idle(16);
+
+    // Resets in a refresh, with zone reports and short reports pending
+    for (int length = 1; length <= 4; length++) begin
+      next_amb_open = 1;
+      tick();
+      stream(60 + 3 * length, '{0}, 0, 0, 255);
+      reset_for(length);
+      stream(30, '{NO_MARK}, 0, 0, 255);
+      next_amb_open = 0;
+      idle(16);
+      window(70 + length, '{0, 65});
+      next_amb_open = 1;
+      tick();
+      stream(40, '{0}, 0, 0, 255);
+      next_amb_open = 0;
+      idle(4 + length);
+      reset_for(length);
+      idle(16);
+    end
+
+    // Reset during a snapshot and at the specified minimum length
+    refresh(0, 0, 255);
+    shot(50, 80, 40);
+    snapshot();
+    idle(2);
+    reset_for(1);
+    read_counters();
+    refresh(10, 0, 255);
+    shot(20, 100, 30);
+    reset_for(36);
+    shot(20, 100);
+    idle(6);
+    snapshot();
+    read_counters();
+    refresh(0, 0, 255);
+    fill_pool(0, PIXELS - 1);
+    shot(40, 100, 60);
+    idle(22);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: status counters and snapshots
+  // ----------------------------------------------------------------------
+
+  task automatic test_status();
+    power_up();
+    snapshot();
+    read_counters();
+    refresh(0, 0, 255);
+    fill_pool(0, PIXELS - 1);
+
+    // Snapshots in traffic, alone and back to back
+    load_quota(200);
+    next_shot_open = 1;
+    for (int i = 0; i < 200; i++) begin
+      next_evt      = event_lanes(70);
+      next_snapshot = (i % 23 == 5) || (i > 100 && i < 104) || (i == 150) || (i == 152);
+      tick();
+    end
+    next_shot_open = 0;
+    for (int i = 0; i < 60; i++) begin
+      next_evt      = event_lanes(40);
+      next_snapshot = random.chance(20);
+      tick();
+    end
+    read_counters();
+
+    // Beats counted with snapshots among them
+    next_amb_open = 1;
+    for (int i = 0; i < 40; i++) begin
+      next_valid    = random.chance(70);
+      next_first    = (i == 10) || (i == 30);
+      next_data     = counts(0, 255);
+      next_snapshot = random.chance(15);
+      tick();
+    end
+    next_amb_open = 0;
+    for (int i = 0; i < 20; i++) begin
+      next_valid    = random.chance(50);
+      next_snapshot = random.chance(15);
+      tick();
+    end
+    idle(14);
+    read_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: test mode with every clock gate open
+  // ----------------------------------------------------------------------
+
+  task automatic test_test_mode();
+    logic [15:0] buses [5] = '{16'h6A02, 16'h7C05, 16'h5507, 16'h8000, 16'h6F01};
+
+    reset_for(2);
+    test_mode       = 1'b1;
+    board.test_mode = 1;
+    hold_cfg_data   = 1;
+    held_cfg_data   = buses[0];
+    reset_for(2);
+    idle(2);
+
+    // Each bus value is every breakpoint and the shift
+    refresh(0, 60, 160);
+    fill_pool(0, PIXELS - 1);
+    shot(120, 80, 60);
+    idle(10);
+    for (int i = 1; i < 5; i++) begin
+      held_cfg_data = buses[i];
+      idle(2);
+      if (i == 2)
+        window(150, '{0, 70, 71, 90}, 40, 60, 200);
+      refresh(20 * i, 40 + 10 * i, 180);
+      fill_pool(0, PIXELS - 1);
+      shot(100, 70, 16'hFFFF);
+      idle(10);
+    end
+
+    // Back to functional operation under reset
     next_reset = 1;
     tick();
-    stream(30, '{NO_MARK}, 0, 30);
-    next_amb_open = 0;
-    idle(24);
-    window(BEATS, '{0});
-    thresholds_from = cycle;
-    shot(40, 1, 1, 60);
-    idle(24);
+    test_mode       = 1'b0;
+    board.test_mode = 0;
+    hold_cfg_data   = 0;
+    reset_for(2);
+    refresh(0, 0, 255);
+    shot(40, 80, 100);
+    idle(10);
+    snapshot();
+    read_counters();
   endtask
 
   // ----------------------------------------------------------------------
@@ -518,34 +783,27 @@ module genk_strip_tb;
   initial begin
     real period_ns;
 
-    // The design's assertions stay off until the first reset has ended,
-    // since a gate-level run starts from a random state.
     $assertoff;
+    clk            = 1'b0;
+    rst_n          = 1'b0;
+    pix_amb_valid  = 1'b0;
+    pix_amb_first  = 1'b0;
+    pix_amb_data   = '0;
+    pix_evt        = '0;
+    ctl_amb_open   = 1'b0;
+    ctl_shot_open  = 1'b0;
+    ctl_quota_load = 1'b0;
+    ctl_quota      = '0;
+    ctl_cfg_write  = 1'b0;
+    ctl_cfg_addr   = '0;
+    ctl_cfg_data   = '0;
+    ctl_snapshot   = 1'b0;
+    ctl_stat_sel   = '0;
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+    scan_in        = '0;
+    cycle          = 0;
 
-    clk             = 1'b0;
-    rst_n           = 1'b0;
-    pix_amb_valid   = 1'b0;
-    pix_amb_first   = 1'b0;
-    pix_amb_data    = '0;
-    pix_evt         = '0;
-    ctl_amb_open    = 1'b0;
-    ctl_shot_open   = 1'b0;
-    ctl_quota_load  = 1'b0;
-    ctl_quota       = '0;
-    ctl_cfg_write   = 1'b0;
-    ctl_cfg_addr    = '0;
-    ctl_cfg_data    = '0;
-    ctl_snapshot    = 1'b0;
-    ctl_stat_sel    = '0;
-    scan_en         = 1'b0;
-    test_mode       = 1'b0;
-    scan_in         = '0;
-    cycle           = 0;
-    errors          = 0;
-    printed         = 0;
-    checked_reports = 0;
-    checked_grants  = 0;
-    checking        = 0;
     next_reset      = 0;
     next_valid      = 0;
     next_first      = 0;
@@ -555,23 +813,22 @@ module genk_strip_tb;
     next_shot_open  = 0;
     next_quota_load = 0;
     next_quota      = '0;
-    thresholds_from = 32'h3FFF_FFFF;
-    for (int i = 0; i < 8; i++)
-      predicted[i] = '0;
-    for (int beat = 0; beat < BEATS; beat++)
-      accept_cycle[beat] = -1000;
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      means[pixel] = '0;
-      known[pixel] = 0;
-    end
-    model_reset();
+    next_cfg_write  = 0;
+    next_cfg_addr   = '0;
+    next_cfg_data   = '0;
+    next_snapshot   = 0;
+    next_stat_sel   = -1;
+    hold_cfg_data   = 0;
+    held_cfg_data   = '0;
+    quiet           = 0;
 
     period_ns = 1.111;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = int'(period_ns * 1000.0);
-    test_name = "shorts";
+    test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
-    random = new(32'h5D3A_0000 + 32'(test_name.len()));
+    random = new(name_seed(test_name));
+    board  = new();
 
     fork
       forever begin
@@ -579,28 +836,36 @@ module genk_strip_tb;
         #((period_ps - period_ps / 2) * 1ps) clk = 1'b0;
       end
       begin
-        #(200us);
-        fail("watchdog: run still going after 200 us");
+        #(WATCHDOG * 1us);
+        board.fail($sformatf("watchdog: run still going after %0d us", WATCHDOG));
+        $display("BENCH FAIL");
+        $error("genk_strip_tb: watchdog");
         $finish;
       end
     join_none
 
     case (test_name)
-      "shorts": test_shorts();
-      "resets": test_resets();
-      default:  fail($sformatf("unknown run %s", test_name));
+      "workload":    test_workload();
+      "thresholds":  test_thresholds();
+      "allocation":  test_allocation();
+      "shorts":      test_shorts();
+      "resets":      test_resets();
+      "status":      test_status();
+      "test_mode":   test_test_mode();
+      default:    board.fail($sformatf("unknown run %s", test_name));
     endcase
     idle(16);
+    if (!board.drained())
+      board.fail("reports or snapshots still due at the end of the run");
 
-    $display("%s: %0d cycles, %0d reports and %0d assignment cycles checked", test_name, cycle,
-             checked_reports, checked_grants);
-    if (checked_reports == 0 || checked_grants == 0)
-      fail("no report or no assignment was checked");
-    if (errors == 0) begin
+    $display("%s: %0d cycles, %0d assignments, %0d full and %0d short reports, %0d status reads checked",
+             test_name, cycle, board.assignments, board.full_reports, board.short_reports,
+             board.stat_checks);
+    if (board.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-      $error("genk_strip_tb: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", board.errors);
+      $error("genk_strip_tb: %0d errors", board.errors);
     end
     $finish;
   end
