@@ -137,50 +137,70 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
        newest mean is forwarded in place of the memory output.
      - ``first_marks``
 
-Partition mutants that the top cannot reach
-===========================================
+Partition verification at its own ports
+=======================================
 
-At a release the partition is judged by the top's testbench alone, which
-catches 23 of the 30 mutants of the full draw against a bar of 26. None of
-the seven survivors changes a top-level pin in a mode that the
-specification allows, so they stay as misses. The table gives the reason
-for each, and run 009 gives the first cycle where each differs inside the
-partition.
+The partition is verified by its own testbench at its ports, which is its
+sign-off bench. The top's testbench reached the partition only through the
+top's pins and caught 23 of the 30 mutants of the full draw (run 009), so
+the partition could not pass a release. At its own ports the partition's
+testbench catches 28 of 30 and 19 of 20 in control logic (run 013). The
+table gives each mutant that the top's testbench missed and what happens
+at the partition's ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 60
+   :widths: 6 30 14 50
 
    * - Mutant
      - Change
-     - Why no stimulus at the top's pins shows it
+     - Verdict
+     - Reason, or the run that catches it
    * - 10
      - Write gate of estimate memory 2 ignores ``scan_en``
-     - The gate acts only in scan shift, after which a reset is needed. The
-       reset's first refresh reloads every mean from its counts before any
-       shot window, so no mean written during a shift reaches a pin. The
-       scan shift check covers the rule at the macro pins.
+     - Miss
+     - The gate acts only while ``scan_en`` is 1. In the netlists every
+       flip-flop then shifts, so a reset must follow, and the reset's first
+       refresh reloads every mean from its counts before any shot window.
+       No mean written during a shift reaches a pin. The scan shift check
+       covers the rule at the macro pins.
    * - 11
      - Zone 2 is never reported short
-     - The top uses only the first short report of a window, which still
-       comes in the same cycle from another zone, and ignores its zone.
+     - Caught
+     - ``shorts``: the short report of zone 2 is missing.
    * - 14
      - Reset of ``converter_grant`` lost
-     - It needs a partition reset of one cycle. The top's reset controller
-       never gives less than two.
+     - Caught
+     - ``resets``: a reset of one cycle, which the partition's interface
+       allows, leaves a grant on ``cnv_assign``.
    * - 19
      - Estimate memory 0 is also read at odd beats
+     - Miss
      - The extra reads are never used, so every pin is unchanged.
    * - 21
      - Reset of ``remaining`` lost
-     - Every shot window follows a quota load, which overwrites the stale
-       value. The design's assertion catches it, but mutants run without
-       assertions.
+     - Caught
+     - ``resets``: events with no quota load after a reset are granted.
    * - 24
      - Stale result stage always forwarded
-     - The stale stage always holds the mean last written to its word, so
-       it equals the memory's value.
+     - Caught
+     - ``test_mode``: with every clock gate open the stale stage differs
+       from the memory, and the thresholds that follow are wrong.
    * - 25
      - ``recent[3]`` takes ``recent[0]``
-     - It only adds short reports after one of the same zone in the same
-       window, which the top discards.
+     - Caught
+     - ``shorts``: a zone is reported short twice for one refresh.
+   * - 94 (control)
+     - Clock gate of status counter 7 always open
+     - Miss
+     - The extra clock edges load the counter's own value, so it never
+       differs.
+
+Writing that testbench from the port interface showed two places where
+the interface did not describe the design. A short report can leave 13
+cycles after the event that ended its refresh, not 12, when a complete
+report leaves in between. In test mode every register that only a clock
+gate enables loads in every cycle, so the partition's breakpoints follow
+``ctl_cfg_data`` and its zone sums are not defined. The RTL is frozen, and
+the top uses only the first short report and defines no schedule in test
+mode, so the port interface was corrected (sections 7, 8.2 and 8.4).

@@ -717,3 +717,56 @@ count the changed cells against 3% (``make count-cells-strip
 count-cells-top``) and prove each revised netlist equal to the base's final
 netlist (``make equiv-revision-strip equiv-revision-top``). ``make signoff``
 runs both revisions.
+
+8. Verification
+===============
+
+8.1 Testbenches
+---------------
+
+Each level is verified by a self-checking testbench of its own at its own
+ports, written from the *Genk-TDS port interface* and checked in every
+cycle against a scoreboard derived from the reference model. The sign-off
+command runs each testbench on the RTL and on both netlists of its level,
+and measures coverage and mutants with it alone. The two testbenches are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Testbench
+     - Runs
+     - Checked in every cycle
+   * - ``genk_tds``
+     - ``genk_tb``
+     - ``workload``, ``registers``, ``ranking``, ``allocation``, ``mean``,
+       ``first_marks``, ``short_reports``, ``timeout``, ``config``,
+       ``resets``, ``reset_sweep``, ``test_mode``
+     - ``emit_cmd``, ``cnv_assign``, ``reg_ack`` and ``reg_rdata``, with
+       the partitions as RTL
+   * - ``genk_strip``
+     - ``genk_strip_tb``
+     - ``workload``, ``thresholds``, ``allocation``, ``shorts``, ``resets``,
+       ``status``, ``test_mode``
+     - ``cnv_assign`` exactly, ``load_*`` reports by zone, sum and
+       deadline, ``stat_data`` exactly, every output after a reset
+
+The partition's testbench drives the ``ctl_*`` inputs as the top may, and
+also as the partition's interface allows where the top never does, such as
+a reset of one cycle or an event with no quota load before it. Its
+``workload`` run refreshes the ambient means once and then fires eight
+shots of 256 cycles with four events a cycle on the lanes. It gives the
+partition's activity for power, so each copy of the partition counts at
+the top with that run's power. Fields that the interface leaves open are
+checked as bounds (report deadlines) or not at all (``load_sum`` in test
+mode, the order of waiting short reports).
+
+8.2 Release bars
+----------------
+
+At a release each level's own testbench must reach 90% of the lines and of
+the branches of its RTL, and catch 26 of 30 drawn mutants and 14 of 20 in
+control logic. A mutant that changes no output of its level in a mode the
+interface specifies stays a miss, with its reason in the *Genk-TDS design
+review*. The figures of each release run are in ``runs/``.

@@ -193,3 +193,14 @@ otherwise; ideal clocks before the clock tree.
      - 
      - 13,733 / 31,771
      - 
+   * - ``013-partition-testbench``
+     - ``genk_strip``, ``genk_strip_eco``
+     - whole sign-off with the partition's own testbench, SIGNOFF PASS;
+       28 of 30 and 19 of 20 mutants
+     - +56.6
+     - 0
+     - +8.5 (FF)
+     - 1 track
+     - 0
+     - 13,733
+     - 1,962
