@@ -204,3 +204,15 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,733
      - 1,962
+   * - ``014-release``
+     - all four
+     - ``make signoff RELEASE=1`` in a clean clone, SIGNOFF PASS at the
+       release bars at every level of both revisions, every own check and
+       the hand-off passing
+     - +56.6 / +27.2
+     - 0
+     - +8.5 / +10.7 (FF)
+     - 1 track / 1 track
+     - 0
+     - 13,733 / 31,835
+     - 1,962 / 4,209
