@@ -44,14 +44,15 @@ step model python3 -m pytest -q tests/model_test.py
 # Each model gets a run of its own. Within one run the models of a level
 # are compiled one after another and the mutants wait for the bench, so
 # the top's run alone took 26 minutes. Of the 15 cores the top's runs take
-# seven, the partition's five and the flows three. Most go to the mutants,
-# since the other runs spend their time in one large compile.
+# nine, the partition's three and the flows three. The partition's own
+# testbench runs in well under a second, so its mutants need one core, and
+# the top's mutants, the longest step, get the rest.
 bench_step bench_strip    signoff/genk_strip.toml lock,design,bench 1 &
 bench_step coverage_strip signoff/genk_strip.toml coverage          1 &
-bench_step mutants_strip  signoff/genk_strip.toml mutants           3 &
+bench_step mutants_strip  signoff/genk_strip.toml mutants           1 &
 bench_step bench_top      signoff/genk_tds.toml   lock,design,bench 1 &
 bench_step coverage_top   signoff/genk_tds.toml   coverage          1 &
-bench_step mutants_top    signoff/genk_tds.toml   mutants           5 &
+bench_step mutants_top    signoff/genk_tds.toml   mutants           7 &
 
 # ----------------------------------------------------------------------
 # Flows through placement
