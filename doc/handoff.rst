@@ -148,8 +148,8 @@ without its via resistances gave 59.4 ps. The vias therefore cost that
 path 2.8 ps, and the difference between the two extractors the remaining
 10.2 ps. These sessions were run by hand in ``openroad`` with
 ``scripts/handoff_timing.tcl``, the capacitances were summed from the
-``*D_NET`` totals of the SPEF files, and the reports are kept in
-``build/h_handoff/diag/``.
+``*D_NET`` totals of the SPEF files. These sessions are not part of any
+make target.
 
 1.5 Constraints
 ---------------
@@ -237,14 +237,14 @@ differs by more than 2 ps from sign-off.
 3.2 Results against sign-off
 ----------------------------
 
-Both revisions were timed by
-``make -k -j4 handoff HANDOFF_BUILD=build/h_handoff/run``. The table below
-gives the worst slack in ps of each session
-(``build/h_handoff/run/REVISION/LEVEL/timing/summary.rpt``) beside the
-figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of
-the sign-off run of the same level (``build/signoff/RUN/report.json``,
-from ``make signoff``). Every figure agrees to 0.05 ps, the rounding of the
-summaries (``build/h_handoff/run/signoff_slack.rpt``).
+Both revisions were timed by the hand-off step of ``make signoff
+RELEASE=1`` in a clean clone of commit ``01f9687`` (run 014 in ``runs/``).
+The table below gives the worst slack in ps of each session
+(``build/handoff/REVISION/LEVEL/timing/summary.rpt``) beside the figures
+``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of the
+sign-off run of the same level (``build/signoff/RUN/report.json``). Every
+figure agrees to 0.05 ps, the rounding of the summaries
+(``build/handoff/signoff_slack.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -450,13 +450,8 @@ summaries (``build/h_handoff/run/signoff_slack.rpt``).
      - 18.2
      - 18.2
 
-The same run failed the source check of the revision's top: its
-``final.gds`` had been streamed again after its sign-off run had read it
-(the GDS header gives 12:24 on the day of the run), while its
-``final.def`` still matched. The revision's top GDS, abstract and timing
-views were therefore not copied by that run, and are not handed off until
-sign-off is run again on them. Its netlist, parasitics, constraints and
-timing reports do not depend on those files and were made.
+That run passed the source check at every level, so every view of both
+revisions was handed off.
 
 3.3 Port paths
 --------------
@@ -493,7 +488,7 @@ The revision's bus path to ``emit_cmd[26]`` ends with its two repeaters.
 From the port buffer to the pin it takes 122 ps with sign-off's
 parasitics, against the 120 ps planned for two ``BUFx6f`` segments on M6 in
 the specification, section 7.3
-(``build/h_handoff/run/eco/genk_tds/timing/func_slow/ports.rpt``)::
+(``build/handoff/eco/genk_tds/timing/func_slow/ports.rpt``)::
 
         1    8.9   43.3   37.2  481.7 ^ rebuffer13390/Y (BUFx3_ASAP7_75t_L)
         1   18.9   47.0   42.4  524.2 ^ eco_emit_cmd_26_repeater_0/Y (BUFx6f_ASAP7_75t_L)
