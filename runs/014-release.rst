@@ -156,6 +156,9 @@ kit, and no project-specific fault is listed for the
 sign-off command. The revision's own checks on faulty copies (``make
 test-revision-checks``) are not part of ``make signoff``. They were run in
 the same clone after it, and every faulty copy failed while the copies at
-the limit passed. The global-route overflow of runs 008 and 012
+the limit passed. The landing checks (``.ci/run``) on a clean clone of commit ``9284566``,
+with an empty home folder, passed 13 of 13 steps in 12.9 minutes, the
+top's mutants being the longest step at 12.8 minutes. The global-route
+overflow of runs 008 and 012
 remains, one track on one edge at each level, with the detailed routes
 clean.
