@@ -146,10 +146,9 @@ the same session, the partition's setup slack in ``func`` at SS was
 against 27.2 ps. An extraction of the partition by sign-off's rules
 without its via resistances gave 59.4 ps. The vias therefore cost that
 path 2.8 ps, and the difference between the two extractors the remaining
-10.2 ps. These sessions were run by hand in ``openroad`` with
-``scripts/handoff_timing.tcl``, the capacitances were summed from the
-``*D_NET`` totals of the SPEF files. These sessions are not part of any
-make target.
+10.2 ps. These sessions ran in ``openroad`` with ``scripts/handoff_timing.tcl``
+outside any make target, and the capacitances are the sums of the
+``*D_NET`` totals of the SPEF files.
 
 1.5 Constraints
 ---------------
