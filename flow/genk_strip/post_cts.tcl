@@ -7,6 +7,8 @@
 set ::clock_tree_built 1
 source $::env(STRIP_SDC)
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------

@@ -22,6 +22,8 @@ global_connect
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
