@@ -88,9 +88,11 @@ set_output_delay {*}$outside -min 0   [get_ports cnv_*]
 
 # Control from the top and load and status reports to it are registered at
 # both ends. The top's side takes 60% of the period for up to 380 um of
-# repeated wire from the west region.
+# repeated wire from the west region. Its register and repeaters also give
+# a minimum of 20 ps, which the top's timing with the partition's views
+# holds it to, so the control inputs need no hold delay here.
 set_input_delay  {*}$outside -max 667 [get_ports ctl_*]
-set_input_delay  {*}$outside -min 0   [get_ports ctl_*]
+set_input_delay  {*}$outside -min 20  [get_ports ctl_*]
 set_output_delay {*}$outside -max 667 [get_ports {load_* stat_*}]
 set_output_delay {*}$outside -min 0   [get_ports {load_* stat_*}]
 

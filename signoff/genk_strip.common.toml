@@ -20,18 +20,20 @@ sdc  = ["constraints/genk_strip.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------
 
-# Ports beyond the pixel and converter budgets, which each revision gives
+# Ports beyond the pixel and converter budgets, which each revision gives.
+# Inputs from the top's registers arrive at least 20 ps after the mean
+# clock arrival, which the top's hold checks on the partition's views hold.
 [[timing.port]]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 3
-input_ns  = [0.0, 0.4]
+input_ns  = [0.02, 0.4]
 output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name     = ["ctl_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.667]
+input_ns = [0.02, 0.667]
 
 [[timing.port]]
 name      = ["load_*", "stat_*"]
