@@ -67,8 +67,12 @@ export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/genk_strip/pre_detail_place.t
 # spreads the logic evenly along the strip, whose vertical tracks overflow
 # wherever the placer packs it tighter.
 export PLACE_DENSITY          = 0.45
-export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing-driven global placement buffers and sizes as it places, and kept
+# about 700 cells that the repairs after it did not need. Placed without
+# it, the partition ends with more setup and hold slack and fewer cells.
+export GPL_TIMING_DRIVEN      = 0
 
 # ----------------------------------------------------------------------
 # Corners
@@ -104,7 +108,7 @@ export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_A
 # the mean arrival of the built tree. Hold keeps a reserve, since flat
 # timing at the top reads hold inside a block some 5 ps worse.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 12
+export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------
 # Routing

@@ -11,3 +11,8 @@ set ::env(SLEW_MARGIN) 10
 # router leaves the one of an earlier run in place. Old reports go first,
 # so that those left describe this route.
 file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
+
+# The tree's repair left every end 10 ps of hold. Here only ends that fell
+# under 5 ps on the global routes are mended, rather than every end that
+# meets the tree's margin narrowly.
+set ::env(HOLD_SLACK_MARGIN) 5
