@@ -55,6 +55,10 @@ export TOP_WEST_REGION      = 30.0
 export TOP_WEST_UTILIZATION = 0.5
 export TOP_BAND             = 12.0
 export TOP_EAST_BAND        = 12.0
+# The status capture band reaches this far past the outermost stat_data
+# pins. At 16.2 um rather than 5.4 um, global routing of the west region
+# ended without overflow, and setup there rose from +11 to +95 ps.
+export TOP_STATUS_REACH     = 16.2
 export TOP_CORE_INSET       = 1.08
 
 export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/floorplan.tcl
@@ -80,9 +84,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/region_release.tcl
 export POST_RESIZE_TCL               = $(TOP_FLOW)/place_repair.tcl
 
+# Only inputs get port buffers. Each converter output is already driven by
+# a partition's own output buffer, and a second buffer at the top's port
+# added one cell a bit for no drive the wire needed.
+export BUFFER_PORTS_ARGS      = -inputs
+
 export PLACE_DENSITY          = 0.55
-export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing-driven global placement kept about 6,700 buffers of its own
+# repairs. Without it the repairs after placement add fewer, and setup on
+# global routes rose from +14 to +71 ps.
+export GPL_TIMING_DRIVEN      = 0
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------
@@ -100,22 +113,26 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # CTS_LIMITS. Double spacing is kept to the root nets. Given to the upper
 # half of every tree, it doubled the tracks of the 64 trees behind the
 # zone scheduler's entry gates, which all cross the south of the west
-# region on M5 and M7, and global routing overflowed there.
-export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                      -root_buf BUFx12f_ASAP7_75t_L \
+# region on M5 and M7, and global routing overflowed there. The tree is
+# SLVT like the spine and the partitions' trees. With an LVT tree the
+# top's registers gained on the partitions' from the slow corner to the
+# fast one, which put the partitions' registers 28 ps behind the top's
+# mean at the fast corner, and every pixel input needed hold delay.
+export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                      -root_buf BUFx12f_ASAP7_75t_SL \
                       -apply_ndr root_only \
                       $(CTS_LIMITS)
 
-# Spine and taps to the partitions, in SLVT, since their delay adds to
-# the insertion delay of every partition register. Each tap takes the cell
-# of its list that balances it with the others; the last delay buffer
-# ahead of the top's tree likewise.
+# Spine, taps to the partitions and delay ahead of the top's tree, in
+# SLVT, since their delay adds to the insertion delay of every partition
+# register. Each tap takes the cell of its list that balances it with the
+# others; the last delay buffer ahead of the top's tree likewise.
 export CLOCK_ROOT_CELL   = BUFx12f_ASAP7_75t_SL
 export CLOCK_SPINE_CELL  = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_CELLS   = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                            BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
-                           BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL \
+                           BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export CLOCK_DELAY_LIMIT = 16
 
 # The view gives the shortest and longest clock path inside a partition.
@@ -125,11 +142,11 @@ export CLOCK_VIEW_CORRECTION = -6
 
 # Repair waits for the post-tree hook, where the port budgets count from
 # the mean arrival of the built tree. Routing took up to 10 ps of hold
-# from scan paths between the tree's leaves, so the tree's repair keeps
-# 15 ps.
+# from scan paths between the tree's leaves. The chains are regrouped by
+# leaf first, so few such paths remain, and the tree's repair keeps 12 ps.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 15
-export SHIFT_HOLD_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 12
+export SHIFT_HOLD_MARGIN      = 8
 
 # ----------------------------------------------------------------------
 # Routing

@@ -21,7 +21,7 @@ set group [odb::dbGroup_create $region shared_logic]
 # stat_data pins. Left free, the placer set them at the north end of the
 # region, 80 to 140 um above the pins, and the 256-bit status bus then ran
 # north through the quota table, where global routing overflowed. The band
-# reaches 5.4 um (20 rows) past the outermost pins.
+# reaches TOP_STATUS_REACH past the outermost pins.
 set strips [strip_instances]
 set strip_y [lindex [dict get $geometry origins] 0 1]
 set pin_ys {}
@@ -35,8 +35,9 @@ if {$pin_ys eq ""} {
   utl::error FLW 973 "The partition has no stat_data pins."
 }
 set pin_ys [lsort -real $pin_ys]
-set band_low  [expr {max([$core yMin], round(([lindex $pin_ys 0] - 5.4) * $dbu))}]
-set band_high [expr {min([$core yMax], round(([lindex $pin_ys end] + 5.4) * $dbu))}]
+set reach $::env(TOP_STATUS_REACH)
+set band_low  [expr {max([$core yMin], round(([lindex $pin_ys 0] - $reach) * $dbu))}]
+set band_high [expr {min([$core yMax], round(([lindex $pin_ys end] + $reach) * $dbu))}]
 
 set status_region [odb::dbRegion_create $block status_band]
 odb::dbBox_create $status_region [$core xMin] $band_low $east_edge $band_high

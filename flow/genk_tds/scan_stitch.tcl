@@ -178,14 +178,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend elements [$strip getName]
   }
 
-  # East-edge port
+  # East-edge port, behind a buffer of its own. Placement buffers only the
+  # inputs, and the constraints of the scan outputs stand for a tie in the
+  # netlist that the last partition's pin must not drive directly.
   set port_bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$port_bterm getNet]
   if {$old ne "NULL"} {
     $port_bterm disconnect
     drop_dangling $old
   }
-  $port_bterm connect $previous
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$chain]
+  set pin [$port_bterm getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $port_bterm connect $port_net
 
   puts $report [format "chain %d: %d top elements, then %d partitions" $chain $top_length [llength $strips]]
   puts $order "$chain [join $elements { }]"
