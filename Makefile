@@ -220,3 +220,4 @@ include scripts/signoff.mk
 include eco/checks.mk
 include tools/equiv_revision.mk
 include scripts/handoff.mk
+include scripts/classify.mk

@@ -171,6 +171,8 @@ signoff:
 	$(call signoff_step,bumps_top,$(MAKE) check-bumps-top)
 	$(call signoff_step,slvt_strip,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_FINAL))
 	$(call signoff_step,slvt_top,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_FINAL))
+	$(call signoff_step,classify_strip,$(MAKE) classify-strip)
+	$(call signoff_step,classify_top,$(MAKE) classify-top)
 
 	# The partition's revision is the base layout, which its frozen table
 	# holds to the base, so its floorplan is checked once, in the base.
@@ -192,6 +194,8 @@ signoff:
 	$(call signoff_step,bumps_top_eco,$(call bump_sources,$(TOP_ECO_BUILD)/final.def,$(TOP_ECO_BUILD)/bumps.toml) && diff -u $(TOP_BUMPS) $(TOP_ECO_BUILD)/bumps.toml)
 	$(call signoff_step,slvt_strip_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_ECO_FINAL))
 	$(call signoff_step,slvt_top_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_ECO_FINAL))
+	$(call signoff_step,classify_strip_eco,$(MAKE) classify-strip-eco)
+	$(call signoff_step,classify_top_eco,$(MAKE) classify-top-eco)
 
 	$(call signoff_step,clock_tree_strip,$(MAKE) check-clock-tree-strip)
 	$(call signoff_step,clock_tree_top,$(MAKE) check-clock-tree-top)
