@@ -101,4 +101,9 @@ PYTHON
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -m1 "Verdict:" eqcheck.out || tail -5 eqcheck.out
+case $status in
+  0) echo "equiv_revision: $top is equivalent to the base" ;;
+  1) echo "equiv_revision: $top differs from the base" ;;
+  *) echo "equiv_revision: $top not proved, exit $status" ;;
+esac
 exit $status
