@@ -174,6 +174,10 @@ signoff:
 	$(call signoff_step,classify_strip,$(MAKE) classify-strip)
 	$(call signoff_step,classify_top,$(MAKE) classify-top)
 
+	# The base's hand-off comes first, since the revision's sign-off plants
+	# a fault in it
+	$(call signoff_step,handoff_base,$(MAKE) -j4 handoff HANDOFF_REVISIONS=base)
+
 	# The partition's revision is the base layout, which its frozen table
 	# holds to the base, so its floorplan is checked once, in the base.
 	$(call signoff_step,build_strip_eco,$(MAKE) eco-strip views-strip-eco)

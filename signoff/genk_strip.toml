@@ -25,3 +25,45 @@ input_ns = [0.0, 0.62]
 name      = ["cnv_*"]
 modes     = ["func"]
 output_ns = [0.0, 0.676]
+
+# ----------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------
+
+# Each fault is planted in a copy of the project and its build. make -o
+# takes a built file as up to date, so that a check reads the planted
+# copy instead of remaking the layout behind it.
+
+# Scan shift, one scan enable tied low
+[[fault]]
+name    = "scan_enable_cut"
+build   = "python3 tests/faults/tie_netlist_pin.py build/genk_strip/final.v SE 0 'u_allocator.busy_cycles[0][2]$_SDFFE_PP0P_'"
+command = "make check-scan-strip STRIP_NETLIST=build/genk_strip/final.v"
+says    = "SCAN SHIFT FAIL"
+needs   = ["build/genk_strip/final.v"]
+
+# Floorplan, one memory moved off the east edge
+[[fault]]
+name    = "macro_off_edge"
+build   = "python3 tests/faults/move_def_shape.py build/genk_strip/placed.def component 'u_estimate.g_memory[2].u_ram.u_macro' --dx-um -0.54"
+command = "make -o build/genk_strip/placed.def check-strip-floorplan"
+says    = "off the east edge"
+needs   = ["build/genk_strip/placed.def"]
+
+# SLVT share, half the LVT cells made SLVT
+[[fault]]
+name    = "slvt_heavy"
+build   = "python3 tests/faults/raise_slvt_share.py build/genk_strip/final.v"
+command = "python3 scripts/check_vt_share.py --max-pct 32 build/genk_strip/final.v"
+says    = "against 32%: FAIL"
+needs   = ["build/genk_strip/final.v"]
+
+# Added cell classification, one delay cell made a flip-flop that no class
+# takes
+[[fault]]
+name    = "unclassified_cell"
+build   = "make classify-plant-strip CLASSIFY_PLANT_TO=build/genk_strip/orfs/results/asap7/genk_strip/base/6_final.odb"
+command = "make classify-strip"
+says    = "unclassified"
+needs   = ["build/genk_strip/orfs/results/asap7/genk_strip/base/6_final.odb", "build/genk_strip/genk_strip.v",
+           "build/genk_strip/final.spef", "build/genk_strip/final.sdc"]

@@ -35,3 +35,35 @@ output_ns = [0.0, 0.667]
 start  = "build/genk_strip/final.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "the revision's budgets are held by the base's partition constraints, so the partition is not changed"
+
+# ----------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------
+
+# Each fault is planted in a copy of the project and its build. The
+# layout faults replace the revision's DEF by the base's with the fault
+# laid in, as make test-revision-checks does, so that the counts are exact.
+
+# Clock tree, two clock buffers that swap their output nets
+[[fault]]
+name    = "clock_buffers_swapped"
+build   = "bash tests/faults/alter_revision.sh strip --swap-tree-outputs"
+command = "make check-clock-tree-strip"
+says    = "FAIL  clock tree differs"
+needs   = ["build/genk_strip/final.def", "build/genk_strip_eco/final.def"]
+
+# Cell count, one cell past the limit changed
+[[fault]]
+name    = "cells_over_limit"
+build   = "bash tests/faults/alter_revision.sh strip --cells-over-limit"
+command = "make count-cells-strip"
+says    = "changed cells against a limit of"
+needs   = ["build/genk_strip/final.def", "build/genk_strip_eco/final.def"]
+
+# Equivalence, an AND gate swapped for an OR gate
+[[fault]]
+name    = "gate_function_swapped"
+build   = "python3 tests/faults/swap_netlist_cell.py build/genk_strip_eco/final.v _10913_ OR2x2_ASAP7_75t_L"
+command = "make equiv-revision-strip"
+says    = "genk_strip differs from the base"
+needs   = ["build/genk_strip/final.v", "build/genk_strip_eco/final.v"]
