@@ -280,7 +280,7 @@ def check_scan(design, report):
             return "latch"
         if master.startswith(("BUF", "HB")):
             return "buffer"
-        if master.startswith("INV"):
+        if master.startswith(("INV", "CKINV")):
             return "inverter"
         return "other"
 
