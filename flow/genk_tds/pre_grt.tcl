@@ -8,8 +8,8 @@
 # limit.
 set ::env(SLEW_MARGIN) 10
 
-# The tree's repair left every end 10 ps of hold. Here the repair only
-# mends ends that fail: with any margin above zero it pads every end that
-# meets the margin narrowly, and a margin of 3 ps took 1,308 buffers where
-# one end fell under it and none failed.
-set ::env(HOLD_SLACK_MARGIN) -0.5
+# Ends under 5 ps on the global routes are mended. The scan paths between
+# the zone scheduler's gated trees lose up to 9 ps of hold from the tree's
+# repair to global route; at a margin of -0.5 ps one of them ended at
+# +4.6 ps after extraction, and 5 ps took 147 buffers and left +9.1 ps.
+set ::env(HOLD_SLACK_MARGIN) 5

@@ -27,23 +27,37 @@ proc net_of {iterm_or_bterm name} {
   return $net
 }
 
-# Drops a net that only a tie cell still drives
+# Drops a net that drives nothing, with the tie cell or the chain of
+# buffers from a tie cell that is its only driver. Synthesis ties each
+# scan output low through a buffer, which would otherwise stay behind.
 proc drop_dangling {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
   }
-  set ties {}
+  set drivers {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] || ![string match TIE* [[$inst getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] || ![regexp {^(TIE|BUF)} [$master getName]]} {
       return
     }
-    lappend ties $inst
+    lappend drivers [$iterm getInst]
   }
-  foreach inst $ties {
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
+  foreach name $inputs {
+    set input [[ord::get_db_block] findNet $name]
+    if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+      drop_dangling $input
+    }
+  }
 }
 
 proc join_input {iterm net} {
@@ -178,9 +192,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend elements [$strip getName]
   }
 
-  # East-edge port, behind a buffer of its own. Placement buffers only the
-  # inputs, and the constraints of the scan outputs stand for a tie in the
-  # netlist that the last partition's pin must not drive directly.
+  # East-edge port, behind a buffer of its own on a net of the port's
+  # name. Placement buffers only the inputs, and a port left on the
+  # partition's net, beside the tie net that synthesis named after it, read
+  # as driven twice in sign-off.
   set port_bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$port_bterm getNet]
   if {$old ne "NULL"} {
@@ -192,7 +207,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
-  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  if {$port_net eq "NULL"} {
+    utl::error FLW 962 "A net named scan_out\[$chain\] is left from synthesis."
+  }
   [$buffer findITerm Y] connect $port_net
   $port_bterm connect $port_net
 
