@@ -84,11 +84,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/region_release.tcl
 export POST_RESIZE_TCL               = $(TOP_FLOW)/place_repair.tcl
 
-# Only inputs get port buffers. Each converter output is already driven by
-# a partition's own output buffer, and a second buffer at the top's port
-# added one cell a bit for no drive the wire needed.
-export BUFFER_PORTS_ARGS      = -inputs
-
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 

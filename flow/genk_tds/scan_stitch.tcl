@@ -27,37 +27,23 @@ proc net_of {iterm_or_bterm name} {
   return $net
 }
 
-# Drops a net that drives nothing, with the tie cell or the chain of
-# buffers from a tie cell that is its only driver. Synthesis ties each
-# scan output low through a buffer, which would otherwise stay behind.
+# Drops a net that only a tie cell still drives
 proc drop_dangling {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
   }
-  set drivers {}
+  set ties {}
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] || ![regexp {^(TIE|BUF)} [$master getName]]} {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] || ![string match TIE* [[$inst getMaster] getName]]} {
       return
     }
-    lappend drivers [$iterm getInst]
+    lappend ties $inst
   }
-  set inputs {}
-  foreach inst $drivers {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [[$iterm getNet] getName]
-      }
-    }
+  foreach inst $ties {
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
-  foreach name $inputs {
-    set input [[ord::get_db_block] findNet $name]
-    if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
-      drop_dangling $input
-    }
-  }
 }
 
 proc join_input {iterm net} {
@@ -192,27 +178,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend elements [$strip getName]
   }
 
-  # East-edge port, behind a buffer of its own on a net of the port's
-  # name. Placement buffers only the inputs, and a port left on the
-  # partition's net, beside the tie net that synthesis named after it, read
-  # as driven twice in sign-off.
+  # East-edge port
+  # Synthesis may tie the port low through a buffer on a net of the port's
+  # name. That net is renamed once the port leaves it, since writers of
+  # the netlist would otherwise join it to the port again.
   set port_bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$port_bterm getNet]
   if {$old ne "NULL"} {
     $port_bterm disconnect
     drop_dangling $old
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$chain]
-  set pin [$port_bterm getBBox]
-  $buffer setLocation [$pin xMin] [$pin yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $previous
-  set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
-  if {$port_net eq "NULL"} {
-    utl::error FLW 962 "A net named scan_out\[$chain\] is left from synthesis."
+  set tie_net [$block findNet "scan_out\[$chain\]"]
+  if {$tie_net ne "NULL"} {
+    $tie_net rename "scan_out_tie_$chain"
   }
-  [$buffer findITerm Y] connect $port_net
-  $port_bterm connect $port_net
+  $port_bterm connect $previous
 
   puts $report [format "chain %d: %d top elements, then %d partitions" $chain $top_length [llength $strips]]
   puts $order "$chain [join $elements { }]"
