@@ -118,7 +118,8 @@ def main():
 
     verdict = "PASS" if passed else "FAIL"
     lines += ["", f"{verdict}  {len(changed)} changed cells against a limit of {limit} "
-                  f"({args.limit_pct}% of {len(base)} base cells)"]
+                  f"({args.limit_pct}% of {len(base)} base cells)"
+                  + ("" if passed else f", over the limit by {len(changed) - limit}")]
 
     print("\n".join(lines))
     if args.report:

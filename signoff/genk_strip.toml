@@ -64,6 +64,6 @@ needs   = ["build/genk_strip/final.v"]
 name    = "unclassified_cell"
 build   = "make classify-plant-strip CLASSIFY_PLANT_TO=build/genk_strip/orfs/results/asap7/genk_strip/base/6_final.odb"
 command = "make classify-strip"
-says    = "unclassified"
+says    = "added cells in no class"
 needs   = ["build/genk_strip/orfs/results/asap7/genk_strip/base/6_final.odb", "build/genk_strip/genk_strip.v",
            "build/genk_strip/final.spef", "build/genk_strip/final.sdc"]

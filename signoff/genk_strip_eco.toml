@@ -57,7 +57,7 @@ needs   = ["build/genk_strip/final.def", "build/genk_strip_eco/final.def"]
 name    = "cells_over_limit"
 build   = "bash tests/faults/alter_revision.sh strip --cells-over-limit"
 command = "make count-cells-strip"
-says    = "changed cells against a limit of"
+says    = "over the limit by 1"
 needs   = ["build/genk_strip/final.def", "build/genk_strip_eco/final.def"]
 
 # Equivalence, an AND gate swapped for an OR gate

@@ -76,7 +76,7 @@ needs   = ["build/genk_tds/final.def", "build/genk_tds_eco/final.def"]
 name    = "cells_over_limit"
 build   = "bash tests/faults/alter_revision.sh top --cells-over-limit"
 command = "make count-cells-top"
-says    = "changed cells against a limit of"
+says    = "over the limit by 1"
 needs   = ["build/genk_tds/final.def", "build/genk_tds_eco/final.def"]
 
 # Equivalence, one emitter bus repeater placed as an inverter
