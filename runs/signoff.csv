@@ -6,18 +6,18 @@ genk_strip,bench_cycles,2391
 genk_strip,bench_event_latency_cycles,5
 genk_strip,bench_events_per_cycle,4
 genk_strip,bench_mean_conversion_interval_cycles,20.93
-genk_strip,cell_area_um2,1962.06
+genk_strip,cell_area_um2,1911.31
 genk_strip,core_area_um2,8195.71
 genk_strip,die_area_um2,8398.08
 genk_strip,excepted_endpoints,0
 genk_strip,exceptions,2
-genk_strip,hold_slack_ns,0.008489
+genk_strip,hold_slack_ns,0.009561
 genk_strip,period_ns,1.111
-genk_strip,power_mw,43.4249
-genk_strip,setup_slack_ns,0.056565
+genk_strip,power_mw,43.4533
+genk_strip,setup_slack_ns,0.060738
 genk_strip,synth_cells,10177
 genk_strip,timed_endpoints,10570
-genk_strip,wire_length_um,122435
+genk_strip,wire_length_um,123440
 genk_strip_eco,bench_assignments,1594
 genk_strip_eco,bench_assignments_per_cycle,0.778
 genk_strip_eco,bench_conversion_interval_cycles,20
@@ -25,49 +25,49 @@ genk_strip_eco,bench_cycles,2391
 genk_strip_eco,bench_event_latency_cycles,5
 genk_strip_eco,bench_events_per_cycle,4
 genk_strip_eco,bench_mean_conversion_interval_cycles,20.93
-genk_strip_eco,cell_area_um2,1962.06
+genk_strip_eco,cell_area_um2,1911.31
 genk_strip_eco,core_area_um2,8195.71
 genk_strip_eco,die_area_um2,8398.08
 genk_strip_eco,excepted_endpoints,0
 genk_strip_eco,exceptions,2
-genk_strip_eco,hold_slack_ns,0.008489
+genk_strip_eco,hold_slack_ns,0.009561
 genk_strip_eco,period_ns,1.111
-genk_strip_eco,power_mw,43.4249
-genk_strip_eco,setup_slack_ns,0.056565
+genk_strip_eco,power_mw,43.4533
+genk_strip_eco,setup_slack_ns,0.060738
 genk_strip_eco,synth_cells,10177
 genk_strip_eco,timed_endpoints,10570
-genk_strip_eco,wire_length_um,122435
+genk_strip_eco,wire_length_um,123440
 genk_tds,bench_ambient_to_fire_cycles,22
 genk_tds,bench_conversion_interval_cycles,20
 genk_tds,bench_event_latency_cycles,5
 genk_tds,bench_events_per_cycle,4
-genk_tds,cell_area_um2,4199.96
+genk_tds,cell_area_um2,4106.02
 genk_tds,core_area_um2,111044
 genk_tds,die_area_um2,112490
 genk_tds,excepted_endpoints,208
 genk_tds,exceptions,12
-genk_tds,hold_slack_ns,0.010662
+genk_tds,hold_slack_ns,0.010131
 genk_tds,max_delays_ns,11.111
 genk_tds,period_ns,1.111
-genk_tds,power_mw,348.797
-genk_tds,setup_slack_ns,0.027238
-genk_tds,synth_cells,17210
+genk_tds,power_mw,349.126
+genk_tds,setup_slack_ns,0.063859
+genk_tds,synth_cells,16560
 genk_tds,timed_endpoints,24464
-genk_tds,wire_length_um,406663
+genk_tds,wire_length_um,444251
 genk_tds_eco,bench_ambient_to_fire_cycles,22
 genk_tds_eco,bench_conversion_interval_cycles,20
 genk_tds_eco,bench_event_latency_cycles,5
 genk_tds_eco,bench_events_per_cycle,4
-genk_tds_eco,cell_area_um2,4209.29
+genk_tds_eco,cell_area_um2,4115.35
 genk_tds_eco,core_area_um2,111044
 genk_tds_eco,die_area_um2,112490
 genk_tds_eco,excepted_endpoints,208
 genk_tds_eco,exceptions,12
-genk_tds_eco,hold_slack_ns,0.010662
+genk_tds_eco,hold_slack_ns,0.010134
 genk_tds_eco,max_delays_ns,11.111
 genk_tds_eco,period_ns,1.111
-genk_tds_eco,power_mw,348.797
-genk_tds_eco,setup_slack_ns,0.027177
-genk_tds_eco,synth_cells,17210
+genk_tds_eco,power_mw,349.126
+genk_tds_eco,setup_slack_ns,0.063859
+genk_tds_eco,synth_cells,16560
 genk_tds_eco,timed_endpoints,24464
-genk_tds_eco,wire_length_um,416193
+genk_tds_eco,wire_length_um,453812
