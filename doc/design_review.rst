@@ -50,8 +50,8 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
        timing run with the pins at the east edge before the tree is frozen.
      - Trial timing run with the pins on the east edge, before the tree is
        frozen: +115.4 ps against the 556 ps budget (estimated wires). The
-       revision's designed chain of two repeaters a bit keeps +204.2 ps on
-       extracted wires in its own stage (run 011).
+       revision's designed chain of two repeaters a bit keeps +182.2 ps on
+       extracted wires in its own stage (run 017; +204.2 ps in run 011).
    * - R4
      - A west-to-east clock trunk on M7 cannot be routed, since M7 is
        vertical in ASAP7.
@@ -106,10 +106,10 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
        16,000 is 480.
      - Medium
      - The allowance is 3% of each level's own standard cells in the
-       routed base database, taps and fill excluded: 411 of 13,733 in a
-       partition and 953 of 31,771 at the top (runs 008 and 010).
+       routed base database, taps and fill excluded: 380 of 12,694 in a
+       partition and 857 of 28,591 at the top (run 017).
      - Revision cell count (``make count-cells-strip count-cells-top``):
-       0 of 411 in the partition and 64 of 953 at the top (run 011)
+       0 of 380 in the partition and 64 of 857 at the top (run 017)
    * - S1
      - A strip stops after 40 beats and the time-out aborts the frame. Its
        short reports arrive after the next ambient command and, carrying no

@@ -140,8 +140,9 @@ The SS, FF and TT files of a run therefore hold the same values.
 The flow's final extraction is not used. It comes from the router's own
 extractor, which gave the partition 22.02 pF of net capacitance against
 20.67 pF at sign-off (6.5% more), the top 62.63 pF against 58.96 pF, and
-no via resistance. Timed with the flow's SPEF on sign-off's database, in
-the same session, the partition's setup slack in ``func`` at SS was
+no via resistance (release 1.1 layouts, run 014). Timed with the flow's
+SPEF on sign-off's database, in the same session, the partition's setup
+slack in ``func`` at SS was
 49.2 ps, against 56.6 ps with sign-off's SPEF, and the top's 22.1 ps
 against 27.2 ps. An extraction of the partition by sign-off's rules
 without its via resistances gave 59.4 ps. The vias therefore cost that

@@ -152,8 +152,11 @@ The top has eight scan chains, from ``scan_in[k]`` on the west edge to
 ``scan_out[k]`` on the east edge. Chain 0 starts with the ``reg_clk``
 flip-flops and a lockup latch, every chain then passes the top's ``clk``
 flip-flops and the matching chain of partitions 0 to 7, and each partition
-chain ends on a lockup latch. Every stage of a chain inverts, so a chain of
-odd length returns the complement of the shifted pattern.
+chain ends on a lockup latch. Within the top and within each partition the
+chain order groups the registers of each clock-tree leaf together, so it
+follows the clock tree rather than the placement alone. Every stage of a
+chain inverts, so a chain of odd length returns the complement of the
+shifted pattern.
 ``make check-scan-top`` traces the chains and reports their lengths and
 polarities. ``test_mode`` must be 1 during scan shift and capture, and 0 in
 functional operation.
@@ -161,7 +164,7 @@ functional operation.
 5. Open items
 =============
 
-Both levels of the base design pass sign-off. The revision with the new
-pixel and converter budgets and the emitter bus on the east edge is not
-started. The open items, with their figures, are in ``signoff/pending`` and
-in the README.
+Both levels of the base design and of the revision, with the new pixel and
+converter budgets and the emitter bus on the east edge, pass sign-off. The
+open items, with their figures, are in ``signoff/pending`` and in the
+README.

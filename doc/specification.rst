@@ -251,7 +251,12 @@ partitions 3 and 4 and feeds four taps, which stand in the channels between
 partitions 0 and 1, 2 and 3, 4 and 5, and 6 and 7. Each tap drives the clock
 pins of the two partitions beside it, and no tap hangs on another, so every
 partition lies behind three buffers and about 285 um of wire. The root, the
-spine driver and the taps are SLVT. The spine's nets and the root nets of
+spine driver, the taps, the delay ahead of the top's own tree and that tree
+are SLVT, like the partitions' trees. The spine's long wires scale less from
+the slow corner to the fast one than the buffers do, so a partition's
+registers, balanced to the top's mean at SS, are 15 to 20 ps behind it at
+FF. With an LVT tree at the top the offset was 28 ps, and every pixel input
+needed hold delay at the top. The spine's nets and the root nets of
 the top's own tree are routed at double spacing, and no layer is reserved
 for them. The lower levels of the tree keep single spacing, because the 64
 gated trees of the zone scheduler all cross the south of the west region,
@@ -319,7 +324,11 @@ top; chain ``k`` runs from ``scan_in[k]`` at the west edge through the top's
 flip-flops and then through chain ``k`` of partitions 0 to 7 in order, and
 leaves at ``scan_out[k]`` on the east edge. Each partition chain ends on a
 lockup latch. The ``reg_clk`` flip-flops stand at the head of chain 0,
-followed by a lockup latch. In ``shift`` the tester drives ``clk`` and
+followed by a lockup latch. Placement stitches each chain in a serpentine,
+and once the clock tree stands each run of registers on one clock is
+reordered so that the registers of one leaf follow one another. A scan path
+within a leaf then needs no hold delay, and only the paths between leaves
+are padded. In ``shift`` the tester drives ``clk`` and
 ``reg_clk`` from one source in phase, and the shift constraints time the two
 clocks together. SRAM write enables are forced off while ``scan_en`` is high.
 
@@ -543,6 +552,13 @@ without new cells.
 The port registers sit at the partition's south and north edges, so these
 paths have far more slack than the reserve.
 
+The minimum delay of the ``ctl_*`` inputs is 20 ps. They come from the top's
+registers through its repeaters and reached the partitions' pins at least
+37 ps after the top's mean arrival at FF in release 1.1, and the top's hold
+check against the partition's timing views holds that minimum. Every other
+input keeps a minimum of 0, the pixel inputs because they come from outside
+the top.
+
 7. Revision
 ===========
 
@@ -668,8 +684,9 @@ of 145 um, the last ending at the pin. One segment leaves the slew near or
 above the limit of 250 ps, and a third segment only adds delay. The
 stronger ``BUFx12f`` would gain 18 ps for 1.8 times the area and twice the
 input load on the port buffer, and the path has far more slack than that
-(+321.5 ps at the west edge in the base, +204.2 ps with the repeaters after
-extraction, run 011). The repeaters stand at
+(+304.7 ps at the west edge in the base, +182.2 ps with the repeaters after
+extraction, run 017; +321.5 ps and +204.2 ps on the release 1.1 base, run
+011). The repeaters stand at
 x = 32.2 um and x = 177.2 um, in the band row of their bit, counted from
 the north. The ECO script finds the rows and a free gap in each by query,
 so no base cell moves, and the router then chooses M6 for the long
@@ -689,9 +706,9 @@ at the north end of the east edge, and the bus runs along the north band.
 Cells added or moved are counted against 3% of that level's own standard
 cells in the routed base database. The count leaves out tap and filler
 cells, and at the top it leaves out the partitions, which are macros there.
-The routed base gives 13,733 cells in a partition and 31,771 at the top
-(runs 008 and 010 in ``runs/``), so the allowance is 411 cells in a
-partition and 953 at the top, rounded down. A cell counts once whether it is
+The routed base gives 12,694 cells in a partition and 28,591 at the top
+(run 017 in ``runs/``), so the allowance is 380 cells in a partition and
+857 at the top, rounded down. A cell counts once whether it is
 added, removed, resized or moved. The revision adds 64 repeaters at the top
 and changes nothing in the partition (run 011).
 

@@ -216,3 +216,26 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,733 / 31,835
      - 1,962 / 4,209
+   * - ``015-added-cells``
+     - both
+     - cells added after synthesis classified; chains by leaf, SLVT top
+       tree, margins, control input minimum, placement without
+       timing-driven repairs; whole partition sign-off PASS
+     - +60.7 / +63.9
+     - 0
+     - +9.6 / +10.1 (FF)
+     - none / 1 track
+     - 0
+     - 12,694 / 28,591
+     - 1,911 / 4,106
+   * - ``016-global-route-third``
+     - ``genk_strip``
+     - global route of ten attempts at a margin (event lanes, comparators);
+       none below 100%, layout of run 015 kept
+     - +48.2 (global route, a0)
+     - 
+     - +9.2 (FF)
+     - none (a0)
+     - 
+     - 13,081 (a0)
+     - 1,916 (a0)
