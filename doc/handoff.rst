@@ -238,7 +238,7 @@ differs by more than 2 ps from sign-off.
 ----------------------------
 
 Both revisions were timed by the hand-off step of ``make signoff
-RELEASE=1`` in a clean clone of commit ``01f9687`` (run 014 in ``runs/``).
+RELEASE=1`` in a clean clone of commit ``6dee0ed`` (run 017 in ``runs/``).
 The table below gives the worst slack in ps of each session
 (``build/handoff/REVISION/LEVEL/timing/summary.rpt``) beside the figures
 ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of the
@@ -261,194 +261,194 @@ figure agrees to 0.05 ps, the rounding of the summaries
      - genk_strip
      - func
      - SS
-     - 56.6
-     - 56.6
-     - 22.0
-     - 22.0
+     - 60.7
+     - 60.7
+     - 22.2
+     - 22.2
    * - base
      - genk_strip
      - func
      - FF
-     - 256.0
-     - 256.0
-     - 8.5
-     - 8.5
+     - 245.5
+     - 245.5
+     - 9.6
+     - 9.6
    * - base
      - genk_strip
      - func
      - TT
-     - 240.5
-     - 240.5
-     - 13.2
-     - 13.2
+     - 230.7
+     - 230.7
+     - 14.2
+     - 14.2
    * - base
      - genk_strip
      - shift
      - SS
-     - 880.0
-     - 880.0
-     - 22.0
-     - 22.0
+     - 868.8
+     - 868.8
+     - 22.2
+     - 22.2
    * - base
      - genk_strip
      - shift
      - FF
-     - 922.7
-     - 922.7
-     - 8.5
-     - 8.5
+     - 912.2
+     - 912.2
+     - 9.6
+     - 9.6
    * - base
      - genk_strip
      - shift
      - TT
-     - 907.2
-     - 907.2
-     - 13.2
-     - 13.2
+     - 897.4
+     - 897.4
+     - 14.2
+     - 14.2
    * - base
      - genk_tds
      - func
      - SS
-     - 27.2
-     - 27.2
-     - 29.4
-     - 29.4
+     - 63.9
+     - 63.9
+     - 30.2
+     - 30.2
    * - base
      - genk_tds
      - func
      - FF
-     - 214.3
-     - 214.3
-     - 10.7
-     - 10.7
+     - 209.4
+     - 209.4
+     - 10.1
+     - 10.1
    * - base
      - genk_tds
      - func
      - TT
-     - 202.6
-     - 202.6
-     - 18.2
-     - 18.2
+     - 193.1
+     - 193.1
+     - 18.0
+     - 18.0
    * - base
      - genk_tds
      - shift
      - SS
-     - 847.2
-     - 847.2
-     - 26.6
-     - 26.6
+     - 831.7
+     - 831.7
+     - 30.2
+     - 30.2
    * - base
      - genk_tds
      - shift
      - FF
-     - 881.0
-     - 881.0
-     - 10.7
-     - 10.7
+     - 876.1
+     - 876.1
+     - 10.1
+     - 10.1
    * - base
      - genk_tds
      - shift
      - TT
-     - 869.3
-     - 869.3
-     - 18.2
-     - 18.2
+     - 859.8
+     - 859.8
+     - 18.0
+     - 18.0
    * - eco
      - genk_strip
      - func
      - SS
-     - 56.6
-     - 56.6
-     - 22.0
-     - 22.0
+     - 60.7
+     - 60.7
+     - 22.2
+     - 22.2
    * - eco
      - genk_strip
      - func
      - FF
-     - 256.0
-     - 256.0
-     - 8.5
-     - 8.5
+     - 245.5
+     - 245.5
+     - 9.6
+     - 9.6
    * - eco
      - genk_strip
      - func
      - TT
-     - 240.5
-     - 240.5
-     - 13.2
-     - 13.2
+     - 230.7
+     - 230.7
+     - 14.2
+     - 14.2
    * - eco
      - genk_strip
      - shift
      - SS
-     - 880.0
-     - 880.0
-     - 22.0
-     - 22.0
+     - 868.8
+     - 868.8
+     - 22.2
+     - 22.2
    * - eco
      - genk_strip
      - shift
      - FF
-     - 922.7
-     - 922.7
-     - 8.5
-     - 8.5
+     - 912.2
+     - 912.2
+     - 9.6
+     - 9.6
    * - eco
      - genk_strip
      - shift
      - TT
-     - 907.2
-     - 907.2
-     - 13.2
-     - 13.2
+     - 897.4
+     - 897.4
+     - 14.2
+     - 14.2
    * - eco
      - genk_tds
      - func
      - SS
-     - 27.2
-     - 27.2
-     - 29.4
-     - 29.4
+     - 63.9
+     - 63.9
+     - 30.2
+     - 30.2
    * - eco
      - genk_tds
      - func
      - FF
-     - 214.8
-     - 214.8
-     - 10.7
-     - 10.7
+     - 209.8
+     - 209.8
+     - 10.1
+     - 10.1
    * - eco
      - genk_tds
      - func
      - TT
-     - 203.5
-     - 203.5
-     - 18.2
-     - 18.2
+     - 194.3
+     - 194.3
+     - 18.0
+     - 18.0
    * - eco
      - genk_tds
      - shift
      - SS
-     - 846.0
-     - 846.0
-     - 26.6
-     - 26.6
+     - 832.2
+     - 832.2
+     - 30.2
+     - 30.2
    * - eco
      - genk_tds
      - shift
      - FF
-     - 881.5
-     - 881.5
-     - 10.7
-     - 10.7
+     - 876.5
+     - 876.5
+     - 10.1
+     - 10.1
    * - eco
      - genk_tds
      - shift
      - TT
-     - 870.2
-     - 870.2
-     - 18.2
-     - 18.2
+     - 861.0
+     - 861.0
+     - 18.0
+     - 18.0
 
 That run passed the source check at every level, so every view of both
 revisions was handed off.
@@ -470,27 +470,27 @@ the top's figures of both revisions from the run of section 3.2.
      - Revision slack
    * - ``pix_*`` inputs
      - 444 ps
-     - +367.3 ps
+     - +360.8 ps
      - 556 ps
-     - +256.6 ps
+     - +248.2 ps
    * - ``cnv_*`` outputs
      - 500 ps
-     - +411.2 ps
+     - +393.4 ps
      - 611 ps
-     - +298.9 ps
+     - +282.8 ps
    * - ``emit_*`` outputs
      - 556 ps, west edge
-     - +347.4 ps
+     - +333.2 ps
      - 556 ps, east edge
-     - +227.6 ps
+     - +203.3 ps
 
 The revision's bus path to ``emit_cmd[26]`` ends with its two repeaters.
-From the port buffer to the pin it takes 122 ps with sign-off's
+From the last cell of the base to the pin it takes 128 ps with sign-off's
 parasitics, against the 120 ps planned for two ``BUFx6f`` segments on M6 in
 the specification, section 7.3
 (``build/handoff/eco/genk_tds/timing/func_slow/ports.rpt``)::
 
-        1    8.9   43.3   37.2  481.7 ^ rebuffer13390/Y (BUFx3_ASAP7_75t_L)
-        1   18.9   47.0   42.4  524.2 ^ eco_emit_cmd_26_repeater_0/Y (BUFx6f_ASAP7_75t_L)
-        1   19.0   48.9   53.2  577.4 ^ eco_emit_cmd_26_repeater_1/Y (BUFx6f_ASAP7_75t_L)
-                   89.1   26.4  603.8 ^ emit_cmd[26] (out)
+        1   11.4   53.0   35.4  505.2 ^ rebuffer10961/Y (BUFx3_ASAP7_75t_L)
+        1   20.5   48.7   46.5  551.7 ^ eco_emit_cmd_26_repeater_0/Y (BUFx6f_ASAP7_75t_L)
+        1   18.6   46.3   56.4  608.1 ^ eco_emit_cmd_26_repeater_1/Y (BUFx6f_ASAP7_75t_L)
+                   86.8   25.4  633.4 ^ emit_cmd[26] (out)

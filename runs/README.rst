@@ -239,3 +239,15 @@ otherwise; ideal clocks before the clock tree.
      - 
      - 13,081 (a0)
      - 1,916 (a0)
+   * - ``017-release``
+     - all four
+     - ``make signoff RELEASE=1`` in a clean clone, SIGNOFF PASS at the
+       release bars at every level of both revisions with ``faults``
+       passed, every own check and the hand-off passing
+     - +60.7 / +63.9
+     - 0
+     - +9.6 / +10.1 (FF)
+     - none / 1 track
+     - 0
+     - 12,694 / 28,655
+     - 1,911 / 4,115

@@ -18,13 +18,15 @@ The picture is made by `make picture` from the latest layout of the top.
 
 ## Status
 
-Release 1.1 hands over two revisions of the design, both signed off at the
-release bars. The base revision has the requirement's budgets and the
-emitter command bus on the west edge. The revision (ECO) raises the pixel
-readout budget to 556 ps and the converter budget to 611 ps and moves the
-emitter command bus to the east edge. It is built on the routed base
-databases with the clock tree frozen (`doc/specification.rst`, section 7),
-and `make handoff` builds the views of both (`doc/handoff.rst`).
+Release 1.2 hands over the same two revisions as release 1.1, with fewer
+cells added after synthesis. The base revision has the requirement's
+budgets and the emitter command bus on the west edge. The revision (ECO)
+raises the pixel readout budget to 556 ps and the converter budget to
+611 ps and moves the emitter command bus to the east edge. It is built on
+the routed base databases with the clock tree frozen
+(`doc/specification.rst`, section 7), and `make handoff` builds the views of
+both (`doc/handoff.rst`). The RTL and both testbenches are those of release
+1.1.
 
 Each level is verified at its own ports by its own testbench
 (`doc/specification.rst`, section 8). The table gives the verdict of each
@@ -33,23 +35,28 @@ printed it, with the mutants and coverage of that level's testbench alone.
 
 | Revision | Level | Release sign-off | Mutants (all, control) | Lines, branches |
 |---|---|---|---|---|
-| base | `genk_strip` | SIGNOFF PASS genk_strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| base | `genk_tds` | SIGNOFF PASS genk_tds: 30 passed; not applicable: frozen, antenna, rebuilt, faults | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
-| revision | `genk_strip_eco` | SIGNOFF PASS genk_strip_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| revision | `genk_tds_eco` | SIGNOFF PASS genk_tds_eco: 31 passed; not applicable: antenna, rebuilt, faults | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| base | `genk_strip` | SIGNOFF PASS genk_strip: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
+| base | `genk_tds` | SIGNOFF PASS genk_tds: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| revision | `genk_strip_eco` | SIGNOFF PASS genk_strip_eco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
+| revision | `genk_tds_eco` | SIGNOFF PASS genk_tds_eco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
 
 All four come from one `make signoff RELEASE=1` in a clean clone of commit
-`01f9687` with an empty build folder, which rebuilt both revisions from the
-RTL (`runs/014-release.rst`). The passed counts include the `lock` check,
-which compares the locked limits beside the checkout; where they are not
-present it is not applicable, and each count is one lower with the same
-verdict. Every own check of that run passes on both revisions: flat
-timing, the clock budgets, scan shift, the four-state reset check, the
-floorplans, the SLVT share and the bump list, and for the revision the
-clock tree comparison, the cell count against 3%, the equivalence with the
-base's final netlists and its written port budgets. The hand-off timing,
-made from the sign-off runs' databases and parasitics, equals the
-signed-off slack at every level, mode and corner.
+`6dee0ed` with an empty build folder, which rebuilt both revisions from the
+RTL in 40 steps and 129 minutes (`runs/017-release.rst`). The passed
+counts include the `lock` check, which compares the locked limits beside
+the checkout; where they are not present it is not applicable, and each
+count is one lower with the same verdict. Every own check of that run
+passes on both revisions, and the hand-off timing, made from the sign-off
+runs' databases and parasitics, equals the signed-off slack at every
+level, mode and corner.
+
+Each own check that `make signoff` runs also has a deliberate fault in the
+sign-off configuration of the level it judges, which sign-off plants in a
+copy of the project and sees the check fail (`faults`): flat timing, the
+clock budgets, scan shift, the four-state reset check, the floorplans, the
+SLVT share, the bump list, the classification of added cells, the
+hand-off comparison, and for the revision the clock tree comparison, the
+cell count, the equivalence with the base and the written budgets.
 
 The RTL is frozen at commit `c5135ef`, and a later RTL change needs a reason
 from a sign-off report, a review or a failing test. The final breakpoint
@@ -59,15 +66,62 @@ is 25.920 x 324.000 um (8,398 um2), with a core of 25.380 x 322.920 um
 um (112,490 um2), with a core of 320.058 x 346.950 um (111,044 um2). Both
 outlines are goals of the locked limits and are the same in both revisions.
 
+### Release 1.1 against 1.2
+
+The figures below compare the release 1.1 sign-off (run 014) with release
+1.2 (run 017) for the targets of this release. Hold cells are counted by
+`make classify-strip classify-top` (run 015); added cells are the routed
+standard cells less the synthesized ones, as sign-off counts both; power is
+outside the memories (clock, sequential and combinational), each level with
+its own testbench's workload.
+
+| Figure | Level | Release 1.1 | Release 1.2 | Target | Met |
+|---|---|---|---|---|---|
+| Routed less synthesized cells | `genk_strip` | 3,556 | 2,517 (-29%) | at least 20% fewer | yes |
+| Routed less synthesized cells | `genk_tds` | 14,561 | 12,031 (-17%) | at least 30% fewer | no |
+| Hold cells (delay cells) | `genk_strip` | 1,442 (1,079) | 823 (556) | at most half | no |
+| Hold cells (delay cells) | `genk_tds` | 3,307 (3,268) | 1,351 (963) | at most half | yes |
+| Standard-cell area | `genk_strip` | 1,962.1 um2 | 1,911.3 um2 (-2.6%) | at least 5% lower | no |
+| Standard-cell area | `genk_tds` | 4,200.0 um2 | 4,106.0 um2 (-2.2%) | at least 15% lower | no |
+| Power outside the memories | `genk_strip` | 3.311 mW | 3.339 mW (+0.8%) | at least 10% lower | no |
+| Power outside the memories | `genk_tds` | 1.397 mW | 1.500 mW (+7.4%) | at least 10% lower | no |
+| Setup at SS, hold at FF | `genk_strip` | +56.6 / +8.5 ps | +60.7 / +9.6 ps | at least +51.6 / +5 ps | yes |
+| Setup at SS, hold at FF | `genk_tds` | +27.2 / +10.7 ps | +63.9 / +10.1 ps | at least +22.2 / +5 ps | yes |
+| Setup at SS, hold at FF | flat | +27.2 / +8.5 ps | +60.7 / +9.6 ps | at least +22.2 / +5 ps | yes |
+
+The targets missed are listed below with their causes. Each had three
+attempts or more, recorded in `runs/015-added-cells.rst`, section 4.
+
+- Standard-cell area, at both levels. The registers (841 um2 in the
+  partition, 1,713 um2 at the top) and the synthesized logic are most of
+  it, and the cells added after synthesis are now 239 um2 and 1,085 um2.
+  Recovering power and area on global routes, a lower price of speed and
+  slack given to area took at most another 2% at the top and none in the
+  partition, each at a cost in setup or hold slack.
+- Power outside the memories, at both levels. The registers' own clock
+  power and the clock tree are most of it (2.5 of 3.3 mW in the partition),
+  and the frozen RTL fixes the registers. In the partition the delay cells
+  saved lowered the combinational power by 0.05 mW, while setup repair
+  behind the tree upsized more flip-flops. At the top the SLVT clock tree,
+  which removed most of the pixel inputs' hold delay, draws more than the
+  LVT tree did (0.71 against 0.63 mW).
+- Cells added at the top. Sign-off requires a buffer at every switching
+  port, and a build without the 1,609 output port buffers failed it on the
+  1,536 converter outputs (`runs/015-added-cells.rst`, section 3.5).
+- Hold cells in the partition, about 100 over half of release 1.1. Its
+  pixel inputs have a minimum delay of 0 and its memories a hold time of
+  50 ps, which take 717 of the 823 cells at 180 inputs and 188 memory pins.
+
 Open items and known weaknesses (the first two also stand in
 `signoff/pending`):
 
-- Global routing ends with one track of overflow on one edge at each level
-  (the partition's mapper beside the estimate memories, and the top's
-  status band). Two attempts at a margin below 95% of the tracks missed it,
-  with the tightest area at 105 to 109% in the partition and 100 to 104% at
-  the top (`runs/008-global-route.rst`, `runs/012-global-route-margin.rst`).
-  The detailed router finishes both levels without a marker.
+- Global routing of the partition ends without overflow in the flow's
+  draw, but its tightest area, in the mapper beside the estimate memories,
+  is at 106% of what detailed routing can fill, and three attempts at a
+  margin below 95% missed it (`runs/008-global-route.rst`,
+  `runs/012-global-route-margin.rst`, `runs/016-global-route-third.rst`).
+  The top ends with one track over on one edge of its west region, at
+  103%. The detailed router finishes both levels without a marker.
 - The revision's own port budgets in its sign-off configuration do not
   bind, which the sign-off command does not allow for: the locked limits'
   entries for the same ports bind first, so the `sdc` check passes the
@@ -81,8 +135,6 @@ Open items and known weaknesses (the first two also stand in
   deadlines as bounds, and neither the order of waiting short reports nor
   `load_sum` in test mode, which the interface leaves open
   (`runs/013-partition-testbench.rst`, section 5).
-- The top's setup slack is +27.2 ps at sign-off, since the zone
-  scheduler's adder and the `scan_en` repeaters sit in a tight west region.
 
 ## Targets and results
 
@@ -92,33 +144,33 @@ base, both figures are given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz (1.111 ns) | setup +56.6 ps at SS, hold +8.5 ps at FF, routed, both revisions | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
-| Core clock, top | 900 MHz (1.111 ns) | base: setup +27.2 ps at SS, hold +10.7 ps at FF; flat func setup +27.2 ps, hold +8.5 ps. revision: setup +27.2 ps at SS, hold +10.7 ps at FF | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
+| Core clock, partition | 900 MHz (1.111 ns) | setup +60.7 ps at SS, hold +9.6 ps at FF, routed, both revisions | `runs/017-release.rst` |
+| Core clock, top | 900 MHz (1.111 ns) | base: setup +63.9 ps at SS, hold +10.1 ps at FF; flat func setup +60.7 ps, hold +9.6 ps. revision: setup +63.9 ps at SS, hold +10.1 ps at FF | `runs/017-release.rst` |
 | Pixel readout input budget | base 444 ps, revision 556 ps | both met at sign-off; the partition's constraints hold 620 ps | `runs/011-revision.rst` |
 | Converter output budget | base 500 ps, revision 611 ps | both met at sign-off; the partition's constraints hold 676 ps | `runs/011-revision.rst` |
-| Emitter command bus | 556 ps, west edge in the base, east edge in the revision | revision: +204.2 ps on the bus after extraction in the ECO stage, two `BUFx6f` repeaters a bit | `runs/011-revision.rst` |
-| Events per cycle per partition | at least 4 | 4.0 | `runs/014-release.rst` (top testbench `workload`) |
-| Conversion interval | at most 20 cycles | 20.0 | `runs/014-release.rst` (top testbench `workload`) |
-| Event to assignment | at most 6 cycles | 5 cycles | `runs/014-release.rst` (top testbench, every run) |
-| Last beat to first fire (quota) | at most 40 cycles | 22 cycles | `runs/014-release.rst` (top testbench, every run) |
-| SLVT share | at most 32% of cells | partition 6.4%, top 1.5%, both revisions | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
-| Partition utilization | 54% | 55.6% after routing | `runs/008-global-route.rst` |
+| Emitter command bus | 556 ps, west edge in the base, east edge in the revision | revision: +182.2 ps on the bus after extraction in the ECO stage, two `BUFx6f` repeaters a bit | `runs/017-release.rst` |
+| Events per cycle per partition | at least 4 | 4.0 | `runs/017-release.rst` (top testbench `workload`) |
+| Conversion interval | at most 20 cycles | 20.0 | `runs/017-release.rst` (top testbench `workload`) |
+| Event to assignment | at most 6 cycles | 5 cycles | `runs/017-release.rst` (top testbench, every run) |
+| Last beat to first fire (quota) | at most 40 cycles | 22 cycles | `runs/017-release.rst` (top testbench, every run) |
+| SLVT share | at most 32% of cells | partition 5.8%, top 5.1%, both revisions | `runs/017-release.rst` |
+| Partition utilization | 54% | 55.0% after routing | `runs/015-added-cells.rst` |
 | Channel width | at most 12 um | 10.368 um | `runs/004-top-place.rst` |
-| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.252%, VSS 0.249% | `runs/010-rebuilt-signoff.rst` |
-| Static IR drop, top | 1.5% (share of 2%) | base 0.909% VDD, 0.774% VSS from bumps; revision 0.909% VDD, 0.774% VSS | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
-| Top clock | insertion at most 350 ps, port registers within 25 ps | 308.2 ps, 20.4 ps (flat) | `runs/010-rebuilt-signoff.rst` |
-| Partition clock | insertion at most 350 ps, port registers within 25 ps | 184.9 ps mean, 201.8 ps at most, 15.1 ps | `runs/008-global-route.rst` |
-| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,733 routed | `runs/010-rebuilt-signoff.rst`, `runs/008-global-route.rst` |
-| Cells, top logic | about 16,000 | 17,210 synthesized, 31,771 routed in the base, 31,835 in the revision | `runs/010-rebuilt-signoff.rst`, `runs/011-revision.rst` |
-| Revision: cells added or moved | at most 3% a level | partition 0 of 411, top 64 of 953 (64 repeaters added, none moved, resized or removed) | `runs/011-revision.rst` |
-| Revision: clock tree frozen | identical cells, places and sinks | identical: 508 tree cells and 4,550 sinks at the top, 271 and 2,262 in the partition, traced from the clock ports | `runs/014-release.rst` |
-| Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/011-revision.rst` |
-| Global-route overflow | none | one track on one edge at each level, after two attempts at a margin | `runs/008-global-route.rst`, `runs/012-global-route-margin.rst` |
-| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/014-release.rst` |
+| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.252%, VSS 0.249% | `runs/017-release.rst` |
+| Static IR drop, top | 1.5% (share of 2%) | base 0.927% VDD, 0.793% VSS from bumps; revision 0.927% VDD, 0.793% VSS | `runs/017-release.rst` |
+| Top clock | insertion at most 350 ps, port registers within 25 ps | 318.0 ps, port registers spread over 18.7 ps, at most 10.7 ps from the mean (flat) | `runs/017-release.rst` |
+| Partition clock | insertion at most 350 ps, port registers within 25 ps | 194.7 ps mean, 212.6 ps at most, 6.8 ps | `runs/015-added-cells.rst` |
+| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 12,694 routed | `runs/017-release.rst` |
+| Cells, top logic | about 16,000 | 16,560 synthesized, 28,591 routed in the base, 28,655 in the revision | `runs/017-release.rst` |
+| Revision: cells added or moved | at most 3% a level | partition 0 of 380, top 64 of 857 (64 repeaters added, none moved, resized or removed) | `runs/017-release.rst` |
+| Revision: clock tree frozen | identical cells, places and sinks | identical: 519 tree cells and 4,550 sinks at the top, 262 and 2,262 in the partition, traced from the clock ports | `runs/017-release.rst` |
+| Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/017-release.rst` |
+| Global-route overflow | none | partition none (tightest area 106%), top one track on one edge (103%), after three attempts at a margin | `runs/012-global-route-margin.rst`, `runs/016-global-route-third.rst` |
+| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/017-release.rst` |
 
 The sign-off figures come from `make signoff RELEASE=1` in a clean clone
-of commit `01f9687` (`runs/014-release.rst`). The layouts are those of
-runs 010 and 011, rebuilt unchanged. The memories have only a typical
+of commit `6dee0ed` (`runs/017-release.rst`). The layouts are those of run
+015, rebuilt unchanged. The memories have only a typical
 timing and power model, so every figure that passes through them is an
 estimate.
 
@@ -151,6 +203,7 @@ beside the flows, which take three of the 15 cores. Other targets:
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
 | `make flat-timing check-clocks` | Flat timing across the hierarchy and the clock budgets |
 | `make bumps-top`, `check-bumps-top` | Supply bump list of the top, written or compared with the layout |
+| `make classify-strip classify-top` (and `-eco`) | Every cell added after synthesis by class, with the hold slack of each hold class before repair, in `build/classify` |
 
 ## Tools
 
