@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------
+# def_nets.tcl                DEF split into nets and the rest
+# ----------------------------------------------------------------------
+
+# A DEF as a dict: head (lines up to NETS, comments left out), order and
+# nets (each net's statement as written), tail (END NETS onwards), vias
+# (each VIAS statement by name).
+proc def_read {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  set head  {}
+  set tail  {}
+  set order {}
+  set nets  [dict create]
+  set vias  [dict create]
+  set state head
+  set entry {}
+  foreach line $lines {
+    switch -- $state {
+      head {
+        if {[string index $line 0] eq "#"} {
+          continue
+        }
+        lappend head $line
+        if {[regexp {^NETS \d+ ;} $line]} {
+          set state nets
+        } elseif {[regexp {^VIAS \d+ ;} $line]} {
+          set state vias
+        }
+      }
+      vias {
+        lappend head $line
+        if {[regexp {^END VIAS} $line]} {
+          set state head
+        } elseif {[regexp {^\s*- (\S+)} $line -> name]} {
+          dict set vias $name $line
+        }
+      }
+      nets {
+        if {[regexp {^END NETS} $line]} {
+          lappend tail $line
+          set state tail
+          continue
+        }
+        lappend entry $line
+        if {[string index [string trimright $line] end] eq ";"} {
+          set text [join $entry "\n"]
+          regexp {^\s*- (\S+)} $text -> name
+          if {[dict exists $nets $name]} {
+            error "$file: net $name appears twice"
+          }
+          lappend order $name
+          dict set nets $name $text
+          set entry {}
+        }
+      }
+      tail {
+        lappend tail $line
+      }
+    }
+  }
+  if {$state ne "tail"} {
+    error "$file: no complete NETS section"
+  }
+  return [dict create head $head tail $tail order $order nets $nets vias $vias]
+}
+
+# The pins of a net statement, ahead of its first option
+proc def_net_pins {text} {
+  regexp {^[^+]*} $text pins
+  return [lsort [regexp -all -inline {\(\s*\S+\s+\S+\s*\)} $pins]]
+}
+
+# Layers and vias of a net's routing, as {layers vias}
+proc def_net_routing {text} {
+  set layers {}
+  set vias   {}
+  set start [string first "+ ROUTED" $text]
+  if {$start < 0} {
+    return [list {} {}]
+  }
+  set words [regexp -all -inline {\S+} [string range $text [expr {$start + 2}] end]]
+  set expect_layer 0
+  foreach word $words {
+    if {$word eq "+"} {
+      break
+    }
+    if {$word in {ROUTED NEW}} {
+      set expect_layer 1
+      continue
+    }
+    if {$expect_layer} {
+      dict set layers $word 1
+      set expect_layer 0
+      continue
+    }
+    if {$word in {( ) * ; RECT MASK VIRTUAL TAPER TAPERRULE STYLE} || [string is integer -strict $word]} {
+      continue
+    }
+    dict set vias $word 1
+  }
+  return [list [dict keys $layers] [dict keys $vias]]
+}
