@@ -706,9 +706,9 @@ at the north end of the east edge, and the bus runs along the north band.
 Cells added or moved are counted against 3% of that level's own standard
 cells in the routed base database. The count leaves out tap and filler
 cells, and at the top it leaves out the partitions, which are macros there.
-The routed base gives 12,694 cells in a partition and 28,591 at the top
-(run 017 in ``runs/``), so the allowance is 380 cells in a partition and
-857 at the top, rounded down. A cell counts once whether it is
+The routed base with its spare groups gives 13,098 cells in a partition and
+28,141 at the top (run 018 in ``runs/``), so the allowance is 392 cells in a
+partition and 844 at the top, rounded down. A cell counts once whether it is
 added, removed, resized or moved. The revision adds 64 repeaters at the top
 and changes nothing in the partition (run 011).
 
@@ -787,3 +787,207 @@ the branches of its RTL, and catch 26 of 30 drawn mutants and 14 of 20 in
 control logic. A mutant that changes no output of its level in a mode the
 interface specifies stays a miss, with its reason in the *Genk-TDS design
 review*. The figures of each release run are in ``runs/``.
+
+9. Spare cells
+==============
+
+Both levels carry spare cells in fixed groups, so that a late change of
+function can be made in the metal layers alone. The groups are part of the
+base flow, and the revision keeps them as it keeps every other cell.
+
+9.1 Group
+---------
+
+Every group holds the 15 cells below. The inputs of the NOR and OR gates are
+tied high, because their series PMOS devices are then off and leak least,
+and every other gate input is tied low. Gate outputs are left open. The
+flip-flop's data input is tied low, its clock is the level's ``clk`` net and
+its scan enable is ``scan_en``, and the stitcher puts it on a chain like any
+other register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Cells a group
+     - Inputs tied
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - high
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_L``
+     - 1
+     - high
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L`` (scan flip-flop)
+     - 1
+     - ``D`` low
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 
+
+A cell is named ``spare_GG_KIND``, with ``_0`` and ``_1`` appended where a
+group has two of a kind (``spare_07_nand2_1``), and the tie nets are
+``spare_GG_low`` and ``spare_GG_high``. The gates and tie cells are
+``dont_touch``. The flip-flop is not, because the tree builder stops on a
+fixed sink, so repair may size it like any register (SDFHx2 to x4 in the
+layouts of run 018) while its name, nets and chain stay.
+
+9.2 Count and placement
+-----------------------
+
+Each level holds about 1.5% of its routed standard cells of release 1.2 in
+spares, rounded to whole groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routed cells, release 1.2
+     - Groups
+     - Spare cells
+   * - ``genk_strip``
+     - 12,694
+     - 13
+     - 195 (1.54%)
+   * - ``genk_tds``
+     - 28,591
+     - 29
+     - 435 (1.52%)
+
+The groups are created after the first global placement, before the chains
+are stitched, from the registers' places at that point. Each group is laid
+out in three rows of at most 3 um and held fixed through the second global
+placement, then legalized with the other cells. Every register must have a
+full group within 25 um, measured from its centre to the centre of the
+group on the final layout.
+
+In the partition the groups go by register reach alone. Each group stands at
+the register farthest from all groups so far, with the distance of the
+qualifier's, the allocator's and the control registers counted 1.5 times,
+so those units get groups closer together. No group stands in the mapper
+rows beside the estimate memories (y = 124 to 146 um), where global routing
+is tightest, or in the 3 um strip kept free along the memory pins. A group
+in a port band joins the band's region.
+
+At the top the registers of the west region move by up to 15 um between the
+first and the second placement, so the region gets a staggered lattice of
+two columns with a pitch of 36 um in each. Two groups stand in each port
+band east of the west region, evenly along it. The remaining groups go by
+register reach as in the partition, with the register block, the shot
+sequencer and the reset control counted 1.5 times. No group stands in the
+rows of the west region level with the ``reg_rdata`` pins (y = 221 to
+249 um), whose global-route edge overflows. A lattice place that falls
+there moves to the nearer edge of that area.
+
+9.3 Reach
+---------
+
+The groups and the largest distance from a register to a full group are
+given below by area, as measured on the final layouts of run 018
+(``make check-spares-strip check-spares-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Area
+     - Groups
+     - Registers
+     - Largest distance (um)
+   * - ``genk_strip``
+     - South band
+     - 1
+     - 130
+     - 22.1
+   * - ``genk_strip``
+     - Beside the estimate memories
+     - 4
+     - 751
+     - 20.1
+   * - ``genk_strip``
+     - Beside the threshold copies
+     - 6
+     - 1,177
+     - 18.6
+   * - ``genk_strip``
+     - North band
+     - 2
+     - 192
+     - 11.4
+   * - ``genk_tds``
+     - West region
+     - 23
+     - 4,375
+     - 19.0
+   * - ``genk_tds``
+     - South band
+     - 3
+     - 140
+     - 21.8
+   * - ``genk_tds``
+     - North band
+     - 3
+     - 27
+     - 9.7
+
+9.4 Cost of the spare flip-flops
+--------------------------------
+
+The spare flip-flops add 13 clock sinks to the partition's 2,250 and 29 to
+the top's 4,542, 0.6% at each level. Their clock power is given below, from
+``report_power`` on the flow's final databases at the slow corner with the
+tool's default activity, against the final databases of release 1.2. The
+clock network includes the rebuilt tree, so its difference also holds the
+draw of the new layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock network, release 1.2 (mW)
+     - Clock network, with spares (mW)
+     - Spare flip-flops (uW)
+   * - ``genk_strip``
+     - 1.61
+     - 1.65
+     - 16.5
+   * - ``genk_tds``, without the partitions
+     - 1.69
+     - 1.71
+     - 43.9

@@ -251,3 +251,14 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 12,694 / 28,655
      - 1,911 / 4,115
+   * - ``018-spare-cells``
+     - both
+     - spare groups in the base flow, base and revision rebuilt; sign-off
+       slack, electrical and placement, own checks of the base
+     - +83.8 / +97.9
+     - 0
+     - +8.6 / +10.8 (FF)
+     - 1 track / 2 tracks
+     - 0 (router's check)
+     - 13,098 / 28,141
+     - 1,944 / 4,053

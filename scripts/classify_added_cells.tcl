@@ -316,7 +316,64 @@ proc feeds_scan {net} {
   return 0
 }
 
+# Spare groups. A spare is named by its group and kind, has the master
+# of its kind, and drives only its group's tie nets or, for the
+# flip-flop, its scan chain. Repair may size the flip-flop or change its
+# threshold voltage. A spare that fails this falls through to the
+# classes below.
+set spare_masters {
+  inv INVx2_ASAP7_75t_L    buf BUFx2_ASAP7_75t_L     nand2 NAND2x1_ASAP7_75t_L
+  nor2 NOR2x1_ASAP7_75t_L  and2 AND2x2_ASAP7_75t_L   or2 OR2x2_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L  aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L
+  flop SDFHx*_ASAP7_75t_*  tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L
+}
+
+# Scan loads, or a lockup latch ahead of them at a chain's end
+proc feeds_chain {net} {
+  if {[feeds_scan $net]} {
+    return 1
+  }
+  foreach sink [net_sinks $net] {
+    if {![is_port $sink] && [kind [$sink getInst]] eq "sequential" && [is_latch [$sink getInst]]} {
+      set latch_output [signal_net [$sink getInst] output]
+      if {$latch_output ne "" && [feeds_scan $latch_output]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc spare_class {inst} {
+  if {![regexp {^spare_(\d\d)_([a-z0-9]+?)(?:_\d)?$} [$inst getName] -> group kind]
+      || ![dict exists $::spare_masters $kind]
+      || ![string match [dict get $::spare_masters $kind] [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set ties [list spare_${group}_low spare_${group}_high]
+  set output [signal_net $inst output]
+  switch $kind {
+    tiehi - tielo {
+      return [expr {$output ne "" && [$output getName] in $ties ? "tie" : ""}]
+    }
+    flop {
+      set data [[$inst findITerm D] getNet]
+      set tied [expr {$data ne "NULL" && [$data getName] in $ties}]
+      return [expr {$tied && $output ne "" && [feeds_chain $output] ? "flop" : ""}]
+    }
+  }
+  return [expr {$output eq "" ? "gate" : ""}]
+}
+
 foreach inst $added {
+  set group [spare_class $inst]
+  if {$group ne ""} {
+    assign $inst spare $group
+  }
+}
+
+foreach inst $added {
+  if {[assigned $inst]} continue
   set kind [kind $inst]
   if {$kind eq "tie"} {
     assign $inst tie

@@ -27,7 +27,7 @@ NET_CLASSES = {
     "scan": "scan",
     "other": "other",
 }
-ORDER = ["clock", "hold", "port", "repeater", "fanout", "setup", "lockup", "tie"]
+ORDER = ["spare", "clock", "hold", "port", "repeater", "fanout", "setup", "lockup", "tie"]
 FIELDS = {"layout": 2, "netlist": 2, "spef": 2, "margin": 3, "physical": 4, "removed": 3, "count": 3,
           "cell": 7, "endpoint": 4, "scan_input": 3}
 
@@ -125,6 +125,7 @@ def row_name(cell, edges):
         "setup": lambda: "setup repair, " + ("buffers and inverters" if group == "buffer" else "logic gates"),
         "lockup": lambda: "scan lockup latches",
         "tie": lambda: "tie cells",
+        "spare": lambda: {"gate": "spare gates", "flop": "spare flip-flops", "tie": "spare tie cells"}.get(group, group),
     }
     if cell["class"] in names:
         return names[cell["class"]]()
@@ -138,7 +139,8 @@ def driver_name(source):
     if cell_class == "hold":
         return f"hold padding, {HOLD_GROUPS.get(group, group)}"
     return {"port": "port buffer", "repeater": "repeater", "fanout": "fanout tree", "setup": "setup repair",
-            "clock": "clock tree", "lockup": "lockup latch", "tie": "tie cell"}.get(cell_class, source)
+            "clock": "clock tree", "lockup": "lockup latch", "tie": "tie cell",
+            "spare": "spare flip-flop"}.get(cell_class, source)
 
 
 def summary(values):
@@ -238,7 +240,8 @@ def main():
              "hold margin " + ", ".join(f"{scene} {margin:g} ps" for scene, margin in data["margin"].items()),
              "",
              "A cell is added where the synthesized netlist has no instance of its name. Each added",
-             "cell takes the first class that fits: tie cell (constant Liberty function), clock tree",
+             "cell takes the first class that fits: spare (a cell of a spare group, of its kind's master,",
+             "driving only its group's tie nets or its scan chain), tie cell (constant Liberty function), clock tree",
              "(buffer or inverter whose input carries a clock), scan lockup latch, hold, port buffer",
              f"(input or output net is a port), fanout tree (net of more than {args.max_fanout} loads), repeater",
              f"(net of {edges[0]:g} um or more from driver to loads), setup repair. Hold takes every delay cell",

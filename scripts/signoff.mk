@@ -118,6 +118,34 @@ check-clocks: $(FLAT_BUILD)/func_SS/clock_arrivals.tsv scripts/check_clock_budge
 	$(PYTHON) scripts/check_clock_budget.py $<
 
 # ----------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------
+
+# Largest distance from a register to a full spare group, with the
+# groups of each area. The areas are the partition's bands and the two
+# halves of its memory column, and the top's west region and bands.
+.PHONY: check-spares-strip check-spares-top
+
+SPARE_REACH_LIMIT ?= 25
+SPARE_CELL_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                     $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SPARE_STRIP_DEF   ?= $(STRIP_BUILD)/final.def
+SPARE_TOP_DEF     ?= $(TOP_BUILD)/final.def
+spare_reach        = $(PYTHON) scripts/spare_reach.py --def $(1) $(addprefix --lef ,$(SPARE_CELL_LEFS)) \
+                       --limit $(SPARE_REACH_LIMIT) --groups $(2)
+spare_groups       = $(shell sed -n 's/^export SPARE_GROUPS *= *//p' $(1))
+
+check-spares-strip:
+	$(call spare_reach,$(SPARE_STRIP_DEF),$(call spare_groups,$(STRIP_CONFIG))) \
+	  --region 'south band' 0 0 25.92 10.46 --region 'estimate memories' 0 10.46 25.92 145.2 \
+	  --region 'threshold copies' 0 145.2 25.92 313.54 --region 'north band' 0 313.54 25.92 324
+
+check-spares-top:
+	$(call spare_reach,$(SPARE_TOP_DEF),$(call spare_groups,$(TOP_CONFIG))) \
+	  --region 'west region' 0 12.96 30.24 336.96 --region 'south band' 0 0 322.2 12.96 \
+	  --region 'north band' 0 336.96 322.2 349.11
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -168,6 +196,8 @@ signoff:
 
 	$(call signoff_step,floorplan_strip,$(MAKE) check-strip-floorplan)
 	$(call signoff_step,floorplan_top,$(MAKE) check-top-floorplan)
+	$(call signoff_step,spares_strip,$(MAKE) check-spares-strip)
+	$(call signoff_step,spares_top,$(MAKE) check-spares-top)
 	$(call signoff_step,bumps_top,$(MAKE) check-bumps-top)
 	$(call signoff_step,slvt_strip,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_FINAL))
 	$(call signoff_step,slvt_top,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_FINAL))
@@ -194,6 +224,8 @@ signoff:
 	$(call signoff_step,scan_top_eco,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_ECO_FINAL) TOP_NETLIST=$(TOP_ECO_FINAL) CHECKS_BUILD=$(ECO_CHECKS))
 
 	$(call signoff_step,budgets_top_eco,$(PYTHON) scripts/check_port_budgets.py --sdc $(TOP_ECO_BUILD)/final.sdc $(ECO_BUDGETS))
+	$(call signoff_step,spares_strip_eco,$(MAKE) check-spares-strip SPARE_STRIP_DEF=$(STRIP_ECO_BUILD)/final.def)
+	$(call signoff_step,spares_top_eco,$(MAKE) check-spares-top SPARE_TOP_DEF=$(TOP_ECO_BUILD)/final.def)
 	$(call signoff_step,floorplan_top_eco,$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_ECO_BUILD)/final.def --config $(TOP_CONFIG) --lef $(TOP_VIEWS)/genk_strip.lef --emit-edge east)
 	$(call signoff_step,bumps_top_eco,$(call bump_sources,$(TOP_ECO_BUILD)/final.def,$(TOP_ECO_BUILD)/bumps.toml) && diff -u $(TOP_BUMPS) $(TOP_ECO_BUILD)/bumps.toml)
 	$(call signoff_step,slvt_strip_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_ECO_FINAL))

@@ -7,6 +7,9 @@ global_placement -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# Spare groups join the chains as placed
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set clock [[$block findBTerm clk] getNet]

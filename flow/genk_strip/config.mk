@@ -63,6 +63,16 @@ export POST_PDN_TCL         = $(FLOW_DIR)/genk_strip/post_pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/genk_strip/pre_detail_place.tcl
 
+# Spare groups, 1.5% of the routed cells in groups of 15, nearer
+# together beside the qualifier, the allocator and the control
+# registers. They keep out of the mapper rows beside the estimate
+# memories (x, y in um), where global routing is tightest at about
+# (6.8, 134.5) um.
+export SPARE_GROUPS       = 13
+export SPARE_FOCUS        = u_qualifier.* u_allocator.* u_ctl.*
+export SPARE_FOCUS_WEIGHT = 1.5
+export SPARE_KEEPOUT      = 0 124 25.92 146
+
 # The rows are about 40% full at placement. A target close to that
 # spreads the logic evenly along the strip, whose vertical tracks overflow
 # wherever the placer packs it tighter.
@@ -109,6 +119,12 @@ export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_A
 # timing at the top reads hold inside a block some 5 ps worse.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+
+# Setup repair keeps 40 ps. Without a margin it stops at zero slack,
+# and the routed figure rests on the placement draw. The draw with the
+# spare groups left the mean update adders at +40 ps after routing,
+# against +55 ps in release 1.2.
+export SETUP_SLACK_MARGIN     = 40
 
 # ----------------------------------------------------------------------
 # Routing

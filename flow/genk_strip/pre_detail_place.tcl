@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# pre_detail_place.tcl         Port buffers into the bands
+# pre_detail_place.tcl         Port buffers into the bands, spares freed
 # ----------------------------------------------------------------------
 
 # The port buffers that placement adds belong to no group, so the placer
@@ -47,3 +47,13 @@ foreach {name pattern} {south_registers pix_* north_registers cnv_*} {
   }
   puts "pre_detail_place: $joined buffers of $pattern join $name"
 }
+
+# Spare groups legalized with the rest
+set released 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "pre_detail_place: $released spare cells released for legalization"

@@ -84,6 +84,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/region_release.tcl
 export POST_RESIZE_TCL               = $(TOP_FLOW)/place_repair.tcl
 
+# Spare groups, 1.5% of the routed cells in groups of 15: a lattice of
+# two columns at a pitch of 36 um over the west region, two in each port
+# band (scan_stitch.tcl), and the rest by register reach, nearer
+# together beside the control registers. They keep out of the region's
+# rows level with the reg_rdata pins (y = 229 to 241 um), whose
+# global-route edge overflows.
+export SPARE_GROUPS          = 29
+export SPARE_LATTICE_COLUMNS = 2
+export SPARE_LATTICE_PITCH   = 36
+export SPARE_BAND_GROUPS     = 2
+export SPARE_FOCUS           = u_reg_block.* u_sequencer.* u_reset_ctrl.*
+export SPARE_FOCUS_WEIGHT    = 1.5
+export SPARE_KEEPOUT         = 0 221 30.24 249
+
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -142,6 +156,11 @@ export CLOCK_VIEW_CORRECTION = -6
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 12
 export SHIFT_HOLD_MARGIN      = 8
+
+# Setup repair keeps 40 ps, as in the partition. The draw with the spare
+# groups left the zone scheduler's load adders at +43 ps after routing,
+# against +59 ps in release 1.2.
+export SETUP_SLACK_MARGIN     = 40
 
 # ----------------------------------------------------------------------
 # Routing

@@ -17,3 +17,13 @@ foreach region $regions {
   odb::dbRegion_destroy $region
 }
 utl::info FLW 971 "Released [llength $regions] regions and their $members cells."
+
+# Spare groups legalized with the rest
+set released 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 974 "Released $released spare cells for legalization."

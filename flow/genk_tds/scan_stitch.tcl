@@ -18,6 +18,24 @@ if {$unplaced > 0} {
   global_placement -density [place_density_with_lb_addon]
 }
 
+# Spare groups: a lattice over the west region, whose registers move by
+# up to 15 um between this placement and the next, and evenly along each
+# port band east of it. The rest go by register reach.
+set geometry [saved_geometry]
+set core [$block getCoreArea]
+set west [lindex [[$block findRegion west_region] getBoundaries] 0]
+set ::spare_lattice [list \
+  [microns [$west xMin]] [microns [$west yMin]] [microns [$west xMax]] [microns [$west yMax]] \
+  $::env(SPARE_LATTICE_COLUMNS) $::env(SPARE_LATTICE_PITCH)]
+
+set band_west [dict get $geometry west]
+set band_east [expr {[microns [$core xMax]] - [dict get $geometry east]}]
+set strip_top [expr {[dict get $geometry south] + [dict get $geometry strip_height]}]
+set ::spare_bands [list \
+  $band_west [microns [$core yMin]] $band_east [dict get $geometry south] $::env(SPARE_BAND_GROUPS) \
+  $band_west $strip_top $band_east [microns [$core yMax]] $::env(SPARE_BAND_GROUPS)]
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+
 proc net_of {iterm_or_bterm name} {
   set net [$iterm_or_bterm getNet]
   if {$net eq "NULL"} {
