@@ -193,6 +193,7 @@ ci:
 
 -include flow/genk_tds/top.mk
 include eco/eco.mk
+include eco/function_b.mk
 include eco/meco.mk
 include tools/checks.mk
 

@@ -46,8 +46,16 @@ step model python3 -m pytest -q tests/model_test.py
 # the top's run alone took 26 minutes. Of the 15 cores the top's runs take
 # nine, the partition's three and the flows three. The partition's own
 # testbench runs in well under a second, so its mutants need one core, and
-# the top's mutants, the longest step, get the rest.
-bench_step bench_strip    signoff/genk_strip.toml lock,design,bench 1 &
+# the top's mutants, the longest step, get the rest. The partition's bench
+# core then builds the function-B copy, whose model tests check the case
+# tables written there, and runs the copy's partition bench. That proves
+# the patches and the copy's design files in about two minutes, where the
+# copy's top bench would take seven.
+(
+  bench_step bench_strip   signoff/genk_strip.toml      lock,design,bench 1
+  step       function_b    make function-b
+  bench_step bench_strip_b signoff/genk_strip_meco.toml lock,design,bench 1
+) &
 bench_step coverage_strip signoff/genk_strip.toml coverage          1 &
 bench_step mutants_strip  signoff/genk_strip.toml mutants           1 &
 bench_step bench_top      signoff/genk_tds.toml   lock,design,bench 1 &
@@ -74,7 +82,7 @@ bench_step mutants_top    signoff/genk_tds.toml   mutants           7 &
 ) &
 wait
 
-steps=13
+steps=15
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo

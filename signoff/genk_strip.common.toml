@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------
-# genk_strip.common.toml       Partition sign-off shared by both revisions
+# genk_strip.common.toml       Partition sign-off shared by the revisions
 # ----------------------------------------------------------------------
-
-design = "designs/genk_strip.json"
 
 # ----------------------------------------------------------------------
 # Modes

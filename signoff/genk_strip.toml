@@ -4,6 +4,8 @@
 
 include = ["signoff/genk_strip.limits.toml", "signoff/genk_strip.common.toml"]
 
+design = "designs/genk_strip.json"
+
 [files]
 synth = "build/genk_strip/genk_strip.v"
 def   = "build/genk_strip/final.def"

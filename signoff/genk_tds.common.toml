@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------
-# genk_tds.common.toml         Top sign-off shared by both revisions
+# genk_tds.common.toml         Top sign-off shared by the revisions
 # ----------------------------------------------------------------------
-
-design = "designs/genk_tds.json"
 
 # ----------------------------------------------------------------------
 # Ports beyond the specification's budgets

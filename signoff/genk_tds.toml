@@ -5,6 +5,8 @@
 # The bump list is written by make bumps-top from the routed top
 include = ["signoff/genk_tds.limits.toml", "signoff/genk_tds.bumps.toml", "signoff/genk_tds.common.toml"]
 
+design = "designs/genk_tds.json"
+
 # Partition views: the routed partition's by default; the early check in
 # continuous integration points this at the views of the placed partition.
 [vars]

@@ -7,6 +7,8 @@
 include = ["signoff/genk_tds_eco.budgets.toml", "signoff/genk_tds.limits.toml",
            "signoff/genk_tds.bumps.toml", "signoff/genk_tds.common.toml"]
 
+design = "designs/genk_tds.json"
+
 [vars]
 strip_views = "build/genk_strip_eco/views"
 top_sdc     = "constraints/genk_tds_eco.sdc"
