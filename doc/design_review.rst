@@ -8,7 +8,9 @@ hierarchy and the corners, the clock and power plans, and the design's own
 hazards. Each fault found is listed in the table below with the case that
 shows it, its severity, the fix that was taken into the specification, and
 the testbench run (``+test=NAME``) or flow run that covers it. Rows R1 to R10
-come from the first review of the plan, rows S1 to S3 from a second reading.
+come from the first review of the plan, rows S1 to S3 from a second reading,
+and rows M1 to M5 from the review of the spare cells and the metal-only
+revision of function B (specification, section on spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +138,53 @@ come from the first review of the plan, rows S1 to S3 from a second reading.
      - Each read address is compared with the beats in flight, and the
        newest mean is forwarded in place of the memory output.
      - ``first_marks``
+   * - M1
+     - Function B's case tables come from the reference model. With the RTL
+       and the testbenches patched alone, the top's ``allocation`` run
+       expects a grant for lane 1 at count 0 under quota 5.
+     - High
+     - The function-B patch also changes the reference model, and make
+       writes the case tables again from it in the patched copy.
+     - Both testbenches in function B (``make function-b``, sign-off of
+       ``genk_strip_meco`` and ``genk_tds_meco``)
+   * - M2
+     - Spare flip-flops created after the chains are stitched are on no
+       chain, so the floorplan and scan checks fail.
+     - High
+     - Spare flip-flops are scan flip-flops created after the first global
+       placement and before stitching, on the clock tree and the chains,
+       with the data input tied and no ``dont_touch``.
+     - Floorplan and scan checks, and the scan shift simulation of the base
+       with spares (``make check-scan-strip check-scan-top``)
+   * - M3
+     - An incremental reroute of the patch moves M5 shapes and M4 clock
+       wires. The clock wires are seen neither by the frozen table nor by
+       the clock tree comparison.
+     - High
+     - The patch nets are routed alone in a session where every other net
+       is held as special wiring, their wiring is spliced into the revision,
+       and a goal holds the count of rerouted nets to the patch's.
+     - Wiring check of the splice against the start, and the metal-only
+       revision's sign-off (frozen layers above M4, ``nets_rerouted``)
+   * - M4
+     - The own proof that the revision equals its start fails by design in
+       function B.
+     - High
+     - It is left out for the metal-only revision. Sign-off's ``equiv`` and
+       ``rtl`` against function B stand in its place, and the patch is
+       simulated against the synthesized function-B netlist before routing.
+     - Release run, sign-off of the metal-only revision
+   * - M5
+     - Points of detail: the logic strip is 15.9 um wide with 3 um kept free
+       along the memory pins, the revision allowance is 380 and 857 cells in
+       release 1.2, spares must keep clear of the top's overflowing
+       west-region edge, ``dont_touch`` must be cleared before a spare is
+       connected, and the start is the base with spares.
+     - Minor
+     - Each is stated in the specification's section on spare cells, the
+       allowance follows the base as rebuilt, and the metal-only stage
+       clears ``dont_touch`` on every spare that the patch uses.
+     - Spare reach check, revision cell count, metal-only patch stage
 
 Partition verification at its own ports
 =======================================

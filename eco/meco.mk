@@ -19,6 +19,13 @@ MECO_ROUTE_SCRIPTS = $(addprefix eco/common/,meco_patch.tcl metal_only.tcl metal
                        metal_only_load.tcl def_nets.tcl splice_routes.tcl compare_wiring.tcl) eco/meco.mk
 MECO_REPORT_SCRIPTS = eco/common/spare_paths.tcl flow/common/report_stage.tcl
 
+# The patch must give function B's next state at every register of the
+# routed revision before any wire is drawn
+FUNCTION_B_STRIP ?= build/function_b/genk_strip.v
+FUNCTION_B_TOP   ?= build/function_b/genk_tds.v
+meco_patch_check  = $(PYTHON) scripts/meco_patch.py --level $(1) --routed $(2) --synth $(3) --check $(4) \
+                      > $(5)/patch_check.rpt 2>&1 || (cat $(5)/patch_check.rpt; false)
+
 meco-strip: $(STRIP_MECO_BUILD)/final.gds
 meco-top: $(TOP_MECO_BUILD)/final.gds
 views-strip-meco: $(STRIP_MECO_BUILD)/views/genk_strip.lef
@@ -95,12 +102,13 @@ STRIP_MECO_VIEWS    = $(STRIP_MECO_BUILD)/views
 FLOW_STRIP_MECO     = $(FLOW_STRIP_LATE) WORK_HOME=$(abspath $(STRIP_MECO_BUILD))/orfs
 
 $(STRIP_MECO_STAMPS)/route: $(STRIP_ECO_BUILD)/final.gds $(STRIP_MECO_BUILD)/patch.eco $(STRIP_SDC) \
-                            $(MECO_ROUTE_SCRIPTS)
+                            $(MECO_ROUTE_SCRIPTS) $(FUNCTION_B_STRIP) scripts/meco_patch.py
 	$(content_stamp)
 
 $(STRIP_MECO_RESULTS)/5_route.odb: $(STRIP_MECO_STAMPS)/route
 	rm -rf $(STRIP_MECO_BUILD)/meco $(STRIP_MECO_RESULTS)/5_route.* $(STRIP_MECO_RESULTS)/6_base.*
 	mkdir -p $(STRIP_MECO_RESULTS) $(STRIP_MECO_BUILD)/meco
+	$(call meco_patch_check,strip,$(STRIP_ECO_BUILD)/final.v,$(FUNCTION_B_STRIP),$(MECO_STRIP_PATCH),$(STRIP_MECO_BUILD))
 	cp $(STRIP_ECO_RESULTS)/6_base.odb $(STRIP_MECO_RESULTS)/6_base.odb
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath $(STRIP_SDC)) > $(STRIP_MECO_RESULTS)/6_base.sdc
 	$(call meco_route,$(FLOW_STRIP_MECO),$(STRIP_MECO_BUILD),$(STRIP_MECO_RESULTS),$(STRIP_ECO_BUILD)/final.def,$(MECO_STRIP_PATCH))
@@ -157,13 +165,14 @@ FLOW_TOP_MECO    = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(abspath $(TO
 # revision
 $(TOP_MECO_STAMPS)/route: $(TOP_ECO_BUILD)/final.gds $(TOP_MECO_BUILD)/patch.eco $(TOP_ECO_SDC) $(TOP_SDC) \
                           $(STRIP_MECO_VIEWS)/genk_strip.lef $(STRIP_MECO_BUILD)/final.gds \
-                          $(MECO_ROUTE_SCRIPTS) $(TOP_TOOL_FILES)
+                          $(MECO_ROUTE_SCRIPTS) $(TOP_TOOL_FILES) $(FUNCTION_B_TOP) scripts/meco_patch.py
 	$(content_stamp)
 
 $(TOP_MECO_RESULTS)/5_route.odb: $(TOP_MECO_STAMPS)/route
 	rm -rf $(TOP_MECO_BUILD)/meco $(TOP_MECO_BUILD)/abstract $(TOP_MECO_RESULTS)/5_route.* \
 	  $(TOP_MECO_RESULTS)/6_base.*
 	mkdir -p $(TOP_MECO_RESULTS) $(TOP_MECO_BUILD)/abstract $(TOP_MECO_BUILD)/meco
+	$(call meco_patch_check,top,$(TOP_ECO_BUILD)/final.v,$(FUNCTION_B_TOP),$(MECO_TOP_PATCH),$(TOP_MECO_BUILD))
 	cp $(STRIP_MECO_VIEWS)/genk_strip.lef $(STRIP_MECO_VIEWS)/genk_strip_*.lib $(TOP_MECO_BUILD)/abstract/
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_MECO_RESULTS)/6_base.odb
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath $(TOP_ECO_SDC)) > $(TOP_MECO_RESULTS)/6_base.sdc
@@ -192,3 +201,16 @@ $(TOP_MECO_BUILD)/views/genk_tds.lef: $(TOP_MECO_BUILD)/final.gds
 	  cp $$results/genk_tds_$$corner.lib $(TOP_MECO_BUILD)/views/; \
 	done
 	cp $(TOP_MECO_BUILD)/views/slow/results/asap7/genk_tds/base/genk_tds.lef $@
+
+# ----------------------------------------------------------------------
+# Patch derivation
+# ----------------------------------------------------------------------
+
+# Writes the committed patches again from the routed budget revision and
+# the synthesized function-B netlists, with the nearest spares
+.PHONY: meco-derive
+meco-derive: $(STRIP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/final.gds $(FUNCTION_B_STRIP) $(FUNCTION_B_TOP)
+	$(PYTHON) scripts/meco_patch.py --level strip --routed $(STRIP_ECO_BUILD)/final.v --synth $(FUNCTION_B_STRIP) \
+	  --def $(STRIP_ECO_BUILD)/final.def --write $(MECO_STRIP_PATCH)
+	$(PYTHON) scripts/meco_patch.py --level top --routed $(TOP_ECO_BUILD)/final.v --synth $(FUNCTION_B_TOP) \
+	  --def $(TOP_ECO_BUILD)/final.def --write $(MECO_TOP_PATCH)

@@ -215,10 +215,10 @@ def compare(routed, synthesized, functions, seed):
     right = Evaluator(synthesized, functions, seed)
     routed_registers = routed.registers()
     synth_registers = synthesized.registers()
-    shared = sorted(set(routed_registers) & set(synth_registers))
-    differ = [name for name in shared
+    common = sorted(set(routed_registers) & set(synth_registers))
+    differ = [name for name in common
               if left.value(routed_registers[name]) != right.value(synth_registers[name])]
-    return shared, differ
+    return common, differ
 
 
 # ----------------------------------------------------------------------
@@ -530,8 +530,8 @@ def main():
     global SPARE_NETLIST
     SPARE_NETLIST = routed
 
-    shared, differ = compare(routed, synthesized, functions, args.seed)
-    print(f"registers compared: {len(shared)}, next state differs: {len(differ)}")
+    common, differ = compare(routed, synthesized, functions, args.seed)
+    print(f"registers compared: {len(common)}, next state differs: {len(differ)}")
     for name in differ:
         print(f"  changed  {name}")
     if not differ:
@@ -560,8 +560,8 @@ def main():
                                if words[0] in ("cut", "connect"))]
         if outside:
             sys.exit(f"meco_patch: cells changed outside the patch: {outside}")
-        shared, differ = compare(routed, synthesized, functions, args.seed)
-        print(f"patched: registers compared: {len(shared)}, next state differs: {len(differ)}")
+        common, differ = compare(routed, synthesized, functions, args.seed)
+        print(f"patched: registers compared: {len(common)}, next state differs: {len(differ)}")
         for name in differ:
             print(f"  differs  {name}")
         unused = [name for name in used if not name.startswith("spare_")]

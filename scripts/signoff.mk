@@ -169,6 +169,17 @@ ECO_BUDGETS     = --budget 'pix_*:input:556' --budget 'cnv_*:output:611' --budge
 ECO_FLAT        = FLAT_SOURCE=signoff FLAT_BUILD=build/flat_eco FLAT_SDC=$(TOP_ECO_SDC) \
                   FLAT_STRIP_RUN=genk_strip_eco FLAT_TOP_RUN=genk_tds_eco
 
+# Metal-only revision, held to the budget revision
+STRIP_MECO_FINAL = $(STRIP_MECO_BUILD)/final.v
+TOP_MECO_FINAL   = $(TOP_MECO_BUILD)/final.v
+MECO_CHECKS      = build/checks_meco
+MECO_FLAT        = FLAT_SOURCE=signoff FLAT_BUILD=build/flat_meco FLAT_SDC=$(TOP_ECO_SDC) \
+                   FLAT_STRIP_RUN=genk_strip_meco FLAT_TOP_RUN=genk_tds_meco
+MECO_REVISION    = REVISION_CHECKS=build/checks/meco \
+                   REVISION_STRIP_BASE=$(STRIP_ECO_BUILD)/final.def REVISION_STRIP_DEF=$(STRIP_MECO_BUILD)/final.def \
+                   REVISION_TOP_BASE=$(TOP_ECO_BUILD)/final.def REVISION_TOP_DEF=$(TOP_MECO_BUILD)/final.def \
+                   REVISION_TOP_ABSTRACT=$(TOP_MECO_BUILD)/abstract/genk_strip.lef
+
 define signoff_step
 	@start=$$(date +%s); \
 	if $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
@@ -240,7 +251,27 @@ signoff:
 	$(call signoff_step,equiv_strip_eco,$(MAKE) equiv-revision-strip)
 	$(call signoff_step,equiv_top_eco,$(MAKE) equiv-revision-top)
 
-	# Hand-off views and timing reports from the four runs above
+	# Metal-only revision of function B on the budget revision. Its own
+	# proof against the start is left out, since function B differs from
+	# it by design; sign-off's equivalence with function B stands instead.
+	$(call signoff_step,function_b,$(MAKE) function-b synth-function-b)
+	$(call signoff_step,build_strip_meco,$(MAKE) meco-strip views-strip-meco)
+	$(call signoff_step,build_top_meco,$(MAKE) meco-top views-top-meco)
+	$(call signoff_step,signoff_strip_meco,$(SIGNOFF) run signoff/genk_strip_meco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_strip_meco)
+	$(call signoff_step,signoff_top_meco,$(SIGNOFF) run signoff/genk_tds_meco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_tds_meco)
+	$(call signoff_step,flat_timing_meco,$(MAKE) -k -j2 flat-timing $(MECO_FLAT))
+	$(call signoff_step,clocks_meco,$(MAKE) check-clocks $(MECO_FLAT))
+	$(call signoff_step,reset_x_meco,$(MAKE) check-reset-x NETLIST="$(TOP_MECO_FINAL) $(STRIP_MECO_FINAL)" CHECKS_BUILD=$(MECO_CHECKS))
+	$(call signoff_step,scan_strip_meco,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_MECO_FINAL) CHECKS_BUILD=$(MECO_CHECKS))
+	$(call signoff_step,scan_top_meco,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_MECO_FINAL) TOP_NETLIST=$(TOP_MECO_FINAL) CHECKS_BUILD=$(MECO_CHECKS))
+	$(call signoff_step,budgets_top_meco,$(PYTHON) scripts/check_port_budgets.py --sdc $(TOP_MECO_BUILD)/final.sdc $(ECO_BUDGETS))
+	$(call signoff_step,slvt_strip_meco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_MECO_FINAL))
+	$(call signoff_step,slvt_top_meco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_MECO_FINAL))
+	$(call signoff_step,clock_tree_strip_meco,$(MAKE) check-clock-tree-strip $(MECO_REVISION))
+	$(call signoff_step,clock_tree_top_meco,$(MAKE) check-clock-tree-top $(MECO_REVISION))
+	$(call signoff_step,cells_strip_meco,$(MAKE) count-cells-strip $(MECO_REVISION))
+	$(call signoff_step,cells_top_meco,$(MAKE) count-cells-top $(MECO_REVISION))
+	# Hand-off views and timing reports from the six runs above
 	$(call signoff_step,handoff,$(MAKE) -j4 handoff)
 
 	@echo
