@@ -4,10 +4,12 @@ Genk-TDS hand-off views
 
 Genk-TDS is handed over as one hardened top level, ``genk_tds``, which
 holds eight copies of the hardened partition ``genk_strip``. Both levels
-are delivered in two revisions: the base design, and the revision whose
+are delivered in three revisions: the base design, the revision whose
 port budgets and emitter pins are given in the *Genk-TDS specification*,
-sections 6 and 7. ``make handoff`` collects the views of every level of
-both revisions into ``build/handoff/REVISION/LEVEL/``, writes the resolved
+sections 6 and 7, and the metal-only revision of function B on it
+(section 10 of the specification, and section 1.6 below). ``make handoff``
+collects the views of every level of each revision into
+``build/handoff/REVISION/LEVEL/``, writes the resolved
 constraints of each mode and times each level in every mode and corner.
 It runs after sign-off and takes the netlist and parasitics of each level
 from that level's sign-off run, so that its slack is the signed-off slack.
@@ -71,34 +73,41 @@ read run-time copies of the kit's sequential Liberty, which are kept in
 1.2 Revisions
 -------------
 
-One set of rules serves both revisions. They differ only in the folders
+One set of rules serves every revision. They differ only in the folders
 they read and in the top's constraints, as listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - Item
      - Base
      - Revision
+     - Metal-only revision
    * - Folder in ``build/handoff``
      - ``base``
      - ``eco``
+     - ``meco``
    * - Partition build folder
      - ``build/genk_strip``
      - ``build/genk_strip_eco``
+     - ``build/genk_strip_meco``
    * - Top build folder
      - ``build/genk_tds``
      - ``build/genk_tds_eco``
+     - ``build/genk_tds_meco``
    * - Partition sign-off run
      - ``build/signoff/genk_strip``
      - ``build/signoff/genk_strip_eco``
+     - ``build/signoff/genk_strip_meco``
    * - Top sign-off run
      - ``build/signoff/genk_tds``
      - ``build/signoff/genk_tds_eco``
+     - ``build/signoff/genk_tds_meco``
    * - Top constraints
      - ``constraints/genk_tds.sdc``
      - ``constraints/genk_tds_eco.sdc``, which sources the base's
+     - as the revision
 
 ``make handoff HANDOFF_REVISIONS=base`` restricts the target to the base.
 The partition's constraints are the same in both revisions, because its
@@ -163,6 +172,44 @@ at the slow corner, after the layout and its parasitics are read. Every
 budget then names the register nearest the mean arrival as its
 ``-reference_pin``. Times are in ps and capacitances in fF, the units of
 the kit's Liberty.
+
+1.6 Metal-only revision
+-----------------------
+
+The metal-only revision makes function B on the routed budget revision
+with spare cells, and changes only the wiring on M1 to M4 and the vias
+between them (V1 to V3). Every cell, its place and orientation, taps and
+fill stay as they are, so the base layers and the masks of M5 to M9 and
+V4 to V9 are the budget revision's. The partition's pins are unchanged, and
+the top reads the partition's metal-only views and GDS. The spares that the
+patches use and the nets rerouted are listed in the table below, from the
+build of the release run (``eco/genk_strip/function_b.eco``,
+``eco/genk_tds/function_b.eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Level
+     - Spares used, by group
+     - Nets rerouted
+     - Masks changed
+   * - ``genk_strip``
+     - 16 gates of groups 5, 6, 7 and 9: eight NAND2, two NOR2, four OR2
+       and two AND2, four for each event lane
+     - 44
+     - M1 to M4, V1 to V3
+   * - ``genk_tds``
+     - the TIEHI cell of group 21 and the AND2 of group 22
+     - 5
+     - M1 to M4, V1 to V3
+
+The partition's nets are the 16 new nets between the spares and the
+qualified registers' logic, the 16 lookup count outputs and 4 clear terms
+that gain a spare input, and the 8 tie nets that lose the used inputs. The
+top's are the new net into ``read_data[9]``'s output inverter, the ID
+select and the read-data term that feed the AND2, and the two tie nets of
+the used spares.
 
 2. Breakpoint count
 ===================

@@ -58,7 +58,7 @@ define meco_route
 	$(1) run RUN_SCRIPT=$(abspath eco/common/metal_only_route.tcl) RUN_LOG_NAME_STEM=7_2_meco_route \
 	  $(call meco_files,$(2),$(5)) MECO_BOTTOM_LAYER=$(MECO_BOTTOM_LAYER) MECO_TOP_LAYER=$(MECO_TOP_LAYER)
 	tclsh eco/common/splice_routes.tcl $(2)/meco/patched.def $(2)/meco/routed.def $(2)/meco/nets.txt \
-	  $(2)/meco/spliced.def >> $(2)/meco/patch.rpt
+	  $(2)/meco/branches.txt $(2)/meco/trims.txt '$(MECO_LAYERS)' $(2)/meco/spliced.def >> $(2)/meco/patch.rpt
 	tclsh eco/common/compare_wiring.tcl $(4) $(2)/meco/spliced.def $(2)/meco/nets.txt \
 	  '$(MECO_LAYERS)' '$(MECO_VIAS)' > $(2)/splice_check.rpt || (cat $(2)/splice_check.rpt; false)
 	cat $(2)/meco/patch.rpt $(2)/splice_check.rpt
@@ -70,6 +70,8 @@ endef
 
 meco_files = MECO_PATCH=$(abspath $(2)) MECO_REPORT=$(abspath $(1))/meco/patch.rpt \
              MECO_NETS=$(abspath $(1))/meco/nets.txt MECO_DEF=$(abspath $(1))/meco/patched.def \
+             MECO_BRANCHES=$(abspath $(1))/meco/branches.txt MECO_TRIMS=$(abspath $(1))/meco/trims.txt \
+             MECO_TOP_LAYER=$(MECO_TOP_LAYER) \
              MECO_DONT_TOUCH=$(abspath $(1))/meco/dont_touch.txt \
              MECO_START_SLACK=$(abspath $(1))/meco/start_slack.rpt \
              MECO_DRC=$(abspath $(1))/meco/route_drc.rpt MECO_ROUTED_DEF=$(abspath $(1))/meco/routed.def \

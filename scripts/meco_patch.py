@@ -321,6 +321,19 @@ def find_register(netlist, pattern):
 # Derivation, partition
 # ----------------------------------------------------------------------
 
+LOW_LAYERS = {"M1", "M2", "M3", "M4"}
+LOADS = {}
+
+
+def net_layers(def_path):
+    text = open(def_path).read()
+    section = text[text.find("\nNETS "):text.find("END NETS")]
+    result = {}
+    for match in re.finditer(r"\n\s*-\s+(\S+)\s(.*?);", section, re.S):
+        result[clean(match.group(1).replace("\\", ""))] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", match.group(2)))
+    return lambda net: result.get(net, set())
+
+
 def gate_output(evaluator, gate, forced):
     master, pins = evaluator.netlist.cells[gate]
     output = "Y"
@@ -331,11 +344,12 @@ def gate_output(evaluator, gate, forced):
     return evaluator.compiled[key](inputs)
 
 
-def derive_strip(netlist, places, changed, functions, seed):
+def derive_strip(netlist, places, changed, functions, seed, layers=None):
     """Each lane's qualified register is cleared when the registered
-    count is zero. Its D comes from an inverter on a gate with an input
-    that alone forces a clear (the checked flag and the reset), so that
-    input takes the zero test too, ORed in by spares."""
+    count is zero. The input nearest its D that alone forces a clear (the
+    checked flag or the reset), and whose net is wired on M1 to M4 only,
+    takes the zero test too, by spares. Its net loses that pin and is
+    routed anew, so wiring above M4 would be lost."""
     spares = Spares(netlist, places)
     evaluator = Evaluator(netlist, functions, seed)
     lines = []
@@ -343,28 +357,42 @@ def derive_strip(netlist, places, changed, functions, seed):
         register = find_register(netlist, rf"u_qualifier\.qualified\[{lane}\]\$\S*")
         if register not in changed:
             sys.exit(f"meco_patch: {register} is not in the changed cone")
-        gate, _ = netlist.driver[netlist.cells[register][1]["D"]]
-        clearing = 0
-        if netlist.cells[gate][0].startswith("INV"):
-            gate, _ = netlist.driver[netlist.cells[gate][1]["A"]]
-            clearing = MASK
-        gate_master, gate_pins = netlist.cells[gate]
-        checked = find_register(netlist, rf"u_qualifier\.lookup_checked\[{lane}\]\$\S*")
+        checked = re.sub(r"\$.*", "", find_register(netlist, rf"u_qualifier\.lookup_checked\[{lane}\]\$\S*"))
+        d_net = netlist.cells[register][1]["D"]
+        target = Evaluator(netlist, functions, seed).value(d_net)
         memo = {}
         candidates = []
-        for pin, net in gate_pins.items():
-            if pin in OUTPUT_PINS:
-                continue
-            for level in (MASK, 0):
-                if gate_output(evaluator, gate, {pin: level}) != clearing:
+        frontier = [(netlist.driver[d_net][0], 0)]
+        while frontier:
+            gate, depth = frontier.pop(0)
+            gate_master, gate_pins = netlist.cells[gate]
+            for pin, net in list(gate_pins.items()):
+                if pin in OUTPUT_PINS:
                     continue
                 reach = support(netlist, net, memo)
-                if re.sub(r"\$.*", "", checked) in reach and \
-                   not any("lookup_count" in name or "u_ram" in name for name in reach):
-                    candidates.append((len(reach), pin, net, level))
+                for level in (MASK, 0):
+                    gate_pins[pin] = "__forced"
+                    trial = Evaluator(netlist, functions, seed)
+                    trial.values["__forced"] = level
+                    try:
+                        forced = trial.value(d_net)
+                    finally:
+                        gate_pins[pin] = net
+                    if forced != 0:
+                        continue
+                    clean_cut = not any("lookup_count" in name or "u_ram" in name for name in reach)
+                    low_layers = layers is None or layers(net) <= LOW_LAYERS
+                    if clean_cut and low_layers:
+                        candidates.append((depth, checked not in reach, len(LOADS.get(net, [])), gate, pin, net, level))
+                driver = netlist.driver.get(net)
+                if driver and depth < 3 and not netlist.cells[driver[0]][0].startswith(SEQUENTIAL + ("TIE",)):
+                    if len(LOADS.get(net, [])) == 1:
+                        frontier.append((driver[0], depth + 1))
         if not candidates:
-            sys.exit(f"meco_patch: {register}: no input of {gate} ({gate_master}) clears it alone")
-        _, clear_pin, clear, level = min(candidates)
+            sys.exit(f"meco_patch: {register}: no input near its D clears it alone on M1 to M4")
+        _, _, _, gate, clear_pin, clear, level = min(candidates)
+        if Evaluator(netlist, functions, seed).value(d_net) != target:
+            sys.exit("meco_patch: netlist changed while searching")
         counts = [find_register(netlist, rf"u_qualifier\.g_lane\[{lane}\]\.lookup_count\[{bit}\]\$\S*")
                   for bit in range(4)]
         inverted = [netlist.cells[name][1]["QN"] for name in counts]
@@ -540,7 +568,11 @@ def main():
     if args.write:
         places = read_places(args.def_path)
         if args.level == "strip":
-            lines = derive_strip(routed, places, set(differ), functions, args.seed)
+            for name, (master, pins) in routed.cells.items():
+                for pin, net in pins.items():
+                    if pin not in OUTPUT_PINS:
+                        LOADS.setdefault(net, []).append((name, pin))
+            lines = derive_strip(routed, places, set(differ), functions, args.seed, net_layers(args.def_path))
         else:
             lines = derive_top(routed, places, set(differ), functions, synthesized, args.seed)
         header = [f"# Metal-only patch of {'genk_strip' if args.level == 'strip' else 'genk_tds'}, function B",

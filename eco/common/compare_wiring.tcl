@@ -131,6 +131,20 @@ dict for {name text} [dict get $result nets] {
   }
 }
 
+proc high_pieces {text} {
+  set result {}
+  foreach piece [def_net_pieces $text] {
+    lassign [def_net_routing "+ ROUTED $piece ;"] layers vias
+    foreach item [concat $layers $vias] {
+      if {$item ni $::allowed_layers && $item ni $::allowed_vias} {
+        lappend result $piece
+        break
+      }
+    }
+  }
+  return $result
+}
+
 set rerouted 0
 set removed  0
 set unwired  0
@@ -152,6 +166,26 @@ foreach name [lsort [dict keys $patch_nets]] {
     continue
   }
   incr rerouted
+  set shown [list [join [lsort $layers] ,] [join [lsort $vias] ,]]
+
+  # Pieces of a patch net off the allowed layers and vias must stay as
+  # they were, and a new net may have none
+  set old {}
+  if {[dict exists $start nets $name]} {
+    set old [high_pieces [dict get $start nets $name]]
+  }
+  set new [high_pieces $text]
+  set layers {}
+  set vias {}
+  foreach piece [concat $old $new] {
+    if {($piece in $old) != ($piece in $new)} {
+      lassign [def_net_routing "+ ROUTED $piece ;"] piece_layers piece_vias
+      foreach layer $piece_layers { dict set layers $layer 1 }
+      foreach via $piece_vias { dict set vias $via 1 }
+    }
+  }
+  set layers [dict keys $layers]
+  set vias [dict keys $vias]
   foreach layer $layers {
     if {$layer ni $allowed_layers} {
       fault "patch net $name is routed on $layer"
@@ -162,7 +196,7 @@ foreach name [lsort [dict keys $patch_nets]] {
       fault "patch net $name uses via $via"
     }
   }
-  puts [format "  %-50s %s  %s" $name [join [lsort $layers] ,] [join [lsort $vias] ,]]
+  puts [format "  %-50s %s  %s" $name {*}$shown]
 }
 
 puts [format "%-36s %6d" "other sections, lines differing" $differing]

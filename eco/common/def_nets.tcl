@@ -103,3 +103,69 @@ proc def_net_routing {text} {
   }
   return [list [dict keys $layers] [dict keys $vias]]
 }
+
+# The pieces of a net's routing (ROUTED and each NEW), each with its
+# spaces made single
+proc def_net_pieces {text} {
+  set start [string first "+ ROUTED" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set body [string range $text [expr {$start + 8}] end]
+  set plus [string first " + " $body]
+  if {$plus >= 0} {
+    set body [string range $body 0 $plus]
+  }
+  set body [string trimright [string trim $body] ";"]
+  set pieces {}
+  foreach piece [regexp -all -inline {(?:^|\mNEW\M)(?:(?!\mNEW\M).)*} $body] {
+    regsub {^NEW\s*} [string trim $piece] {} piece
+    set piece [join [regexp -all -inline {\S+} $piece] " "]
+    if {$piece ne ""} {
+      lappend pieces $piece
+    }
+  }
+  return $pieces
+}
+
+# Box of one piece of routing, in database units, widened by a margin
+proc def_piece_box {piece margin} {
+  set words [regexp -all -inline {\S+} $piece]
+  set x {}
+  set y {}
+  set xs {}
+  set ys {}
+  set index 1
+  while {$index < [llength $words]} {
+    set word [lindex $words $index]
+    if {$word eq "(" } {
+      set px [lindex $words [expr {$index + 1}]]
+      set py [lindex $words [expr {$index + 2}]]
+      if {$px ne "*"} { set x $px }
+      if {$py ne "*"} { set y $py }
+      lappend xs $x
+      lappend ys $y
+      set index [expr {[lsearch -start $index $words ")"] + 1}]
+    } elseif {$word eq "RECT"} {
+      lassign [lrange $words [expr {$index + 2}] [expr {$index + 5}]] dx1 dy1 dx2 dy2
+      lappend xs [expr {$x + $dx1}] [expr {$x + $dx2}]
+      lappend ys [expr {$y + $dy1}] [expr {$y + $dy2}]
+      set index [expr {$index + 7}]
+    } else {
+      incr index
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+               [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+}
+
+proc def_boxes_touch {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 <= $bx2 && $ax2 >= $bx1 && $ay1 <= $by2 && $ay2 >= $by1}
+}

@@ -47,7 +47,53 @@ close $slack
 
 set before [cell_snapshot $block]
 set patch  [meco_read_patch $::env(MECO_PATCH) $block]
-set nets   [meco_apply_patch $patch $block]
+
+# Pins of the existing nets that the patch touches, before the patch,
+# and the boxes of the pins that it cuts
+set old_pins {}
+set cut_boxes {}
+foreach table {connects cuts} {
+  dict for {key entry} [dict get $patch $table] {
+    set name [lindex $entry 2]
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $old_pins $name]} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+      }
+      dict set old_pins $name $pins
+    }
+  }
+}
+dict for {key entry} [dict get $patch cuts] {
+  set box [[lindex $entry 1] getBBox]
+  dict lappend cut_boxes [lindex $entry 2] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Nets wired above the patch's top layer keep their wiring, since those
+# layers stay as they are
+proc wired_above {net top} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set limit [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set layer [$shape getTechLayer]
+    if {[$shape isVia]} {
+      set layer [[$shape getTechVia] getTopLayer]
+    }
+    if {[$layer getRoutingLevel] > $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set nets [meco_apply_patch $patch $block]
 
 note [format "%-32s %6d" "spares used" [dict size [dict get $patch uses]]]
 note [format "%-32s %6d" "new nets" [dict size [dict get $patch new_nets]]]
@@ -82,13 +128,78 @@ if {$changed} {
 # Wires of the patch nets
 # ----------------------------------------------------------------------
 
-# A net left with no pin is removed, so that the netlist keeps no
-# floating wire
-set list [open $::env(MECO_NETS) w]
+# A net that only gains pins keeps its wiring, which may reach M5 and
+# above, and gets a branch to each new pin from its remaining pin nearest
+# to them. So does a net that loses pins but is wired above the patch's
+# top layer, whose pieces on each cut pin are trimmed in the splice.
+# Every other patch net is routed anew. A net left with no pin is
+# removed, so that the netlist keeps no floating wire.
+set list     [open $::env(MECO_NETS) w]
+set branches [open $::env(MECO_BRANCHES) w]
+set trims    [open $::env(MECO_TRIMS) w]
 foreach name $nets {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set kept 0
+  set new_pins {}
+  set stays {}
+  if {[dict exists $old_pins $name] && [$net getWire] ne "NULL"} {
+    set kept 1
+    foreach iterm [$net getITerms] {
+      set key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+      if {$key ni [dict get $old_pins $name]} {
+        lappend new_pins $iterm
+      }
+    }
+    foreach key [dict get $old_pins $name] {
+      set iterm [[$block findInst [lindex $key 0]] findITerm [lindex $key 1]]
+      if {[$iterm getNet] eq $net} {
+        lappend stays $key
+      } elseif {![wired_above $net $::env(MECO_TOP_LAYER)]} {
+        set kept 0
+      }
+    }
+  }
+  if {$kept && [dict exists $cut_boxes $name]} {
+    set stay_boxes {}
+    foreach key $stays {
+      set box [[[$block findInst [lindex $key 0]] findITerm [lindex $key 1]] getBBox]
+      lappend stay_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend stay_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts $trims [list $name [dict get $cut_boxes $name] $stay_boxes]
+    note [format "  %-50s cut pins trimmed, wiring above %s kept" $name $::env(MECO_TOP_LAYER)]
+  }
+  if {!$kept} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  } elseif {[llength $new_pins]} {
+    set x 0
+    set y 0
+    foreach iterm $new_pins {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $new_pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $new_pins]}]
+    }
+    set anchor {}
+    set best {}
+    foreach key $stays {
+      set box [[[$block findInst [lindex $key 0]] findITerm [lindex $key 1]] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set anchor $key
+      }
+    }
+    set line [list $name {*}$anchor]
+    foreach iterm $new_pins {
+      lappend line [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }
+    puts $branches $line
+    note [format "  %-50s branch from %s" $name [join $anchor /]]
   }
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   note [format "  %-50s %3d pins" $name $pins]
@@ -98,6 +209,8 @@ foreach name $nets {
   }
 }
 close $list
+close $branches
+close $trims
 note [format "%-32s %6d" "patch nets" [llength $nets]]
 
 # Cells and nets under dont_touch, since the DEF does not carry the flag

@@ -2,9 +2,9 @@
 # splice_routes.tcl           Patch nets' wiring into the patched DEF
 # ----------------------------------------------------------------------
 
-# tclsh splice_routes.tcl PATCHED_DEF ROUTED_DEF NET_LIST OUTPUT_DEF
+# tclsh splice_routes.tcl PATCHED_DEF ROUTED_DEF NET_LIST BRANCH_LIST TRIM_LIST LAYERS OUTPUT_DEF
 source [file join [file dirname [info script]] def_nets.tcl]
-lassign $argv patched_file routed_file list_file output_file
+lassign $argv patched_file routed_file list_file branch_file trim_file allowed_layers output_file
 
 set patched [def_read $patched_file]
 set routed  [def_read $routed_file]
@@ -13,13 +13,83 @@ set channel [open $list_file]
 set patch_nets [split [string trim [read $channel]] "\n"]
 close $channel
 
+set channel [open $branch_file]
+set branches {}
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {$line ne ""} {
+    dict set branches [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $channel
+
+set channel [open $trim_file]
+set trims {}
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {$line ne ""} {
+    dict set trims [lindex $line 0] [lrange $line 1 2]
+  }
+}
+close $channel
+
 # Net statements
 # A patch net takes the scratch session's statement whole, once its
-# pins are seen to be the same in both.
+# pins are seen to be the same in both. A net that keeps its wiring gets
+# its branch's wiring added to its own.
 set nets [dict get $patched nets]
 set spliced 0
 foreach name $patch_nets {
   if {![dict exists $nets $name]} {
+    continue
+  }
+  if {[dict exists $branches $name] || [dict exists $trims $name]} {
+    set own [dict get $nets $name]
+    set from [string first "+ ROUTED" $own]
+    if {$from < 0} {
+      puts stderr "splice: $name keeps no wiring"
+      exit 1
+    }
+    set pieces {}
+    # A cut pin loses the M1 pieces and the vias that land on it. The
+    # wire above it stays, ending over the pin, so that no mask above M1
+    # loses a piece that another part of the net needs.
+    foreach piece [def_net_pieces $own] {
+      set box [def_piece_box $piece 0]
+      set on_cut 0
+      if {[dict exists $trims $name] && [regexp {^M1 |VIA12$} $piece]} {
+        foreach cut [lindex [dict get $trims $name] 0] {
+          if {[def_boxes_touch $box $cut]} {
+            set on_cut 1
+          }
+        }
+      }
+      if {!$on_cut} {
+        lappend pieces $piece
+      }
+    }
+
+    # A piece that the net already holds, such as the via onto the anchor
+    # pin, is left out, since a second copy of a cut shorts on itself
+    if {[dict exists $branches $name]} {
+      set branch "meco_branch_$name"
+      if {![dict exists $routed nets $branch]} {
+        puts stderr "splice: branch $branch is missing from $routed_file"
+        exit 1
+      }
+      set extra [dict get $routed nets $branch]
+      foreach pin [def_net_pins $extra] {
+        if {$pin ni [def_net_pins $own]} {
+          puts stderr "splice: branch $branch has pin $pin, which $name lacks"
+          exit 1
+        }
+      }
+      foreach piece [def_net_pieces $extra] {
+        if {$piece ni $pieces} {
+          lappend pieces $piece
+        }
+      }
+    }
+    dict set nets $name "[string trimright [string range $own 0 [expr {$from - 1}]]]\n      + ROUTED [join $pieces "\n      NEW "] ;"
+    incr spliced
     continue
   }
   if {![dict exists $routed nets $name]} {

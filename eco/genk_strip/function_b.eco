@@ -28,11 +28,11 @@ connect spare_05_nor2_1 Y meco_lane0_count_test
 use     spare_05_or2
 cut     spare_05_or2 A
 cut     spare_05_or2 B
-connect spare_05_or2 A _04479_
+connect spare_05_or2 A net1373
 connect spare_05_or2 B meco_lane0_count_test
 connect spare_05_or2 Y meco_lane0_clear
-cut     _12699_ C
-connect _12699_ C meco_lane0_clear
+cut     _12698_ A
+connect _12698_ A meco_lane0_clear
 
 # lane 1: u_qualifier.qualified[1]$_SDFF_PP0_ is cleared when lookup_count is zero
 net     meco_lane1_count_low
