@@ -262,3 +262,15 @@ otherwise; ideal clocks before the clock tree.
      - 0 (router's check)
      - 13,098 / 28,141
      - 1,944 / 4,053
+   * - ``019-metal-only``
+     - both
+     - metal-only revision of function B on the budget revision: 16 and 2
+       spares, 44 and 5 nets rerouted on M1 to M4, router's check clean;
+       a first layout failed ``frozen`` on M5 pieces of rerouted nets
+     - +78.4 / +81.7 (flow)
+     - 0
+     - +9.0 / +8.5 (FF, flow)
+     - 
+     - 0 (router's check)
+     - 13,098 / 28,205
+     - 1,944 / 4,060

@@ -6,18 +6,18 @@ genk_strip,bench_cycles,2391
 genk_strip,bench_event_latency_cycles,5
 genk_strip,bench_events_per_cycle,4
 genk_strip,bench_mean_conversion_interval_cycles,20.93
-genk_strip,cell_area_um2,1911.31
+genk_strip,cell_area_um2,1943.98
 genk_strip,core_area_um2,8195.71
 genk_strip,die_area_um2,8398.08
 genk_strip,excepted_endpoints,0
 genk_strip,exceptions,2
-genk_strip,hold_slack_ns,0.009561
+genk_strip,hold_slack_ns,0.008565
 genk_strip,period_ns,1.111
-genk_strip,power_mw,43.4533
-genk_strip,setup_slack_ns,0.060738
+genk_strip,power_mw,43.5538
+genk_strip,setup_slack_ns,0.083765
 genk_strip,synth_cells,10177
 genk_strip,timed_endpoints,10570
-genk_strip,wire_length_um,123440
+genk_strip,wire_length_um,125535
 genk_strip_eco,bench_assignments,1594
 genk_strip_eco,bench_assignments_per_cycle,0.778
 genk_strip_eco,bench_conversion_interval_cycles,20
@@ -25,18 +25,18 @@ genk_strip_eco,bench_cycles,2391
 genk_strip_eco,bench_event_latency_cycles,5
 genk_strip_eco,bench_events_per_cycle,4
 genk_strip_eco,bench_mean_conversion_interval_cycles,20.93
-genk_strip_eco,cell_area_um2,1911.31
+genk_strip_eco,cell_area_um2,1943.98
 genk_strip_eco,core_area_um2,8195.71
 genk_strip_eco,die_area_um2,8398.08
 genk_strip_eco,excepted_endpoints,0
 genk_strip_eco,exceptions,2
-genk_strip_eco,hold_slack_ns,0.009561
+genk_strip_eco,hold_slack_ns,0.008565
 genk_strip_eco,period_ns,1.111
-genk_strip_eco,power_mw,43.4533
-genk_strip_eco,setup_slack_ns,0.060738
+genk_strip_eco,power_mw,43.5538
+genk_strip_eco,setup_slack_ns,0.083765
 genk_strip_eco,synth_cells,10177
 genk_strip_eco,timed_endpoints,10570
-genk_strip_eco,wire_length_um,123440
+genk_strip_eco,wire_length_um,125535
 genk_tds,bench_ambient_to_fire_cycles,22
 genk_tds,bench_conversion_interval_cycles,20
 genk_tds,bench_event_latency_cycles,5
