@@ -37,37 +37,71 @@ genk_strip_eco,setup_slack_ns,0.083765
 genk_strip_eco,synth_cells,10177
 genk_strip_eco,timed_endpoints,10570
 genk_strip_eco,wire_length_um,125535
+genk_strip_meco,bench_assignments,1594
+genk_strip_meco,bench_assignments_per_cycle,0.778
+genk_strip_meco,bench_conversion_interval_cycles,20
+genk_strip_meco,bench_cycles,2391
+genk_strip_meco,bench_event_latency_cycles,5
+genk_strip_meco,bench_events_per_cycle,4
+genk_strip_meco,bench_mean_conversion_interval_cycles,20.93
+genk_strip_meco,cell_area_um2,1943.98
+genk_strip_meco,core_area_um2,8195.71
+genk_strip_meco,die_area_um2,8398.08
+genk_strip_meco,excepted_endpoints,0
+genk_strip_meco,exceptions,2
+genk_strip_meco,hold_slack_ns,0.008571
+genk_strip_meco,period_ns,1.111
+genk_strip_meco,power_mw,43.5598
+genk_strip_meco,setup_slack_ns,0.083765
+genk_strip_meco,synth_cells,10194
+genk_strip_meco,wire_length_um,125890
 genk_tds,bench_ambient_to_fire_cycles,22
 genk_tds,bench_conversion_interval_cycles,20
 genk_tds,bench_event_latency_cycles,5
 genk_tds,bench_events_per_cycle,4
-genk_tds,cell_area_um2,4106.02
+genk_tds,cell_area_um2,4052.72
 genk_tds,core_area_um2,111044
 genk_tds,die_area_um2,112490
 genk_tds,excepted_endpoints,208
 genk_tds,exceptions,12
-genk_tds,hold_slack_ns,0.010131
+genk_tds,hold_slack_ns,0.010775
 genk_tds,max_delays_ns,11.111
 genk_tds,period_ns,1.111
-genk_tds,power_mw,349.126
-genk_tds,setup_slack_ns,0.063859
-genk_tds,synth_cells,16560
+genk_tds,power_mw,1.63748
+genk_tds,setup_slack_ns,0.097891
+genk_tds,synth_cells,16612
 genk_tds,timed_endpoints,24464
-genk_tds,wire_length_um,444251
+genk_tds,wire_length_um,405104
 genk_tds_eco,bench_ambient_to_fire_cycles,22
 genk_tds_eco,bench_conversion_interval_cycles,20
 genk_tds_eco,bench_event_latency_cycles,5
 genk_tds_eco,bench_events_per_cycle,4
-genk_tds_eco,cell_area_um2,4115.35
+genk_tds_eco,cell_area_um2,4062.05
 genk_tds_eco,core_area_um2,111044
 genk_tds_eco,die_area_um2,112490
 genk_tds_eco,excepted_endpoints,208
 genk_tds_eco,exceptions,12
-genk_tds_eco,hold_slack_ns,0.010134
+genk_tds_eco,hold_slack_ns,0.010775
 genk_tds_eco,max_delays_ns,11.111
 genk_tds_eco,period_ns,1.111
-genk_tds_eco,power_mw,349.126
-genk_tds_eco,setup_slack_ns,0.063859
-genk_tds_eco,synth_cells,16560
+genk_tds_eco,power_mw,1.63908
+genk_tds_eco,setup_slack_ns,0.097168
+genk_tds_eco,synth_cells,16612
 genk_tds_eco,timed_endpoints,24464
-genk_tds_eco,wire_length_um,453812
+genk_tds_eco,wire_length_um,415269
+genk_tds_meco,bench_ambient_to_fire_cycles,22
+genk_tds_meco,bench_conversion_interval_cycles,20
+genk_tds_meco,bench_event_latency_cycles,5
+genk_tds_meco,bench_events_per_cycle,4
+genk_tds_meco,cell_area_um2,4062.05
+genk_tds_meco,core_area_um2,111044
+genk_tds_meco,die_area_um2,112490
+genk_tds_meco,excepted_endpoints,208
+genk_tds_meco,exceptions,12
+genk_tds_meco,hold_slack_ns,0.010775
+genk_tds_meco,max_delays_ns,11.111
+genk_tds_meco,period_ns,1.111
+genk_tds_meco,power_mw,350.117
+genk_tds_meco,setup_slack_ns,0.065446
+genk_tds_meco,synth_cells,16605
+genk_tds_meco,wire_length_um,415312
