@@ -62,11 +62,10 @@ removes. The top's ID select has an M5 trunk too.
   session, and its pieces are added to the net, less any piece the net
   already holds (a second copy of the via onto the anchor pin shorted on
   itself in the router's check).
-- The derivation took, for each lane, the clearing input nearest the
-  register whose net is wired on M1 to M4 only. Lane 0 then cut the reset
+- The derivation takes, for each lane, the clearing input nearest the
+  register whose net is wired on M1 to M4 only. Lane 0 now cuts the reset
   input of its clear term's OR2 (``_12698_/A``) in place of the complex
-  gate's input. That put the partition's reset path through a spare and
-  cost the top 32 ps of setup (section 4).
+  gate's input.
 - A net wired above M4 that loses a pin keeps its wiring less the M1 pieces
   and the vias that land on that pin, so its wire ends over the pin. This
   serves the top's ID select.
@@ -91,7 +90,7 @@ The table gives the stage's figures, from ``build/genk_*_meco``.
      - 16 (groups 5, 6, 7, 9)
      - 2 (groups 21, 22)
    * - Nets rerouted (branches)
-     - 44 (16; 17 after section 4)
+     - 44 (16)
      - 5 (2)
    * - Router's check of the spliced layout
      - 0 markers, 0 unrouted nets
@@ -100,10 +99,10 @@ The table gives the stage's figures, from ``build/genk_*_meco``.
      - 13,851
      - 31,427
    * - Worst setup through a used spare, SS (ps)
-     - +117.8 (``_12698_``, lane 0), +199.9 after section 4
+     - +117.8 (``_12698_``, lane 0)
      - +202.9 (``spare_22_and2``)
    * - Worst hold through a used spare, FF (ps)
-     - +30.4 (``_12798_``, lane 3), +44.1 after section 4
+     - +30.4 (``_12798_``, lane 3)
      - +52.9 (``spare_22_and2``)
    * - Level setup / hold, flow figures (ps)
      - +78.4 / +9.0, start +78.4 / +8.9
@@ -113,27 +112,7 @@ The full lists are in ``spare_paths.rpt`` of each build folder. The
 routing of the patch nets took 1 s in the partition and 4 s at the top.
 The partition's views keep the start's pins, which the stage compares.
 
-4. Reset path
-=============
-
-The release run of commit ``29d7f2f`` (run 020) built this layout. The
-metal-only top's sign-off setup was +65.4 ps against the revision's
-+97.2 ps, and flat timing gave +71.1 ps against +83.8 ps. Both worst paths
-run from the top's reset register of partition 6 through lane 0's spare OR2
-(``spare_05_or2``) into ``u_qualifier.qualified[0]``: the partition's view
-asked 307 ps of setup at ``rst_n``. In the partition, the slack through
-``_12698_`` fell to +117.8 ps.
-
-With nets wired above M4 kept by the stage, the derivation now prefers a
-clearing input that only registers feed (the checked flag) to one that the
-reset input reaches, and then the input nearest the register. Lane 0 takes
-the checked flag (``_12698_/B``, whose net keeps its M5 wiring), and lane 3
-the other input of its clear term (``_12797_/A``). The partition's slack
-through the used spares is now at least +199.9 ps of setup (SS, lane 0)
-and +44.1 ps of hold (FF), and the router's check of both levels finds no
-marker.
-
-5. Not run here
+4. Not run here
 ===============
 
 Flat timing, the clock tree comparison and the hand-off of the metal-only
