@@ -67,7 +67,7 @@ genk_tds,exceptions,12
 genk_tds,hold_slack_ns,0.010775
 genk_tds,max_delays_ns,11.111
 genk_tds,period_ns,1.111
-genk_tds,power_mw,1.63748
+genk_tds,power_mw,350.068
 genk_tds,setup_slack_ns,0.097891
 genk_tds,synth_cells,16612
 genk_tds,timed_endpoints,24464
@@ -84,7 +84,7 @@ genk_tds_eco,exceptions,12
 genk_tds_eco,hold_slack_ns,0.010775
 genk_tds_eco,max_delays_ns,11.111
 genk_tds_eco,period_ns,1.111
-genk_tds_eco,power_mw,1.63908
+genk_tds_eco,power_mw,350.07
 genk_tds_eco,setup_slack_ns,0.097168
 genk_tds_eco,synth_cells,16612
 genk_tds_eco,timed_endpoints,24464
