@@ -112,7 +112,36 @@ The full lists are in ``spare_paths.rpt`` of each build folder. The
 routing of the patch nets took 1 s in the partition and 4 s at the top.
 The partition's views keep the start's pins, which the stage compares.
 
-4. Not run here
+4. Reset path
+=============
+
+The release run of commit ``29d7f2f`` (run 020) built this layout. The
+metal-only top's sign-off setup was +65.4 ps against the revision's
++97.2 ps, and flat timing gave +71.1 ps against +83.8 ps. Both worst paths
+run from the top's reset register of partition 6 through lane 0's spare OR2
+(``spare_05_or2``) into ``u_qualifier.qualified[0]``: the partition's view
+asks 307 ps of setup at ``rst_n``, and the slack through ``_12698_`` in the
+partition is +117.8 ps.
+
+A derivation that prefers a clearing input fed by registers alone (the
+checked flag, ``_12698_/B``, whose net keeps its M5 wiring) was tried. The
+partition's slack through the used spares rose to +199.9 ps of setup and
++44.1 ps of hold, and the top's sign-off setup to +97.0 ps, with the
+router's check clean at both levels. But sign-off's ``parasitics`` check
+failed on one kept net of lane 3:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 1 of 13885 loaded nets have no or partial parasitics (unrouted or open?): _01767_
+
+The branch reached its anchor pin by a via of its own beside the kept
+wiring's, so the two parts of the net meet only in the cell's pin, which
+extraction does not join. The first patch's branches passed the same check,
+so it stays the committed patch, and the stage needs the branch to land on
+the kept wiring's own via or wire before the checked input can be used.
+
+5. Not run here
 ===============
 
 Flat timing, the clock tree comparison and the hand-off of the metal-only

@@ -273,4 +273,17 @@ otherwise; ideal clocks before the clock tree.
      - 
      - 0 (router's check)
      - 13,098 / 28,205
-     - 1,944 / 4,060
+     - 1,944 / 4,062
+   * - ``020-release``
+     - all six
+     - ``make signoff RELEASE=1`` in a clean clone of ``29d7f2f``, stopped
+       after 23 steps: ``genk_strip`` and ``genk_strip_eco`` SIGNOFF PASS,
+       ``genk_tds`` failed ``record`` (power recorded without the
+       partitions), ``genk_tds_eco`` killed for want of memory
+     - +83.8 / +97.9
+     - 0
+     - +8.6 / +10.8 (FF)
+     - 1 track / 2 tracks
+     - 0
+     - 13,098 / 28,141
+     - 1,944 / 4,053

@@ -18,123 +18,169 @@ The picture is made by `make picture` from the latest layout of the top.
 
 ## Status
 
-Release 1.2 hands over the same two revisions as release 1.1, with fewer
-cells added after synthesis. The base revision has the requirement's
-budgets and the emitter command bus on the west edge. The revision (ECO)
-raises the pixel readout budget to 556 ps and the converter budget to
-611 ps and moves the emitter command bus to the east edge. It is built on
-the routed base databases with the clock tree frozen
-(`doc/specification.rst`, section 7), and `make handoff` builds the views of
-both (`doc/handoff.rst`). The RTL and both testbenches are those of release
-1.1.
+Release 1.3 hands over three revisions of both levels. The base revision
+has the requirement's budgets and the emitter command bus on the west edge.
+The revision (ECO) raises the pixel readout budget to 556 ps and the
+converter budget to 611 ps and moves the emitter command bus to the east
+edge, on the routed base with the clock tree frozen (`doc/specification.rst`,
+section 7). The metal-only revision changes the function on the routed
+revision in metal alone (function B, section 10): an event whose
+coincidence count is 0 is never qualified, and `ID` reads version 2. It
+uses spare cells that release 1.3 adds to the base of both levels
+(section 9), so the base and the revision were rebuilt on them. `make
+handoff` builds the views of all three (`doc/handoff.rst`). The RTL and
+both testbenches of the base and the revision are those of release 1.1;
+function B is a set of patches in `eco/function_b`, which make applies to
+a copy of the project.
 
 Each level is verified at its own ports by its own testbench
-(`doc/specification.rst`, section 8). The table gives the verdict of each
-level held to the release bars (`signoff run --release`), as the run
-printed it, with the mutants and coverage of that level's testbench alone.
+(`doc/specification.rst`, section 8), in function A for the base and the
+revision and in function B for the metal-only revision. The table gives
+the verdict of each level held to the release bars (`signoff run
+--release`), as the run printed it, with the mutants and coverage of that
+level's testbench alone.
 
 | Revision | Level | Release sign-off | Mutants (all, control) | Lines, branches |
 |---|---|---|---|---|
 | base | `genk_strip` | SIGNOFF PASS genk_strip: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| base | `genk_tds` | SIGNOFF PASS genk_tds: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| base | `genk_tds` | SIGNOFF FAIL genk_tds (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
 | revision | `genk_strip_eco` | SIGNOFF PASS genk_strip_eco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| revision | `genk_tds_eco` | SIGNOFF PASS genk_tds_eco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| revision | `genk_tds_eco` | no verdict: killed for want of memory after `power`, every check before it passed | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| metal-only | `genk_strip_meco` | not reached; a whole run without `--release` on the first patch printed SIGNOFF FAIL genk_strip_meco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels (no record row yet) | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
+| metal-only | `genk_tds_meco` | not reached; no whole run | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
 
-All four come from one `make signoff RELEASE=1` in a clean clone of commit
-`6dee0ed` with an empty build folder, which rebuilt both revisions from the
-RTL in 40 steps and 129 minutes (`runs/017-release.rst`). The passed
-counts include the `lock` check, which compares the locked limits beside
-the checkout; where they are not present it is not applicable, and each
-count is one lower with the same verdict. Every own check of that run
-passes on both revisions, and the hand-off timing, made from the sign-off
-runs' databases and parasitics, equals the signed-off slack at every
-level, mode and corner.
+**Release 1.3 is not signed off.** The verdicts above come from one `make
+signoff RELEASE=1` in a clean clone of commit `29d7f2f`, which was stopped
+after 23 steps (`runs/020-release.rst`). The base top failed only `record`:
+its power had been recorded by a run with no partition run on the same
+GDS, so without the eight partitions' power (1.64 against 350.07 mW). The
+top revision's run was killed by the kernel for want of memory while
+record runs ran beside it, and the metal-only levels were not reached.
+Since that run, the records of the base top and the top revision were
+made again beside partition runs that sign-off counts. A new release run
+from a clean clone is the next step.
+Every own check that ran in it passed, and so did the faults of the three
+levels that ended.
 
 Each own check that `make signoff` runs also has a deliberate fault in the
 sign-off configuration of the level it judges, which sign-off plants in a
 copy of the project and sees the check fail (`faults`): flat timing, the
 clock budgets, scan shift, the four-state reset check, the floorplans, the
 SLVT share, the bump list, the classification of added cells, the
-hand-off comparison, and for the revision the clock tree comparison, the
-cell count, the equivalence with the base and the written budgets.
+hand-off comparison, for the revision the clock tree comparison, the cell
+count, the equivalence with the base and the written budgets, and for the
+metal-only revision the patch's check against function B, the wiring check
+against the revision and the clock tree comparison.
 
 The RTL is frozen at commit `c5135ef`, and a later RTL change needs a reason
 from a sign-off report, a review or a failing test. The final breakpoint
-count is `NUM_BREAKPOINTS` = 15 in both revisions. The partition's outline
+count is `NUM_BREAKPOINTS` = 15 in every revision. The partition's outline
 is 25.920 x 324.000 um (8,398 um2), with a core of 25.380 x 322.920 um
 (8,196 um2) sized at 54% utilization. The top's outline is 322.218 x 349.110
 um (112,490 um2), with a core of 320.058 x 346.950 um (111,044 um2). Both
-outlines are goals of the locked limits and are the same in both revisions.
+outlines are goals of the locked limits and are the same in every revision.
 
-### Release 1.1 against 1.2
+### Release 1.2 against 1.3: the cost of the spare cells
 
-The figures below compare the release 1.1 sign-off (run 014) with release
-1.2 (run 017) for the targets of this release. Hold cells are counted by
-`make classify-strip classify-top` (run 015); added cells are the routed
-standard cells less the synthesized ones, as sign-off counts both; power is
-outside the memories (clock, sequential and combinational), each level with
-its own testbench's workload.
+Release 1.3 adds 13 groups of 15 spare cells to the partition and 29 to
+the top (`doc/specification.rst`, section 9): inverters, a buffer, NAND2,
+NOR2, AND2, OR2, XOR2, AOI21, OAI21, a scan flip-flop on the clock tree and
+a chain, and their own tie cells. Every register lies within 22.1 um of a
+full group in the partition and 21.8 um at the top (limit 25 um). The
+figures below are sign-off's, release 1.2 from run 017 and release 1.3 from
+the release run (`runs/020-release.rst`); cells are the routed standard cells of the base, taps and fill
+excluded, and power is outside the memories (clock, sequential and
+combinational) on each level's own workload.
 
-| Figure | Level | Release 1.1 | Release 1.2 | Target | Met |
-|---|---|---|---|---|---|
-| Routed less synthesized cells | `genk_strip` | 3,556 | 2,517 (-29%) | at least 20% fewer | yes |
-| Routed less synthesized cells | `genk_tds` | 14,561 | 12,031 (-17%) | at least 30% fewer | no |
-| Hold cells (delay cells) | `genk_strip` | 1,442 (1,079) | 823 (556) | at most half | no |
-| Hold cells (delay cells) | `genk_tds` | 3,307 (3,268) | 1,351 (963) | at most half | yes |
-| Standard-cell area | `genk_strip` | 1,962.1 um2 | 1,911.3 um2 (-2.6%) | at least 5% lower | no |
-| Standard-cell area | `genk_tds` | 4,200.0 um2 | 4,106.0 um2 (-2.2%) | at least 15% lower | no |
-| Power outside the memories | `genk_strip` | 3.311 mW | 3.339 mW (+0.8%) | at least 10% lower | no |
-| Power outside the memories | `genk_tds` | 1.397 mW | 1.500 mW (+7.4%) | at least 10% lower | no |
-| Setup at SS, hold at FF | `genk_strip` | +56.6 / +8.5 ps | +60.7 / +9.6 ps | at least +51.6 / +5 ps | yes |
-| Setup at SS, hold at FF | `genk_tds` | +27.2 / +10.7 ps | +63.9 / +10.1 ps | at least +22.2 / +5 ps | yes |
-| Setup at SS, hold at FF | flat | +27.2 / +8.5 ps | +60.7 / +9.6 ps | at least +22.2 / +5 ps | yes |
+| Figure | Level | Release 1.2 | Release 1.3 | Change |
+|---|---|---|---|---|
+| Standard cells | `genk_strip` | 12,694 | 13,098 | +404 (195 spares) |
+| Standard cells | `genk_tds` | 28,591 | 28,141 | -450 (435 spares) |
+| Standard-cell area | `genk_strip` | 1,911.3 um2 | 1,944.0 um2 | +1.7% |
+| Standard-cell area | `genk_tds` | 4,106.0 um2 | 4,052.7 um2 | -1.3% |
+| Power outside the memories | `genk_strip` | 3.339 mW | 3.440 mW | +3.0% |
+| Power outside the memories | `genk_tds` | 1.500 mW | 1.637 mW | +9.1% |
+| Setup at SS, hold at FF | `genk_strip` | +60.7 / +9.6 ps | +83.8 / +8.6 ps | at least +55.7 / +5 ps: met |
+| Setup at SS, hold at FF | `genk_tds` | +63.9 / +10.1 ps | +97.9 / +10.8 ps | at least +58.9 / +5 ps: met |
+| Setup at SS, hold at FF | flat | +60.7 / +9.6 ps | +83.8 / +8.6 ps | at least +55.7 / +5 ps: met |
 
-The targets missed are listed below with their causes. Each had three
-attempts or more, recorded in `runs/015-added-cells.rst`, section 4.
+Setup repair now keeps a margin of 40 ps at both levels, since the first
+build with spares lost 16 ps on paths that no group touches: their logic
+came out slower in the new placement, and repair had stopped at zero slack
+(`runs/018-spare-cells.rst`). That margin also explains most of the top's
+fewer cells. The spare flip-flops add 13 and 29 clock sinks (0.6%), and
+16.5 uW and 43.9 uW of clock power by the flow's report.
 
-- Standard-cell area, at both levels. The registers (841 um2 in the
-  partition, 1,713 um2 at the top) and the synthesized logic are most of
-  it, and the cells added after synthesis are now 239 um2 and 1,085 um2.
-  Recovering power and area on global routes, a lower price of speed and
-  slack given to area took at most another 2% at the top and none in the
-  partition, each at a cost in setup or hold slack.
-- Power outside the memories, at both levels. The registers' own clock
-  power and the clock tree are most of it (2.5 of 3.3 mW in the partition),
-  and the frozen RTL fixes the registers. In the partition the delay cells
-  saved lowered the combinational power by 0.05 mW, while setup repair
-  behind the tree upsized more flip-flops. At the top the SLVT clock tree,
-  which removed most of the pixel inputs' hold delay, draws more than the
-  LVT tree did (0.71 against 0.63 mW).
-- Cells added at the top. Sign-off requires a buffer at every switching
-  port, and a build without the 1,609 output port buffers failed it on the
-  1,536 converter outputs (`runs/015-added-cells.rst`, section 3.5).
-- Hold cells in the partition, about 100 over half of release 1.1. Its
-  pixel inputs have a minimum delay of 0 and its memories a hold time of
-  50 ps, which take 717 of the 823 cells at 180 inputs and 188 memory pins.
+### Metal-only revision
 
-Open items and known weaknesses (the first two also stand in
-`signoff/pending`):
+The patches are written by `scripts/meco_patch.py` from the routed revision
+and the synthesized function-B netlist, and checked by simulating every
+register's next state against function B before any wire is drawn
+(`runs/019-metal-only.rst`). The stage routes only the patch nets, on M1 to
+M4, with every other net held as special wiring, and splices them into the
+revision's layout. Nets wired above M4 keep that wiring.
 
-- Global routing of the partition ends without overflow in the flow's
-  draw, but its tightest area, in the mapper beside the estimate memories,
-  is at 106% of what detailed routing can fill, and three attempts at a
-  margin below 95% missed it (`runs/008-global-route.rst`,
-  `runs/012-global-route-margin.rst`, `runs/016-global-route-third.rst`).
-  The top ends with one track over on one edge of its west region, at
-  103%. The detailed router finishes both levels without a marker.
+| Figure | `genk_strip_meco` | `genk_tds_meco` | Target |
+|---|---|---|---|
+| Spares used | 16 (NAND2, NOR2, OR2, AND2 of groups 5, 6, 7, 9) | 2 (TIEHI of group 21, AND2 of group 22) | |
+| Cells added, removed, resized, moved (sign-off `frozen`) | 0, 0, 0, 0 | 0, 0, 0, 0 | all 0: met |
+| Nets rerouted (sign-off goal) | 44 | 5 | the patch's: met |
+| Layers changed | M1 to M4, V1 to V3 | M1 to M4, V1 to V3 | M1 to M4 and their vias: met |
+| Worst setup / hold through a used spare, flow | +117.8 ps (SS) / +30.4 ps (FF) | +202.9 ps (SS) / +52.9 ps (FF) | listed |
+| Level setup / hold at sign-off | +83.8 / +8.6 ps (revision +83.8 / +8.6) | +65.4 / +10.8 ps (revision +97.2 / +10.8) | revision's less 5 ps / +5 ps: partition met, top setup missed by 26.8 ps |
+| Flat setup / hold | +71.1 / +8.6 ps (revision +83.8 / +8.6) | | |
+| Clock tree against the revision | identical, 254 cells, 2,275 sinks | identical, 538 cells, 4,579 sinks | identical |
+
+The top's setup and the flat setup of the metal-only revision miss their
+target. Both worst paths run from the top's reset register of partition 6
+into lane 0 of the qualifier: the patch of lane 0 takes the zero test into
+the reset input of the qualified register's clear term (`_12698_/A`), so
+the partition's `rst_n` path passes the spare OR2 of group 5, and the
+partition's timing view asks 307 ps of setup at `rst_n`. A patch on lane
+0's checked flag instead brought the top to +97.0 ps, but its branch to a
+kept net met that net only in a cell pin, which extraction does not join,
+and the partition failed sign-off's `parasitics` check. The first patch
+stays until the stage lands each branch on the kept wiring
+(`runs/019-metal-only.rst`, section 4).
+
+### Open items and known weaknesses
+
+The first two also stand in `signoff/pending`.
+
+- Global routing of the partition now ends with one edge one track over in
+  the flow's draw (none in release 1.2), its tightest area at 107% beside
+  the estimate memories, inside the area kept free of spares; the top ends
+  with two edges over at 103%. Three attempts at a margin below 95% missed
+  it before (`runs/008-global-route.rst`, `runs/012-global-route-margin.rst`,
+  `runs/016-global-route-third.rst`). The detailed router finishes every
+  level without a marker.
 - The revision's own port budgets in its sign-off configuration do not
   bind, which the sign-off command does not allow for: the locked limits'
   entries for the same ports bind first, so the `sdc` check passes the
-  base's constraints too, as it still did when tried again. Its pending row
-  starts with `tool:`, and the project's check of the revision's written
-  constraints stands in (`scripts/check_port_budgets.py`,
+  base's constraints too, as it still did when tried again in this release.
+  Its pending row starts with `tool:`, and the project's check of the
+  revision's written constraints stands in (`scripts/check_port_budgets.py`,
   `runs/011-revision.rst`, section 4).
-- Three partition mutants survive the partition's testbench (10, 19 and
-  control 94). None changes a partition output in a specified mode, and
-  the design review gives each reason. The testbench checks report
-  deadlines as bounds, and neither the order of waiting short reports nor
-  `load_sum` in test mode, which the interface leaves open
+- Release 1.2's missed targets stand: standard-cell area and power outside
+  the memories at both levels, the top's added cells and the partition's
+  hold cells (`runs/015-added-cells.rst`); the spares add to the area and
+  power.
+- Spare flip-flops carry no `dont_touch`, so repair sized 17 of the 29 at
+  the top and one of the 13 in the partition. A change that uses one takes
+  the size it finds.
+- The top's largest clock insertion is now 16.9 ps under its limit of
+  350 ps, against 32.0 ps in release 1.2.
+- Partition mutants 10, 19 and control 94 survive the partition's testbench,
+  and top mutants 15 and control 92 the top's, in both functions. None
+  changes an output in a specified mode, and the design review gives each
+  reason. The testbenches do not drive scan shift in function B; the scan
+  shift simulation of the metal-only netlists covers the chains. The
+  partition's testbench checks report deadlines as bounds, and neither the
+  order of waiting short reports nor `load_sum` in test mode
   (`runs/013-partition-testbench.rst`, section 5).
+- The metal-only stage reads the revision back from DEF, so its routed
+  database lacks what DEF does not carry; `dont_touch` is set again from a
+  list.
 
 ## Targets and results
 
@@ -144,33 +190,34 @@ base, both figures are given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz (1.111 ns) | setup +60.7 ps at SS, hold +9.6 ps at FF, routed, both revisions | `runs/017-release.rst` |
-| Core clock, top | 900 MHz (1.111 ns) | base: setup +63.9 ps at SS, hold +10.1 ps at FF; flat func setup +60.7 ps, hold +9.6 ps. revision: setup +63.9 ps at SS, hold +10.1 ps at FF | `runs/017-release.rst` |
+| Core clock, partition | 900 MHz (1.111 ns) | setup +83.8 ps at SS, hold +8.6 ps at FF, routed, every revision | `runs/020-release.rst` |
+| Core clock, top | 900 MHz (1.111 ns) | base: setup +97.9 ps at SS, hold +10.8 ps at FF; flat func setup +83.8 ps, hold +8.6 ps. revision: setup +97.2 ps, hold +10.8 ps. metal-only: setup +65.4 ps, hold +10.8 ps | `runs/020-release.rst` |
 | Pixel readout input budget | base 444 ps, revision 556 ps | both met at sign-off; the partition's constraints hold 620 ps | `runs/011-revision.rst` |
 | Converter output budget | base 500 ps, revision 611 ps | both met at sign-off; the partition's constraints hold 676 ps | `runs/011-revision.rst` |
-| Emitter command bus | 556 ps, west edge in the base, east edge in the revision | revision: +182.2 ps on the bus after extraction in the ECO stage, two `BUFx6f` repeaters a bit | `runs/017-release.rst` |
+| Emitter command bus | 556 ps, west edge in the base, east edge in the revision | revision: +182.2 ps on the bus after extraction in the ECO stage (release 1.2), two `BUFx6f` repeaters a bit | `runs/017-release.rst` |
 | Events per cycle per partition | at least 4 | 4.0 | `runs/017-release.rst` (top testbench `workload`) |
 | Conversion interval | at most 20 cycles | 20.0 | `runs/017-release.rst` (top testbench `workload`) |
 | Event to assignment | at most 6 cycles | 5 cycles | `runs/017-release.rst` (top testbench, every run) |
 | Last beat to first fire (quota) | at most 40 cycles | 22 cycles | `runs/017-release.rst` (top testbench, every run) |
-| SLVT share | at most 32% of cells | partition 5.8%, top 5.1%, both revisions | `runs/017-release.rst` |
+| SLVT share | at most 32% of cells | partition 14.6%, top 11.6% | `runs/020-release.rst` |
 | Partition utilization | 54% | 55.0% after routing | `runs/015-added-cells.rst` |
 | Channel width | at most 12 um | 10.368 um | `runs/004-top-place.rst` |
-| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.252%, VSS 0.249% | `runs/017-release.rst` |
-| Static IR drop, top | 1.5% (share of 2%) | base 0.927% VDD, 0.793% VSS from bumps; revision 0.927% VDD, 0.793% VSS | `runs/017-release.rst` |
-| Top clock | insertion at most 350 ps, port registers within 25 ps | 318.0 ps, port registers spread over 18.7 ps, at most 10.7 ps from the mean (flat) | `runs/017-release.rst` |
-| Partition clock | insertion at most 350 ps, port registers within 25 ps | 194.7 ps mean, 212.6 ps at most, 6.8 ps | `runs/015-added-cells.rst` |
-| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 12,694 routed | `runs/017-release.rst` |
-| Cells, top logic | about 16,000 | 16,560 synthesized, 28,591 routed in the base, 28,655 in the revision | `runs/017-release.rst` |
-| Revision: cells added or moved | at most 3% a level | partition 0 of 380, top 64 of 857 (64 repeaters added, none moved, resized or removed) | `runs/017-release.rst` |
-| Revision: clock tree frozen | identical cells, places and sinks | identical: 519 tree cells and 4,550 sinks at the top, 262 and 2,262 in the partition, traced from the clock ports | `runs/017-release.rst` |
+| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.261%, VSS 0.249% | `runs/020-release.rst` |
+| Static IR drop, top | 1.5% (share of 2%) | base 0.926% VDD, 0.795% VSS from bumps | `runs/020-release.rst` |
+| Top clock | insertion at most 350 ps, port registers within 25 ps | 333.1 ps, port registers spread over 18.6 ps, at most 13.1 ps from the mean (flat) | `runs/020-release.rst` |
+| Partition clock | insertion at most 350 ps, port registers within 25 ps | 199.2 ps (release 1.2: 177.1 ps) | `runs/018-spare-cells.rst` |
+| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,098 routed (195 of them spares) | `runs/020-release.rst` |
+| Cells, top logic | about 16,000 | 16,612 synthesized, 28,141 routed in the base (435 of them spares), 28,205 in the revision and the metal-only revision | `runs/020-release.rst` |
+| Revision: cells added or moved | at most 3% a level | partition 0 of 392, top 64 of 844 (64 repeaters added, none moved, resized or removed) | `runs/018-spare-cells.rst` |
+| Revision: clock tree frozen | identical cells, places and sinks | identical: 538 tree cells and 4,579 sinks at the top, 254 and 2,275 in the partition, traced from the clock ports; the metal-only revision's the same | `runs/018-spare-cells.rst`, `runs/020-release.rst` |
+| Metal-only revision | cells unchanged, wiring on M1 to M4 | sign-off `frozen`: 0 added, removed, resized or moved at both levels; 44 and 5 nets rerouted, M1 to M4 and V1 to V3 only | `runs/019-metal-only.rst`, `runs/020-release.rst` |
 | Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/017-release.rst` |
-| Global-route overflow | none | partition none (tightest area 106%), top one track on one edge (103%), after three attempts at a margin | `runs/012-global-route-margin.rst`, `runs/016-global-route-third.rst` |
-| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/017-release.rst` |
+| Global-route overflow | none | partition one track on one edge (tightest area 107%), top two tracks (103%), after three attempts at a margin in earlier releases | `runs/018-spare-cells.rst`, `runs/016-global-route-third.rst` |
+| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20; the same in function B | `runs/020-release.rst` |
 
 The sign-off figures come from `make signoff RELEASE=1` in a clean clone
-of commit `6dee0ed` (`runs/017-release.rst`). The layouts are those of run
-015, rebuilt unchanged. The memories have only a typical
+of commit `29d7f2f` (`runs/020-release.rst`), and those of the metal-only
+revision from the runs named in that record. The memories have only a typical
 timing and power model, so every figure that passes through them is an
 estimate.
 
@@ -181,7 +228,8 @@ The test command, which continuous integration runs, is:
     make ci
 
 It compares the locked limits, runs the reference model's tests, runs the
-testbench at both levels with coverage and mutants, takes the partition
+testbench at both levels with coverage and mutants, builds the function-B
+copy and runs its partition testbench, takes the partition
 through placement with its own floorplan and scan check, proves the placed
 netlist equal to the RTL, and runs the early sign-off of both levels. The
 bench, coverage and mutants of each level run as separate sign-off runs
@@ -196,10 +244,14 @@ beside the flows, which take three of the 15 cores. Other targets:
 | `make final-strip views-strip` | Partition GDS, netlist, parasitics and views |
 | `make final-top views-top` | Top GDS, netlist, parasitics and views |
 | `make eco-strip eco-top` | Revision of both levels on the routed base, `build/genk_strip_eco`, `build/genk_tds_eco` |
+| `make function-b synth-function-b` | Function-B copy of the project in `build/function_b`, with its case tables and both levels' netlists |
+| `make meco-strip meco-top` (and `views-strip-meco views-top-meco`) | Metal-only revision of both levels on the routed revision, from `eco/genk_strip/function_b.eco` and `eco/genk_tds/function_b.eco` |
+| `make meco-derive` | Both patches written again by `scripts/meco_patch.py` from the routed revision and the function-B netlists |
+| `make check-spares-strip check-spares-top` | Largest distance from a register to a full spare group, by area |
 | `make check-clock-tree-strip check-clock-tree-top`, `count-cells-strip count-cells-top` | Clock tree comparison and cell count of the revision against the base; `test-revision-checks` shows both failing on faulty copies |
 | `make equiv-revision-strip equiv-revision-top` | Each revised netlist proved equal to the base's final netlist |
-| `make signoff` | Both revisions of every level rebuilt, all four sign-offs, every own check and the hand-off; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
-| `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of both revisions in `build/handoff`, from the sign-off runs' databases and parasitics |
+| `make signoff` | All three revisions of every level rebuilt, all six sign-offs, every own check and the hand-off; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
+| `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of the three revisions in `build/handoff`, from the sign-off runs' databases and parasitics |
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
 | `make flat-timing check-clocks` | Flat timing across the hierarchy and the clock budgets |
 | `make bumps-top`, `check-bumps-top` | Supply bump list of the top, written or compared with the layout |
@@ -219,5 +271,5 @@ steps they run are listed in `tools/README.rst`.
 | `doc/specification.rst` | Structure, clocking, floorplan and budgets |
 | `doc/interface.rst` | Ports, registers and cycle relations |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
-| `doc/handoff.rst` | Hand-off views of both revisions, how they are made, breakpoint count and timing |
+| `doc/handoff.rst` | Hand-off views of the three revisions, how they are made, breakpoint count and timing |
 | `runs/` | Table of runs and a record of each run that decided something |
