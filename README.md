@@ -18,7 +18,8 @@ The picture is made by `make picture` from the latest layout of the top.
 
 ## Status
 
-Release 1.3 hands over three revisions of both levels. The base revision
+Release 1.3 prepares three revisions of both levels, and is not yet
+signed off (below). The base revision
 has the requirement's budgets and the emitter command bus on the west edge.
 The revision (ECO) raises the pixel readout budget to 556 ps and the
 converter budget to 611 ps and moves the emitter command bus to the east
@@ -58,9 +59,8 @@ top revision's run was killed by the kernel for want of memory while
 record runs ran beside it, and the metal-only levels were not reached.
 Since that run, the records of the base top and the top revision were
 made again beside partition runs that sign-off counts. A new release run
-from a clean clone is the next step.
-Every own check that ran in it passed, and so did the faults of the three
-levels that ended.
+from a clean clone is the next step. Every own check that ran in it
+passed, and so did the faults of the three levels that ended.
 
 Each own check that `make signoff` runs also has a deliberate fault in the
 sign-off configuration of the level it judges, which sign-off plants in a
@@ -180,7 +180,12 @@ The first two also stand in `signoff/pending`.
   (`runs/013-partition-testbench.rst`, section 5).
 - The metal-only stage reads the revision back from DEF, so its routed
   database lacks what DEF does not carry; `dont_touch` is set again from a
-  list.
+  list. A branch routed to a kept net can meet that net only in a cell pin,
+  which extraction does not join; the committed patches pass, but the stage
+  does not yet prevent it.
+- The spare reach check has been seen to fail on a smaller limit and on a
+  group with a renamed cell, but has no `[[fault]]` in a sign-off
+  configuration yet.
 
 ## Targets and results
 
