@@ -195,8 +195,8 @@ build of the release run (``eco/genk_strip/function_b.eco``,
      - Nets rerouted
      - Masks changed
    * - ``genk_strip``
-     - 16 gates of groups 5, 6, 7 and 9: eight NAND2, two NOR2, four OR2
-       and two AND2, four for each event lane
+     - 16 gates of groups 5, 6, 7 and 9: eight NAND2, three NOR2, four OR2
+       and one AND2, four for each event lane
      - 44
      - M1 to M4, V1 to V3
    * - ``genk_tds``
@@ -205,8 +205,10 @@ build of the release run (``eco/genk_strip/function_b.eco``,
      - M1 to M4, V1 to V3
 
 The partition's nets are the 16 new nets between the spares and the
-qualified registers' logic, the 16 lookup count outputs and 4 clear terms
-that gain a spare input, and the 8 tie nets that lose the used inputs. The
+qualified registers' logic, the 16 lookup count outputs that gain a spare
+input, the 4 nets whose pin moves to a spare's output (lane 0's checked
+flag among them, which keeps its M5 wiring), and the 8 tie nets that lose
+the used inputs. The
 top's are the new net into ``read_data[9]``'s output inverter, the ID
 select and the read-data term that feed the AND2, and the two tie nets of
 the used spares.

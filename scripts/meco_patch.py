@@ -321,17 +321,7 @@ def find_register(netlist, pattern):
 # Derivation, partition
 # ----------------------------------------------------------------------
 
-LOW_LAYERS = {"M1", "M2", "M3", "M4"}
 LOADS = {}
-
-
-def net_layers(def_path):
-    text = open(def_path).read()
-    section = text[text.find("\nNETS "):text.find("END NETS")]
-    result = {}
-    for match in re.finditer(r"\n\s*-\s+(\S+)\s(.*?);", section, re.S):
-        result[clean(match.group(1).replace("\\", ""))] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", match.group(2)))
-    return lambda net: result.get(net, set())
 
 
 def gate_output(evaluator, gate, forced):
@@ -344,12 +334,13 @@ def gate_output(evaluator, gate, forced):
     return evaluator.compiled[key](inputs)
 
 
-def derive_strip(netlist, places, changed, functions, seed, layers=None):
+def derive_strip(netlist, places, changed, functions, seed):
     """Each lane's qualified register is cleared when the registered
-    count is zero. The input nearest its D that alone forces a clear (the
-    checked flag or the reset), and whose net is wired on M1 to M4 only,
-    takes the zero test too, by spares. Its net loses that pin and is
-    routed anew, so wiring above M4 would be lost."""
+    count is zero. An input near its D that alone forces a clear takes
+    the zero test too, by spares: one fed by registers alone (the checked
+    flag) before one that the reset input reaches, since the partition's
+    rst_n budget leaves the reset path the least slack, then the nearest
+    to D."""
     spares = Spares(netlist, places)
     evaluator = Evaluator(netlist, functions, seed)
     lines = []
@@ -381,16 +372,16 @@ def derive_strip(netlist, places, changed, functions, seed, layers=None):
                     if forced != 0:
                         continue
                     clean_cut = not any("lookup_count" in name or "u_ram" in name for name in reach)
-                    low_layers = layers is None or layers(net) <= LOW_LAYERS
-                    if clean_cut and low_layers:
-                        candidates.append((depth, checked not in reach, len(LOADS.get(net, [])), gate, pin, net, level))
+                    ports = any(name.startswith("port:") for name in reach)
+                    if clean_cut:
+                        candidates.append((ports, checked not in reach, depth, len(LOADS.get(net, [])), gate, pin, net, level))
                 driver = netlist.driver.get(net)
                 if driver and depth < 3 and not netlist.cells[driver[0]][0].startswith(SEQUENTIAL + ("TIE",)):
                     if len(LOADS.get(net, [])) == 1:
                         frontier.append((driver[0], depth + 1))
         if not candidates:
             sys.exit(f"meco_patch: {register}: no input near its D clears it alone on M1 to M4")
-        _, _, _, gate, clear_pin, clear, level = min(candidates)
+        _, _, _, _, gate, clear_pin, clear, level = min(candidates)
         if Evaluator(netlist, functions, seed).value(d_net) != target:
             sys.exit("meco_patch: netlist changed while searching")
         counts = [find_register(netlist, rf"u_qualifier\.g_lane\[{lane}\]\.lookup_count\[{bit}\]\$\S*")
@@ -572,7 +563,7 @@ def main():
                 for pin, net in pins.items():
                     if pin not in OUTPUT_PINS:
                         LOADS.setdefault(net, []).append((name, pin))
-            lines = derive_strip(routed, places, set(differ), functions, args.seed, net_layers(args.def_path))
+            lines = derive_strip(routed, places, set(differ), functions, args.seed)
         else:
             lines = derive_top(routed, places, set(differ), functions, synthesized, args.seed)
         header = [f"# Metal-only patch of {'genk_strip' if args.level == 'strip' else 'genk_tds'}, function B",

@@ -28,11 +28,11 @@ connect spare_05_nor2_1 Y meco_lane0_count_test
 use     spare_05_or2
 cut     spare_05_or2 A
 cut     spare_05_or2 B
-connect spare_05_or2 A net1373
+connect spare_05_or2 A _01901_
 connect spare_05_or2 B meco_lane0_count_test
 connect spare_05_or2 Y meco_lane0_clear
-cut     _12698_ A
-connect _12698_ A meco_lane0_clear
+cut     _12698_ B
+connect _12698_ B meco_lane0_clear
 
 # lane 1: u_qualifier.qualified[1]$_SDFF_PP0_ is cleared when lookup_count is zero
 net     meco_lane1_count_low
@@ -103,29 +103,29 @@ net     meco_lane3_count_low
 net     meco_lane3_count_high
 net     meco_lane3_count_test
 net     meco_lane3_clear
-use     spare_09_nand2_1
-cut     spare_09_nand2_1 A
-cut     spare_09_nand2_1 B
-connect spare_09_nand2_1 A _01764_
-connect spare_09_nand2_1 B _01765_
-connect spare_09_nand2_1 Y meco_lane3_count_low
 use     spare_09_nand2_0
 cut     spare_09_nand2_0 A
 cut     spare_09_nand2_0 B
-connect spare_09_nand2_0 A _01766_
-connect spare_09_nand2_0 B _01767_
-connect spare_09_nand2_0 Y meco_lane3_count_high
+connect spare_09_nand2_0 A _01764_
+connect spare_09_nand2_0 B _01765_
+connect spare_09_nand2_0 Y meco_lane3_count_low
+use     spare_09_nand2_1
+cut     spare_09_nand2_1 A
+cut     spare_09_nand2_1 B
+connect spare_09_nand2_1 A _01766_
+connect spare_09_nand2_1 B _01767_
+connect spare_09_nand2_1 Y meco_lane3_count_high
+use     spare_09_nor2_1
+cut     spare_09_nor2_1 A
+cut     spare_09_nor2_1 B
+connect spare_09_nor2_1 A meco_lane3_count_low
+connect spare_09_nor2_1 B meco_lane3_count_high
+connect spare_09_nor2_1 Y meco_lane3_count_test
 use     spare_09_or2
 cut     spare_09_or2 A
 cut     spare_09_or2 B
-connect spare_09_or2 A meco_lane3_count_low
-connect spare_09_or2 B meco_lane3_count_high
-connect spare_09_or2 Y meco_lane3_count_test
-use     spare_09_and2
-cut     spare_09_and2 A
-cut     spare_09_and2 B
-connect spare_09_and2 A _04578_
-connect spare_09_and2 B meco_lane3_count_test
-connect spare_09_and2 Y meco_lane3_clear
-cut     _12798_ B
-connect _12798_ B meco_lane3_clear
+connect spare_09_or2 A _01904_
+connect spare_09_or2 B meco_lane3_count_test
+connect spare_09_or2 Y meco_lane3_clear
+cut     _12797_ A
+connect _12797_ A meco_lane3_clear
