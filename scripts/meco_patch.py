@@ -310,6 +310,13 @@ def take(lines, spare, pins):
             lines.append(f"cut     {spare} {pin}")
 
 
+def two_input(lines, spare, a, b, y):
+    take(lines, spare, ["A", "B"])
+    lines.append(f"connect {spare} A {a}")
+    lines.append(f"connect {spare} B {b}")
+    lines.append(f"connect {spare} Y {y}")
+
+
 def find_register(netlist, pattern):
     matches = [name for name in netlist.cells if re.fullmatch(pattern, name)]
     if len(matches) != 1:
@@ -396,26 +403,14 @@ def derive_strip(netlist, places, changed, functions, seed):
         lines.append(f"net     {prefix}_count_high")
         lines.append(f"net     {prefix}_count_test")
         lines.append(f"net     {prefix}_clear")
-        take(lines, low, ["A", "B"])
-        lines.append(f"connect {low} A {inverted[0]}")
-        lines.append(f"connect {low} B {inverted[1]}")
-        lines.append(f"connect {low} Y {prefix}_count_low")
-        take(lines, high, ["A", "B"])
-        lines.append(f"connect {high} A {inverted[2]}")
-        lines.append(f"connect {high} B {inverted[3]}")
-        lines.append(f"connect {high} Y {prefix}_count_high")
+        two_input(lines, low, inverted[0], inverted[1], f"{prefix}_count_low")
+        two_input(lines, high, inverted[2], inverted[3], f"{prefix}_count_high")
         # A clearing high input takes count == 0 by OR, a clearing low
         # input takes count != 0 by AND
         test = spares.nearest("nor2" if level else "or2", near)
         merge = spares.nearest("or2" if level else "and2", near)
-        take(lines, test, ["A", "B"])
-        lines.append(f"connect {test} A {prefix}_count_low")
-        lines.append(f"connect {test} B {prefix}_count_high")
-        lines.append(f"connect {test} Y {prefix}_count_test")
-        take(lines, merge, ["A", "B"])
-        lines.append(f"connect {merge} A {clear}")
-        lines.append(f"connect {merge} B {prefix}_count_test")
-        lines.append(f"connect {merge} Y {prefix}_clear")
+        two_input(lines, test, f"{prefix}_count_low", f"{prefix}_count_high", f"{prefix}_count_test")
+        two_input(lines, merge, clear, f"{prefix}_count_test", f"{prefix}_clear")
         lines.append(f"cut     {gate} {clear_pin}")
         lines.append(f"connect {gate} {clear_pin} {prefix}_clear")
         lines.append("")
@@ -518,10 +513,7 @@ def derive_top(netlist, places, changed, functions, synthesized, seed):
     lines.append("")
     lines.append(f"# read_data[9]: set by the ID select ahead of {inverter}")
     lines.append("net     meco_id_bit9")
-    take(lines, join, ["A", "B"])
-    lines.append(f"connect {join} A {inverter_pins['A']}")
-    lines.append(f"connect {join} B {select_net}")
-    lines.append(f"connect {join} Y meco_id_bit9")
+    two_input(lines, join, inverter_pins["A"], select_net, "meco_id_bit9")
     lines.append(f"cut     {inverter} A")
     lines.append(f"connect {inverter} A meco_id_bit9")
     lines.append("")
