@@ -16,7 +16,8 @@ MECO_LAYERS        = M1 M2 M3 M4
 MECO_VIAS          = VIA12 VIA23 VIA34
 
 MECO_ROUTE_SCRIPTS = $(addprefix eco/common/,meco_patch.tcl metal_only.tcl metal_only_route.tcl \
-                       metal_only_load.tcl def_nets.tcl splice_routes.tcl compare_wiring.tcl) eco/meco.mk
+                       metal_only_load.tcl def_nets.tcl splice_routes.tcl compare_wiring.tcl) eco/meco.mk \
+                     tests/meco/splice_test.sh
 MECO_REPORT_SCRIPTS = eco/common/spare_paths.tcl flow/common/report_stage.tcl
 
 # The patch must give function B's next state at every register of the
@@ -53,6 +54,7 @@ $(TOP_MECO_BUILD)/patch.eco: meco-patches
 # its results folder, $(4) the start's DEF and $(5) the patch, which is
 # read as written, so that messages give its own line numbers.
 define meco_route
+	bash tests/meco/splice_test.sh > $(2)/splice_cases.rpt 2>&1 || (cat $(2)/splice_cases.rpt; false)
 	$(1) run RUN_SCRIPT=$(abspath eco/common/metal_only.tcl) RUN_LOG_NAME_STEM=7_1_meco_patch \
 	  $(call meco_files,$(2),$(5)) BASE_SPEF=$(abspath $(basename $(4))).spef
 	$(1) run RUN_SCRIPT=$(abspath eco/common/metal_only_route.tcl) RUN_LOG_NAME_STEM=7_2_meco_route \

@@ -36,6 +36,8 @@ bench_step() {
 # Specification's locked limits and reference model
 step lock signoff lock
 step model python3 -m pytest -q tests/model_test.py
+# Cases of the metal-only stage's splice, on small DEFs
+step splice bash tests/meco/splice_test.sh
 
 # ----------------------------------------------------------------------
 # Benches, coverage and mutants
@@ -82,7 +84,7 @@ bench_step mutants_top    signoff/genk_tds.toml   mutants           7 &
 ) &
 wait
 
-steps=15
+steps=16
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo

@@ -169,3 +169,110 @@ proc def_boxes_touch {a b} {
   lassign $b bx1 by1 bx2 by2
   expr {$ax1 <= $bx2 && $ax2 >= $bx1 && $ay1 <= $by2 && $ay2 >= $by1}
 }
+
+# ----------------------------------------------------------------------
+# Joints between two sets of pieces of one net
+# ----------------------------------------------------------------------
+
+# Points where a piece can join another, each as {layer x y}: the ends of
+# a wire on its layer, and a via's place on the metal below and above
+proc def_piece_points {piece} {
+  set words [regexp -all -inline {\S+} $piece]
+  set layer [lindex $words 0]
+  if {![regexp {^M(\d+)$} $layer -> level] || "RECT" in $words} {
+    return {}
+  }
+  set points {}
+  set x {}
+  set y {}
+  set index 1
+  while {$index < [llength $words]} {
+    set word [lindex $words $index]
+    if {$word eq "("} {
+      set px [lindex $words [expr {$index + 1}]]
+      set py [lindex $words [expr {$index + 2}]]
+      if {$px ne "*"} { set x $px }
+      if {$py ne "*"} { set y $py }
+      lappend points [list M$level $x $y]
+      set index [expr {[lsearch -start $index $words ")"] + 1}]
+    } elseif {[string is integer -strict $word]} {
+      incr index
+    } else {
+      # A via at the last point: that point is on the metal above too
+      if {[llength $points]} {
+        incr level
+        lappend points [list M$level $x $y]
+      }
+      incr index
+    }
+  }
+  return $points
+}
+
+# A straight wire of two points, as {layer x1 y1 x2 y2}, or empty for any
+# other piece
+proc def_piece_wire {piece} {
+  set number {(-?\d+|\*)}
+  if {![regexp "^(M\\d+) \\( $number $number \\) \\( $number $number \\)\$" $piece -> layer x1 y1 x2 y2]} {
+    return {}
+  }
+  if {$x2 eq "*"} { set x2 $x1 }
+  if {$y2 eq "*"} { set y2 $y1 }
+  if {$x1 eq "*" || $y1 eq "*" || ($x1 != $x2 && $y1 != $y2)} {
+    return {}
+  }
+  return [list $layer $x1 $y1 $x2 $y2]
+}
+
+# The pieces with each straight wire split at every point that lies on
+# its centre line strictly between its ends, on its layer. The net's
+# shapes stay as they are, since each part keeps the wire's width and
+# extension. Extraction joins two pieces at a common point only, not
+# where one ends inside the other.
+proc def_split_pieces {pieces points} {
+  set result {}
+  foreach piece $pieces {
+    set wire [def_piece_wire $piece]
+    if {$wire eq ""} {
+      lappend result $piece
+      continue
+    }
+    lassign $wire layer x1 y1 x2 y2
+    set vertical [expr {$x1 == $x2}]
+    set low  [expr {$vertical ? min($y1, $y2) : min($x1, $x2)}]
+    set high [expr {$vertical ? max($y1, $y2) : max($x1, $x2)}]
+    set cuts {}
+    foreach point $points {
+      lassign $point player px py
+      if {$player ne $layer} {
+        continue
+      }
+      if {$vertical && $px == $x1 && $py > $low && $py < $high} {
+        dict set cuts $py 1
+      } elseif {!$vertical && $py == $y1 && $px > $low && $px < $high} {
+        dict set cuts $px 1
+      }
+    }
+    if {![dict size $cuts]} {
+      lappend result $piece
+      continue
+    }
+    set stops [concat $low [lsort -integer [dict keys $cuts]] $high]
+    for {set index 0} {$index < [llength $stops] - 1} {incr index} {
+      set from [lindex $stops $index]
+      set to   [lindex $stops [expr {$index + 1}]]
+      if {$vertical} {
+        lappend result "$layer ( $x1 $from ) ( * $to )"
+      } else {
+        lappend result "$layer ( $from $y1 ) ( $to * )"
+      }
+    }
+  }
+  return $result
+}
+
+# Centre-line box of a straight wire from def_piece_wire
+proc def_wire_box {wire} {
+  lassign $wire layer x1 y1 x2 y2
+  list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]
+}

@@ -82,7 +82,43 @@ foreach name $patch_nets {
           exit 1
         }
       }
-      foreach piece [def_net_pieces $extra] {
+      # Each side is split where the other meets it, so that extraction
+      # joins the branch to the kept wiring at common points
+      set added [def_net_pieces $extra]
+      set kept_points  [concat {*}[lmap piece $pieces {def_piece_points $piece}]]
+      set added_points [concat {*}[lmap piece $added {def_piece_points $piece}]]
+      set pieces [def_split_pieces $pieces $added_points]
+      set added  [def_split_pieces $added $kept_points]
+      # Two wires of the two sides that touch on one layer must now share
+      # a point or be the same piece; a branch that meets the kept wiring
+      # only on the anchor pin is joined through the pin
+      foreach piece $added {
+        set wire [def_piece_wire $piece]
+        if {$wire eq "" || $piece in $pieces} {
+          continue
+        }
+        set own_points [def_piece_points $piece]
+        foreach other $pieces {
+          set kept [def_piece_wire $other]
+          if {$kept eq "" || [lindex $kept 0] ne [lindex $wire 0]} {
+            continue
+          }
+          if {![def_boxes_touch [lrange [def_wire_box $wire] 0 3] [lrange [def_wire_box $kept] 0 3]]} {
+            continue
+          }
+          set common 0
+          foreach point [def_piece_points $other] {
+            if {$point in $own_points} {
+              set common 1
+            }
+          }
+          if {!$common} {
+            puts stderr "splice: branch piece '$piece' of $name touches '$other' at no common point"
+            exit 1
+          }
+        }
+      }
+      foreach piece $added {
         if {$piece ni $pieces} {
           lappend pieces $piece
         }
