@@ -60,6 +60,16 @@ command = "python3 scripts/check_vt_share.py --max-pct 32 build/genk_strip/final
 says    = "against 32%: FAIL"
 needs   = ["build/genk_strip/final.v"]
 
+# Spare reach, spare group 2 of the estimate memories' column placed 30 um
+# south, beside group 1, so that the registers between it and group 3 lie
+# over 25 um from a full group
+[[fault]]
+name    = "spare_group_misplaced"
+build   = "python3 tests/faults/move_def_shape.py build/genk_strip/final.def component 'spare_02_*' --every --dy-um -30"
+command = "make check-spares-strip"
+says    = "spare_reach: FAIL"
+needs   = ["build/genk_strip/final.def"]
+
 # Added cell classification, one delay cell made a flip-flop that no class
 # takes
 [[fault]]

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -15,6 +16,8 @@ parser = argparse.ArgumentParser(description="Move one component, pin or vertica
 parser.add_argument("def_file")
 parser.add_argument("kind", choices=["component", "pin", "stripe"])
 parser.add_argument("name", help="component or pin name without escapes, or the stripe's net")
+parser.add_argument("--every", action="store_true",
+                    help="the name is a pattern, and every component that it matches moves")
 parser.add_argument("--layer", help="layer of the stripe")
 parser.add_argument("--at-um", type=float, help="x of the stripe")
 parser.add_argument("--dx-um", type=float, default=0.0)
@@ -52,10 +55,15 @@ with open(args.def_file) as source, open(temporary, "w") as target:
             owner = words[1].replace("\\", "")
 
         # A pin's place follows its name on a later line
-        if section == wanted and owner == args.name and not done:
+        if args.every:
+            chosen = section == wanted and owner is not None and fnmatch.fnmatchcase(owner, args.name)
+        else:
+            chosen = section == wanted and owner == args.name and not done
+        if chosen:
             if args.kind in ("component", "pin") and PLACEMENT.search(line):
                 line = PLACEMENT.sub(lambda match: moved(match, dx, dy), line, count=1)
                 done += 1
+                owner = None
             elif args.kind == "stripe":
                 stripe = STRIPE.search(line)
                 if stripe and stripe.group(2) == args.layer and int(stripe.group(3)) == at \
@@ -65,8 +73,8 @@ with open(args.def_file) as source, open(temporary, "w") as target:
                     done += 1
         target.write(line)
 
-if done != 1:
+if done != 1 and not (args.every and done > 1 and args.kind == "component"):
     os.remove(temporary)
     sys.exit(f"move_def_shape: no {args.kind} {args.name} to move in {args.def_file}")
 os.replace(temporary, args.def_file)
-print(f"move_def_shape: {args.kind} {args.name} moved by ({args.dx_um:g}, {args.dy_um:g}) um")
+print(f"move_def_shape: {done} {args.kind} {args.name} moved by ({args.dx_um:g}, {args.dy_um:g}) um")
