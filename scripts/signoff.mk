@@ -180,101 +180,207 @@ MECO_REVISION    = REVISION_CHECKS=build/checks/meco \
                    REVISION_TOP_BASE=$(TOP_ECO_BUILD)/final.def REVISION_TOP_DEF=$(TOP_MECO_BUILD)/final.def \
                    REVISION_TOP_ABSTRACT=$(TOP_MECO_BUILD)/abstract/genk_strip.lef
 
+# One step: its verdict line goes to SIGNOFF_STEPS/NAME.result, its log
+# beside it, and the step's stamp is made whatever the verdict, so that
+# every step runs
 define signoff_step
-	@start=$$(date +%s); \
+	@start=$$(date +%s); began=$$(date +%H:%M:%S); \
 	if $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
-	printf '%-16s %-4s %6s s  %s\n' $(1) $$result $$(($$(date +%s) - start)) $(SIGNOFF_STEPS)/$(1).log \
-	  | tee -a $(SIGNOFF_STEPS)/summary.txt; \
+	printf '%-22s %-4s %6s s  from %s  %s\n' $(1) $$result $$(($$(date +%s) - start)) $$began \
+	  $(SIGNOFF_STEPS)/$(1).log > $(SIGNOFF_STEPS)/$(1).result; \
+	cat $(SIGNOFF_STEPS)/$(1).result; \
 	if [ $$result = FAIL ]; then tail -3 $(SIGNOFF_STEPS)/$(1).log | sed 's/^/      /'; fi
+	@touch $(SIGNOFF_STEPS)/$(1).done
 endef
 
+# Steps run side by side where their inputs allow, SIGNOFF_JOBS at a time,
+# but the six sign-off runs one after another: each top's run needs its
+# partition's run on the same layout, and one whole run at a time keeps
+# the memory within the machine's. Steps that build into one folder (the
+# checks' models and the classification) run in one chain.
+SIGNOFF_JOBS ?= 3
+S = $(SIGNOFF_STEPS)
+step_done = $(addprefix $(SIGNOFF_STEPS)/,$(addsuffix .done,$(1)))
+
+SIGNOFF_ORDER = build_strip build_top signoff_strip signoff_top flat_timing clocks \
+  reset_x scan_strip scan_top floorplan_strip floorplan_top spares_strip spares_top bumps_top \
+  slvt_strip slvt_top classify_strip classify_top handoff_base \
+  build_strip_eco build_top_eco signoff_strip_eco signoff_top_eco flat_timing_eco clocks_eco \
+  reset_x_eco scan_strip_eco scan_top_eco budgets_top_eco spares_strip_eco spares_top_eco \
+  floorplan_top_eco bumps_top_eco slvt_strip_eco slvt_top_eco classify_strip_eco classify_top_eco \
+  clock_tree_strip clock_tree_top cells_strip cells_top equiv_strip_eco equiv_top_eco \
+  function_b build_strip_meco build_top_meco signoff_strip_meco signoff_top_meco \
+  flat_timing_meco clocks_meco reset_x_meco scan_strip_meco scan_top_meco budgets_top_meco \
+  slvt_strip_meco slvt_top_meco clock_tree_strip_meco clock_tree_top_meco cells_strip_meco \
+  cells_top_meco handoff
+
+.PHONY: signoff signoff-steps
 signoff:
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
-
-	$(call signoff_step,build_strip,$(MAKE) final-strip views-strip)
-	$(call signoff_step,build_top,$(MAKE) final-top views-top)
-
-	$(call signoff_step,signoff_strip,$(SIGNOFF) run signoff/genk_strip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_strip)
-	$(call signoff_step,signoff_top,$(SIGNOFF) run signoff/genk_tds.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_tds)
-
-	$(call signoff_step,flat_timing,$(MAKE) -k -j2 flat-timing FLAT_SOURCE=signoff FLAT_BUILD=$(FLAT_BUILD))
-	$(call signoff_step,clocks,$(MAKE) check-clocks FLAT_SOURCE=signoff FLAT_BUILD=$(FLAT_BUILD))
-
-	$(call signoff_step,reset_x,$(MAKE) check-reset-x NETLIST="$(TOP_FINAL) $(STRIP_FINAL)")
-	$(call signoff_step,scan_strip,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_FINAL))
-	$(call signoff_step,scan_top,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_FINAL) TOP_NETLIST=$(TOP_FINAL))
-
-	$(call signoff_step,floorplan_strip,$(MAKE) check-strip-floorplan)
-	$(call signoff_step,floorplan_top,$(MAKE) check-top-floorplan)
-	$(call signoff_step,spares_strip,$(MAKE) check-spares-strip)
-	$(call signoff_step,spares_top,$(MAKE) check-spares-top)
-	$(call signoff_step,bumps_top,$(MAKE) check-bumps-top)
-	$(call signoff_step,slvt_strip,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_FINAL))
-	$(call signoff_step,slvt_top,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_FINAL))
-	$(call signoff_step,classify_strip,$(MAKE) classify-strip)
-	$(call signoff_step,classify_top,$(MAKE) classify-top)
-
-	# The base's hand-off comes first, since the revision's sign-off plants
-	# a fault in it
-	$(call signoff_step,handoff_base,$(MAKE) -j4 handoff HANDOFF_REVISIONS=base)
-
-	# The partition's revision is the base layout, which its frozen table
-	# holds to the base, so its floorplan is checked once, in the base.
-	$(call signoff_step,build_strip_eco,$(MAKE) eco-strip views-strip-eco)
-	$(call signoff_step,build_top_eco,$(MAKE) eco-top views-top-eco)
-
-	$(call signoff_step,signoff_strip_eco,$(SIGNOFF) run signoff/genk_strip_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_strip_eco)
-	$(call signoff_step,signoff_top_eco,$(SIGNOFF) run signoff/genk_tds_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_tds_eco)
-
-	$(call signoff_step,flat_timing_eco,$(MAKE) -k -j2 flat-timing $(ECO_FLAT))
-	$(call signoff_step,clocks_eco,$(MAKE) check-clocks $(ECO_FLAT))
-
-	$(call signoff_step,reset_x_eco,$(MAKE) check-reset-x NETLIST="$(TOP_ECO_FINAL) $(STRIP_ECO_FINAL)" CHECKS_BUILD=$(ECO_CHECKS))
-	$(call signoff_step,scan_strip_eco,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_ECO_FINAL) CHECKS_BUILD=$(ECO_CHECKS))
-	$(call signoff_step,scan_top_eco,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_ECO_FINAL) TOP_NETLIST=$(TOP_ECO_FINAL) CHECKS_BUILD=$(ECO_CHECKS))
-
-	$(call signoff_step,budgets_top_eco,$(PYTHON) scripts/check_port_budgets.py --sdc $(TOP_ECO_BUILD)/final.sdc $(ECO_BUDGETS))
-	$(call signoff_step,spares_strip_eco,$(MAKE) check-spares-strip SPARE_STRIP_DEF=$(STRIP_ECO_BUILD)/final.def)
-	$(call signoff_step,spares_top_eco,$(MAKE) check-spares-top SPARE_TOP_DEF=$(TOP_ECO_BUILD)/final.def)
-	$(call signoff_step,floorplan_top_eco,$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_ECO_BUILD)/final.def --config $(TOP_CONFIG) --lef $(TOP_VIEWS)/genk_strip.lef --emit-edge east)
-	$(call signoff_step,bumps_top_eco,$(call bump_sources,$(TOP_ECO_BUILD)/final.def,$(TOP_ECO_BUILD)/bumps.toml) && diff -u $(TOP_BUMPS) $(TOP_ECO_BUILD)/bumps.toml)
-	$(call signoff_step,slvt_strip_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_ECO_FINAL))
-	$(call signoff_step,slvt_top_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_ECO_FINAL))
-	$(call signoff_step,classify_strip_eco,$(MAKE) classify-strip-eco)
-	$(call signoff_step,classify_top_eco,$(MAKE) classify-top-eco)
-
-	$(call signoff_step,clock_tree_strip,$(MAKE) check-clock-tree-strip)
-	$(call signoff_step,clock_tree_top,$(MAKE) check-clock-tree-top)
-	$(call signoff_step,cells_strip,$(MAKE) count-cells-strip)
-	$(call signoff_step,cells_top,$(MAKE) count-cells-top)
-	$(call signoff_step,equiv_strip_eco,$(MAKE) equiv-revision-strip)
-	$(call signoff_step,equiv_top_eco,$(MAKE) equiv-revision-top)
-
-	# Metal-only revision of function B on the budget revision. Its own
-	# proof against the start is left out, since function B differs from
-	# it by design; sign-off's equivalence with function B stands instead.
-	$(call signoff_step,function_b,$(MAKE) function-b synth-function-b)
-	$(call signoff_step,build_strip_meco,$(MAKE) meco-strip views-strip-meco)
-	$(call signoff_step,build_top_meco,$(MAKE) meco-top views-top-meco)
-	$(call signoff_step,signoff_strip_meco,$(SIGNOFF) run signoff/genk_strip_meco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_strip_meco)
-	$(call signoff_step,signoff_top_meco,$(SIGNOFF) run signoff/genk_tds_meco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_tds_meco)
-	$(call signoff_step,flat_timing_meco,$(MAKE) -k -j2 flat-timing $(MECO_FLAT))
-	$(call signoff_step,clocks_meco,$(MAKE) check-clocks $(MECO_FLAT))
-	$(call signoff_step,reset_x_meco,$(MAKE) check-reset-x NETLIST="$(TOP_MECO_FINAL) $(STRIP_MECO_FINAL)" CHECKS_BUILD=$(MECO_CHECKS))
-	$(call signoff_step,scan_strip_meco,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_MECO_FINAL) CHECKS_BUILD=$(MECO_CHECKS))
-	$(call signoff_step,scan_top_meco,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_MECO_FINAL) TOP_NETLIST=$(TOP_MECO_FINAL) CHECKS_BUILD=$(MECO_CHECKS))
-	$(call signoff_step,budgets_top_meco,$(PYTHON) scripts/check_port_budgets.py --sdc $(TOP_MECO_BUILD)/final.sdc $(ECO_BUDGETS))
-	$(call signoff_step,slvt_strip_meco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_MECO_FINAL))
-	$(call signoff_step,slvt_top_meco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_MECO_FINAL))
-	$(call signoff_step,clock_tree_strip_meco,$(MAKE) check-clock-tree-strip $(MECO_REVISION))
-	$(call signoff_step,clock_tree_top_meco,$(MAKE) check-clock-tree-top $(MECO_REVISION))
-	$(call signoff_step,cells_strip_meco,$(MAKE) count-cells-strip $(MECO_REVISION))
-	$(call signoff_step,cells_top_meco,$(MAKE) count-cells-top $(MECO_REVISION))
-	# Hand-off views and timing reports from the six runs above
-	$(call signoff_step,handoff,$(MAKE) -j4 handoff)
-
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-steps
 	@echo
 	@echo "Sign-off steps"
-	@cat $(SIGNOFF_STEPS)/summary.txt
-	@! grep -q ' FAIL ' $(SIGNOFF_STEPS)/summary.txt
+	@for step in $(SIGNOFF_ORDER); do \
+	  cat $(SIGNOFF_STEPS)/$$step.result 2>/dev/null || printf '%-22s MISSING\n' $$step; \
+	done | tee $(SIGNOFF_STEPS)/summary.txt
+	@! grep -q -E ' (FAIL|MISSING)' $(SIGNOFF_STEPS)/summary.txt
+
+signoff-steps: $(call step_done,$(SIGNOFF_ORDER))
+
+# ----------------------------------------------------------------------
+# Base
+# ----------------------------------------------------------------------
+
+$(S)/build_strip.done:
+	$(call signoff_step,build_strip,$(MAKE) final-strip views-strip)
+$(S)/build_top.done: $(call step_done,build_strip)
+	$(call signoff_step,build_top,$(MAKE) final-top views-top)
+
+$(S)/signoff_strip.done: $(call step_done,build_strip)
+	$(call signoff_step,signoff_strip,$(SIGNOFF) run signoff/genk_strip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_strip)
+$(S)/signoff_top.done: $(call step_done,build_top signoff_strip)
+	$(call signoff_step,signoff_top,$(SIGNOFF) run signoff/genk_tds.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_tds)
+
+# Flat timing reads both runs' parasitics. The base's hand-off comes
+# before the revision's top run, since that run plants a fault in it.
+$(S)/flat_timing.done: $(call step_done,signoff_top)
+	$(call signoff_step,flat_timing,$(MAKE) -k -j2 flat-timing FLAT_SOURCE=signoff FLAT_BUILD=$(FLAT_BUILD))
+$(S)/clocks.done: $(call step_done,flat_timing)
+	$(call signoff_step,clocks,$(MAKE) check-clocks FLAT_SOURCE=signoff FLAT_BUILD=$(FLAT_BUILD))
+$(S)/handoff_base.done: $(call step_done,clocks)
+	$(call signoff_step,handoff_base,$(MAKE) -j4 handoff HANDOFF_REVISIONS=base)
+
+# Own checks of the base layout, in one chain
+$(S)/reset_x.done: $(call step_done,build_top)
+	$(call signoff_step,reset_x,$(MAKE) check-reset-x NETLIST="$(TOP_FINAL) $(STRIP_FINAL)")
+$(S)/scan_strip.done: $(call step_done,reset_x)
+	$(call signoff_step,scan_strip,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_FINAL))
+$(S)/scan_top.done: $(call step_done,scan_strip)
+	$(call signoff_step,scan_top,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_FINAL) TOP_NETLIST=$(TOP_FINAL))
+$(S)/floorplan_strip.done: $(call step_done,scan_top)
+	$(call signoff_step,floorplan_strip,$(MAKE) check-strip-floorplan)
+$(S)/floorplan_top.done: $(call step_done,floorplan_strip)
+	$(call signoff_step,floorplan_top,$(MAKE) check-top-floorplan)
+$(S)/spares_strip.done: $(call step_done,floorplan_top)
+	$(call signoff_step,spares_strip,$(MAKE) check-spares-strip)
+$(S)/spares_top.done: $(call step_done,spares_strip)
+	$(call signoff_step,spares_top,$(MAKE) check-spares-top)
+$(S)/bumps_top.done: $(call step_done,spares_top)
+	$(call signoff_step,bumps_top,$(MAKE) check-bumps-top)
+$(S)/slvt_strip.done: $(call step_done,bumps_top)
+	$(call signoff_step,slvt_strip,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_FINAL))
+$(S)/slvt_top.done: $(call step_done,slvt_strip)
+	$(call signoff_step,slvt_top,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_FINAL))
+$(S)/classify_strip.done: $(call step_done,slvt_top)
+	$(call signoff_step,classify_strip,$(MAKE) classify-strip)
+$(S)/classify_top.done: $(call step_done,classify_strip)
+	$(call signoff_step,classify_top,$(MAKE) classify-top)
+
+# ----------------------------------------------------------------------
+# Budget revision, on the base's routed databases
+# ----------------------------------------------------------------------
+
+# The partition's revision is the base layout, which its frozen table
+# holds to the base, so its floorplan is checked once, in the base.
+$(S)/build_strip_eco.done: $(call step_done,build_top)
+	$(call signoff_step,build_strip_eco,$(MAKE) eco-strip views-strip-eco)
+$(S)/build_top_eco.done: $(call step_done,build_strip_eco)
+	$(call signoff_step,build_top_eco,$(MAKE) eco-top views-top-eco)
+
+$(S)/signoff_strip_eco.done: $(call step_done,build_strip_eco signoff_top)
+	$(call signoff_step,signoff_strip_eco,$(SIGNOFF) run signoff/genk_strip_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_strip_eco)
+$(S)/signoff_top_eco.done: $(call step_done,build_top_eco signoff_strip_eco handoff_base)
+	$(call signoff_step,signoff_top_eco,$(SIGNOFF) run signoff/genk_tds_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_tds_eco)
+
+$(S)/flat_timing_eco.done: $(call step_done,signoff_top_eco)
+	$(call signoff_step,flat_timing_eco,$(MAKE) -k -j2 flat-timing $(ECO_FLAT))
+$(S)/clocks_eco.done: $(call step_done,flat_timing_eco)
+	$(call signoff_step,clocks_eco,$(MAKE) check-clocks $(ECO_FLAT))
+
+# Own checks of the revision, in one chain after the base's
+$(S)/reset_x_eco.done: $(call step_done,build_top_eco classify_top)
+	$(call signoff_step,reset_x_eco,$(MAKE) check-reset-x NETLIST="$(TOP_ECO_FINAL) $(STRIP_ECO_FINAL)" CHECKS_BUILD=$(ECO_CHECKS))
+$(S)/scan_strip_eco.done: $(call step_done,reset_x_eco)
+	$(call signoff_step,scan_strip_eco,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_ECO_FINAL) CHECKS_BUILD=$(ECO_CHECKS))
+$(S)/scan_top_eco.done: $(call step_done,scan_strip_eco)
+	$(call signoff_step,scan_top_eco,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_ECO_FINAL) TOP_NETLIST=$(TOP_ECO_FINAL) CHECKS_BUILD=$(ECO_CHECKS))
+$(S)/budgets_top_eco.done: $(call step_done,scan_top_eco)
+	$(call signoff_step,budgets_top_eco,$(PYTHON) scripts/check_port_budgets.py --sdc $(TOP_ECO_BUILD)/final.sdc $(ECO_BUDGETS))
+$(S)/spares_strip_eco.done: $(call step_done,budgets_top_eco)
+	$(call signoff_step,spares_strip_eco,$(MAKE) check-spares-strip SPARE_STRIP_DEF=$(STRIP_ECO_BUILD)/final.def)
+$(S)/spares_top_eco.done: $(call step_done,spares_strip_eco)
+	$(call signoff_step,spares_top_eco,$(MAKE) check-spares-top SPARE_TOP_DEF=$(TOP_ECO_BUILD)/final.def)
+$(S)/floorplan_top_eco.done: $(call step_done,spares_top_eco)
+	$(call signoff_step,floorplan_top_eco,$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_ECO_BUILD)/final.def --config $(TOP_CONFIG) --lef $(TOP_VIEWS)/genk_strip.lef --emit-edge east)
+$(S)/bumps_top_eco.done: $(call step_done,floorplan_top_eco)
+	$(call signoff_step,bumps_top_eco,$(call bump_sources,$(TOP_ECO_BUILD)/final.def,$(TOP_ECO_BUILD)/bumps.toml) && diff -u $(TOP_BUMPS) $(TOP_ECO_BUILD)/bumps.toml)
+$(S)/slvt_strip_eco.done: $(call step_done,bumps_top_eco)
+	$(call signoff_step,slvt_strip_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_ECO_FINAL))
+$(S)/slvt_top_eco.done: $(call step_done,slvt_strip_eco)
+	$(call signoff_step,slvt_top_eco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_ECO_FINAL))
+$(S)/classify_strip_eco.done: $(call step_done,slvt_top_eco)
+	$(call signoff_step,classify_strip_eco,$(MAKE) classify-strip-eco)
+$(S)/classify_top_eco.done: $(call step_done,classify_strip_eco)
+	$(call signoff_step,classify_top_eco,$(MAKE) classify-top-eco)
+$(S)/clock_tree_strip.done: $(call step_done,classify_top_eco)
+	$(call signoff_step,clock_tree_strip,$(MAKE) check-clock-tree-strip)
+$(S)/clock_tree_top.done: $(call step_done,clock_tree_strip)
+	$(call signoff_step,clock_tree_top,$(MAKE) check-clock-tree-top)
+$(S)/cells_strip.done: $(call step_done,clock_tree_top)
+	$(call signoff_step,cells_strip,$(MAKE) count-cells-strip)
+$(S)/cells_top.done: $(call step_done,cells_strip)
+	$(call signoff_step,cells_top,$(MAKE) count-cells-top)
+$(S)/equiv_strip_eco.done: $(call step_done,cells_top)
+	$(call signoff_step,equiv_strip_eco,$(MAKE) equiv-revision-strip)
+$(S)/equiv_top_eco.done: $(call step_done,equiv_strip_eco)
+	$(call signoff_step,equiv_top_eco,$(MAKE) equiv-revision-top)
+
+# ----------------------------------------------------------------------
+# Metal-only revision of function B, on the budget revision
+# ----------------------------------------------------------------------
+
+# Its own proof against the start is left out, since function B differs
+# from it by design; sign-off's equivalence with function B stands instead.
+$(S)/function_b.done:
+	$(call signoff_step,function_b,$(MAKE) function-b synth-function-b)
+$(S)/build_strip_meco.done: $(call step_done,function_b build_top_eco)
+	$(call signoff_step,build_strip_meco,$(MAKE) meco-strip views-strip-meco)
+$(S)/build_top_meco.done: $(call step_done,build_strip_meco)
+	$(call signoff_step,build_top_meco,$(MAKE) meco-top views-top-meco)
+
+$(S)/signoff_strip_meco.done: $(call step_done,build_strip_meco signoff_top_eco)
+	$(call signoff_step,signoff_strip_meco,$(SIGNOFF) run signoff/genk_strip_meco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_strip_meco)
+$(S)/signoff_top_meco.done: $(call step_done,build_top_meco signoff_strip_meco)
+	$(call signoff_step,signoff_top_meco,$(SIGNOFF) run signoff/genk_tds_meco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_tds_meco)
+
+$(S)/flat_timing_meco.done: $(call step_done,signoff_top_meco clocks_eco)
+	$(call signoff_step,flat_timing_meco,$(MAKE) -k -j2 flat-timing $(MECO_FLAT))
+$(S)/clocks_meco.done: $(call step_done,flat_timing_meco)
+	$(call signoff_step,clocks_meco,$(MAKE) check-clocks $(MECO_FLAT))
+
+# Own checks of the metal-only revision, in one chain after the revision's
+$(S)/reset_x_meco.done: $(call step_done,build_top_meco equiv_top_eco)
+	$(call signoff_step,reset_x_meco,$(MAKE) check-reset-x NETLIST="$(TOP_MECO_FINAL) $(STRIP_MECO_FINAL)" CHECKS_BUILD=$(MECO_CHECKS))
+$(S)/scan_strip_meco.done: $(call step_done,reset_x_meco)
+	$(call signoff_step,scan_strip_meco,$(MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_MECO_FINAL) CHECKS_BUILD=$(MECO_CHECKS))
+$(S)/scan_top_meco.done: $(call step_done,scan_strip_meco)
+	$(call signoff_step,scan_top_meco,$(MAKE) check-scan-top STRIP_NETLIST=$(STRIP_MECO_FINAL) TOP_NETLIST=$(TOP_MECO_FINAL) CHECKS_BUILD=$(MECO_CHECKS))
+$(S)/budgets_top_meco.done: $(call step_done,scan_top_meco)
+	$(call signoff_step,budgets_top_meco,$(PYTHON) scripts/check_port_budgets.py --sdc $(TOP_MECO_BUILD)/final.sdc $(ECO_BUDGETS))
+$(S)/slvt_strip_meco.done: $(call step_done,budgets_top_meco)
+	$(call signoff_step,slvt_strip_meco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(STRIP_MECO_FINAL))
+$(S)/slvt_top_meco.done: $(call step_done,slvt_strip_meco)
+	$(call signoff_step,slvt_top_meco,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(TOP_MECO_FINAL))
+$(S)/clock_tree_strip_meco.done: $(call step_done,slvt_top_meco)
+	$(call signoff_step,clock_tree_strip_meco,$(MAKE) check-clock-tree-strip $(MECO_REVISION))
+$(S)/clock_tree_top_meco.done: $(call step_done,clock_tree_strip_meco)
+	$(call signoff_step,clock_tree_top_meco,$(MAKE) check-clock-tree-top $(MECO_REVISION))
+$(S)/cells_strip_meco.done: $(call step_done,clock_tree_top_meco)
+	$(call signoff_step,cells_strip_meco,$(MAKE) count-cells-strip $(MECO_REVISION))
+$(S)/cells_top_meco.done: $(call step_done,cells_strip_meco)
+	$(call signoff_step,cells_top_meco,$(MAKE) count-cells-top $(MECO_REVISION))
+
+# Hand-off views and timing reports from the six runs, last
+$(S)/handoff.done: $(call step_done,$(filter-out handoff,$(SIGNOFF_ORDER)))
+	$(call signoff_step,handoff,$(MAKE) -j4 handoff)
