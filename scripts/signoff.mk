@@ -342,7 +342,8 @@ $(S)/equiv_top_eco.done: $(call step_done,equiv_strip_eco)
 
 # Its own proof against the start is left out, since function B differs
 # from it by design; sign-off's equivalence with function B stands instead.
-$(S)/function_b.done:
+# The top's function-B netlist binds the partition's slow timing view.
+$(S)/function_b.done: $(call step_done,build_top)
 	$(call signoff_step,function_b,$(MAKE) function-b synth-function-b)
 $(S)/build_strip_meco.done: $(call step_done,function_b build_top_eco)
 	$(call signoff_step,build_strip_meco,$(MAKE) meco-strip views-strip-meco)
