@@ -51,10 +51,11 @@ genk_strip_meco,excepted_endpoints,0
 genk_strip_meco,exceptions,2
 genk_strip_meco,hold_slack_ns,0.008571
 genk_strip_meco,period_ns,1.111
-genk_strip_meco,power_mw,43.5598
+genk_strip_meco,power_mw,43.5596
 genk_strip_meco,setup_slack_ns,0.083765
 genk_strip_meco,synth_cells,10194
-genk_strip_meco,wire_length_um,125890
+genk_strip_meco,timed_endpoints,10596
+genk_strip_meco,wire_length_um,125917
 genk_tds,bench_ambient_to_fire_cycles,22
 genk_tds,bench_conversion_interval_cycles,20
 genk_tds,bench_event_latency_cycles,5
@@ -101,7 +102,7 @@ genk_tds_meco,exceptions,12
 genk_tds_meco,hold_slack_ns,0.010775
 genk_tds_meco,max_delays_ns,11.111
 genk_tds_meco,period_ns,1.111
-genk_tds_meco,power_mw,350.117
-genk_tds_meco,setup_slack_ns,0.065446
+genk_tds_meco,power_mw,350.116
+genk_tds_meco,setup_slack_ns,0.097048
 genk_tds_meco,synth_cells,16605
 genk_tds_meco,wire_length_um,415312
