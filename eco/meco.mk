@@ -50,7 +50,11 @@ $(TOP_MECO_BUILD)/patch.eco: meco-patches
 
 # Patch, routing of its nets alone, splice and the splice's check, then
 # the spliced layout as the routed database and the router's check of
-# the whole layout. $(1) is the flow command, $(2) the level's build, $(3)
+# the whole layout. The layout takes the start's written constraints as
+# they are, since no cell and no clock wire changes: the views are then
+# written from the same budgets and reference pins as the start's, and
+# without set_driving_cell, which a constraints file that sources the
+# level's SDC would hide from the views' filter. $(1) is the flow command, $(2) the level's build, $(3)
 # its results folder, $(4) the start's DEF and $(5) the patch, which is
 # read as written, so that messages give its own line numbers.
 define meco_route
@@ -66,7 +70,7 @@ define meco_route
 	cat $(2)/meco/patch.rpt $(2)/splice_check.rpt
 	$(1) run RUN_SCRIPT=$(abspath eco/common/metal_only_load.tcl) RUN_LOG_NAME_STEM=7_3_meco_load \
 	  $(call meco_files,$(2),$(5))
-	cp $(3)/6_base.sdc $(3)/5_route.sdc
+	cp $(basename $(4)).sdc $(3)/5_route.sdc
 	$(1) run RUN_SCRIPT=$(abspath flow/common/check_route.tcl) RUN_LOG_NAME_STEM=check_route
 endef
 
@@ -105,7 +109,7 @@ STRIP_MECO_STAMPS   = $(STRIP_MECO_BUILD)/stamps
 STRIP_MECO_VIEWS    = $(STRIP_MECO_BUILD)/views
 FLOW_STRIP_MECO     = $(FLOW_STRIP_LATE) WORK_HOME=$(abspath $(STRIP_MECO_BUILD))/orfs
 
-$(STRIP_MECO_STAMPS)/route: $(STRIP_ECO_BUILD)/final.gds $(STRIP_MECO_BUILD)/patch.eco $(STRIP_SDC) \
+$(STRIP_MECO_STAMPS)/route: $(STRIP_ECO_BUILD)/final.gds $(STRIP_ECO_BUILD)/final.sdc $(STRIP_MECO_BUILD)/patch.eco $(STRIP_SDC) \
                             $(MECO_ROUTE_SCRIPTS) $(FUNCTION_B_STRIP) scripts/meco_patch.py
 	$(content_stamp)
 
@@ -119,7 +123,8 @@ $(STRIP_MECO_RESULTS)/5_route.odb: $(STRIP_MECO_STAMPS)/route
 
 # The routed database is stamped by content, so that a patch that routes
 # the same leaves the final stages as they are
-$(STRIP_MECO_STAMPS)/finish: $(STRIP_MECO_RESULTS)/5_route.odb $(MECO_REPORT_SCRIPTS)
+$(STRIP_MECO_RESULTS)/5_route.sdc: $(STRIP_MECO_RESULTS)/5_route.odb ;
+$(STRIP_MECO_STAMPS)/finish: $(STRIP_MECO_RESULTS)/5_route.odb $(STRIP_MECO_RESULTS)/5_route.sdc $(MECO_REPORT_SCRIPTS)
 	$(content_stamp)
 
 $(STRIP_MECO_BUILD)/final.gds: $(STRIP_MECO_STAMPS)/finish
@@ -167,7 +172,7 @@ FLOW_TOP_MECO    = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(abspath $(TO
 
 # The top reads the partition by the views and GDS of its metal-only
 # revision
-$(TOP_MECO_STAMPS)/route: $(TOP_ECO_BUILD)/final.gds $(TOP_MECO_BUILD)/patch.eco $(TOP_ECO_SDC) $(TOP_SDC) \
+$(TOP_MECO_STAMPS)/route: $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/final.sdc $(TOP_MECO_BUILD)/patch.eco $(TOP_ECO_SDC) $(TOP_SDC) \
                           $(STRIP_MECO_VIEWS)/genk_strip.lef $(STRIP_MECO_BUILD)/final.gds \
                           $(MECO_ROUTE_SCRIPTS) $(TOP_TOOL_FILES) $(FUNCTION_B_TOP) scripts/meco_patch.py
 	$(content_stamp)
@@ -182,7 +187,8 @@ $(TOP_MECO_RESULTS)/5_route.odb: $(TOP_MECO_STAMPS)/route
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath $(TOP_ECO_SDC)) > $(TOP_MECO_RESULTS)/6_base.sdc
 	$(call meco_route,$(FLOW_TOP_MECO),$(TOP_MECO_BUILD),$(TOP_MECO_RESULTS),$(TOP_ECO_BUILD)/final.def,$(MECO_TOP_PATCH))
 
-$(TOP_MECO_STAMPS)/finish: $(TOP_MECO_RESULTS)/5_route.odb $(MECO_REPORT_SCRIPTS)
+$(TOP_MECO_RESULTS)/5_route.sdc: $(TOP_MECO_RESULTS)/5_route.odb ;
+$(TOP_MECO_STAMPS)/finish: $(TOP_MECO_RESULTS)/5_route.odb $(TOP_MECO_RESULTS)/5_route.sdc $(MECO_REPORT_SCRIPTS)
 	$(content_stamp)
 
 # The GDS merge runs in a call of its own, after the final DEF
