@@ -175,6 +175,9 @@ TOP_MECO_FINAL   = $(TOP_MECO_BUILD)/final.v
 MECO_CHECKS      = build/checks_meco
 MECO_FLAT        = FLAT_SOURCE=signoff FLAT_BUILD=build/flat_meco FLAT_SDC=$(TOP_ECO_SDC) \
                    FLAT_STRIP_RUN=genk_strip_meco FLAT_TOP_RUN=genk_tds_meco
+# The reset check of the metal-only revision reads ID version 2, from the
+# function-B copy's testbench
+MECO_RESET_TB    = $(addprefix $(FUNCTION_B_BUILD)/,$(RESET_TB))
 MECO_REVISION    = REVISION_CHECKS=build/checks/meco \
                    REVISION_STRIP_BASE=$(STRIP_ECO_BUILD)/final.def REVISION_STRIP_DEF=$(STRIP_MECO_BUILD)/final.def \
                    REVISION_TOP_BASE=$(TOP_ECO_BUILD)/final.def REVISION_TOP_DEF=$(TOP_MECO_BUILD)/final.def \
@@ -365,7 +368,7 @@ $(S)/clocks_meco.done: $(call step_done,flat_timing_meco)
 
 # Own checks of the metal-only revision, in one chain after the revision's
 $(S)/reset_x_meco.done: $(call step_done,build_top_meco equiv_top_eco)
-	$(call signoff_step,reset_x_meco,$(STEP_MAKE) check-reset-x NETLIST="$(TOP_MECO_FINAL) $(STRIP_MECO_FINAL)" CHECKS_BUILD=$(MECO_CHECKS))
+	$(call signoff_step,reset_x_meco,$(STEP_MAKE) check-reset-x NETLIST="$(TOP_MECO_FINAL) $(STRIP_MECO_FINAL)" CHECKS_BUILD=$(MECO_CHECKS) RESET_TB="$(MECO_RESET_TB)")
 $(S)/scan_strip_meco.done: $(call step_done,reset_x_meco)
 	$(call signoff_step,scan_strip_meco,$(STEP_MAKE) check-scan-strip STRIP_NETLIST=$(STRIP_MECO_FINAL) CHECKS_BUILD=$(MECO_CHECKS))
 $(S)/scan_top_meco.done: $(call step_done,scan_strip_meco)
