@@ -105,4 +105,5 @@ genk_tds_meco,period_ns,1.111
 genk_tds_meco,power_mw,350.116
 genk_tds_meco,setup_slack_ns,0.097048
 genk_tds_meco,synth_cells,16605
+genk_tds_meco,timed_endpoints,24522
 genk_tds_meco,wire_length_um,415312
