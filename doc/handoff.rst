@@ -208,10 +208,11 @@ The partition's nets are the 16 new nets between the spares and the
 qualified registers' logic, the 16 lookup count outputs that gain a spare
 input, the 4 nets whose pin moves to a spare's output (lane 0's checked
 flag among them, which keeps its M5 wiring), and the 8 tie nets that lose
-the used inputs. The
-top's are the new net into ``read_data[9]``'s output inverter, the ID
-select and the read-data term that feed the AND2, and the two tie nets of
-the used spares.
+the used inputs. A kept net's wiring is split where its branch joins it, so
+that extraction sees one net, with no shape changed. The top's are the new
+net into ``read_data[9]``'s output inverter, the ID select and the
+read-data term that feed the AND2, and the two tie nets of the used
+spares.
 
 2. Breakpoint count
 ===================

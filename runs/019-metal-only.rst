@@ -90,7 +90,7 @@ The table gives the stage's figures, from ``build/genk_*_meco``.
      - 16 (groups 5, 6, 7, 9)
      - 2 (groups 21, 22)
    * - Nets rerouted (branches)
-     - 44 (16)
+     - 44 (17)
      - 5 (2)
    * - Router's check of the spliced layout
      - 0 markers, 0 unrouted nets
@@ -99,51 +99,69 @@ The table gives the stage's figures, from ``build/genk_*_meco``.
      - 13,851
      - 31,427
    * - Worst setup through a used spare, SS (ps)
-     - +117.8 (``_12698_``, lane 0)
+     - +202.0 (``_12698_``, lane 0; first patch +117.8)
      - +202.9 (``spare_22_and2``)
    * - Worst hold through a used spare, FF (ps)
-     - +30.4 (``_12798_``, lane 3)
+     - +44.1 (``spare_09_or2``, lane 3; first patch +30.4)
      - +52.9 (``spare_22_and2``)
    * - Level setup / hold, flow figures (ps)
      - +78.4 / +9.0, start +78.4 / +8.9
-     - +81.7 / +8.5, start +81.7 / +8.5
+     - +82.1 / +8.5, start +82.1 / +8.5 (run 021, read with the start's written constraints; +81.7 with the constraints file itself)
 
-The full lists are in ``spare_paths.rpt`` of each build folder. The
+The full lists are in ``spare_paths.rpt`` of each build folder, and run 021
+gives them for the release build. The
 routing of the patch nets took 1 s in the partition and 4 s at the top.
 The partition's views keep the start's pins, which the stage compares.
 
 4. Reset path
 =============
 
-The release run of commit ``29d7f2f`` (run 020) built this layout. The
+The release run of commit ``29d7f2f`` (run 020) built the first patch. The
 metal-only top's sign-off setup was +65.4 ps against the revision's
 +97.2 ps, and flat timing gave +71.1 ps against +83.8 ps. Both worst paths
-run from the top's reset register of partition 6 through lane 0's spare OR2
+ran from the top's reset register of partition 6 through lane 0's spare OR2
 (``spare_05_or2``) into ``u_qualifier.qualified[0]``: the partition's view
 asks 307 ps of setup at ``rst_n``, and the slack through ``_12698_`` in the
-partition is +117.8 ps.
+partition was +117.8 ps.
 
-A derivation that prefers a clearing input fed by registers alone (the
-checked flag, ``_12698_/B``, whose net keeps its M5 wiring) was tried. The
-partition's slack through the used spares rose to +199.9 ps of setup and
-+44.1 ps of hold, and the top's sign-off setup to +97.0 ps, with the
-router's check clean at both levels. But sign-off's ``parasitics`` check
-failed on one kept net of lane 3:
+The derivation now prefers a clearing input fed by registers alone: lane 0
+cuts the checked flag, ``_12698_/B``, whose net keeps its M5 wiring. The
+first layout of that patch routed clean at both levels, but sign-off's
+``parasitics`` check failed on one kept net of lane 3:
 
 .. code-block:: text
 
    FAIL  parasitics   0 of 3 items passed
          fail SS: 1 of 13885 loaded nets have no or partial parasitics (unrouted or open?): _01767_
 
-The branch reached its anchor pin by a via of its own beside the kept
-wiring's, so the two parts of the net meet only in the cell's pin, which
-extraction does not join. The first patch's branches passed the same check,
-so it stays the committed patch, and the stage needs the branch to land on
-the kept wiring's own via or wire before the checked input can be used.
+The net's SPEF held the branch as a separate tree from the spare's pin to
+an open end. The branch had dropped its VIA23 onto the middle of a kept M2
+wire, and its own M2 wire lay along that kept wire from a common end.
+Extraction joins two pieces at a common point only, not where one ends
+inside the other, and took the branch's overlapping M2 wire for the kept
+one. (Run 020 put the cause in the anchor pin; that was wrong.)
+
+The splice now splits each kept straight wire at every point where a branch
+piece ends or lands inside it, and each branch wire where a kept piece ends
+inside it. No shape changes, since each part keeps the wire's width and
+extension. The splice stops on a branch wire that touches a kept wire on
+the same layer at no common point. ``tests/meco/splice_test.sh`` runs
+five cases on small DEFs ahead of each metal-only route and in CI: a via
+inside a kept wire, a kept end inside a branch, a crossing that must stop
+the splice, a join through the anchor pin's metal, and a branch pin that the
+net lacks. A case written with a wrong expectation was seen to fail.
+
+With the split, the partition passed ``parasitics`` (3 of 3) and a whole
+sign-off run (SIGNOFF PASS, 30 passed; figures recorded). The top's record
+run gave +97.0 ps of setup and +10.8 ps of hold, against the revision's
++97.2 ps and +10.8 ps. The worst setup through a used spare in the
+partition rose from +117.8 ps to +202.0 ps and the worst hold from +30.4 ps
+to +44.1 ps (the build of run 021, whose layouts also take the start's
+written constraints). The release run of this patch is run 021.
 
 5. Not run here
 ===============
 
 Flat timing, the clock tree comparison and the hand-off of the metal-only
 revision run in ``make signoff`` and are recorded with the release
-(run 020).
+(run 021).

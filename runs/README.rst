@@ -287,3 +287,16 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,098 / 28,141
      - 1,944 / 4,053
+   * - ``021-release``
+     - all six
+     - ``make signoff RELEASE=1`` in a clean clone of ``c3c25ef``: SIGNOFF
+       PASS at all six levels with ``--release``, ``faults`` and
+       ``record`` passed, all 61 steps passed; the metal-only top at the
+       revision's setup less 0.2 ps
+     - +83.8 / +97.9 (base), +97.0 (metal-only top)
+     - 0
+     - +8.6 / +10.8 (FF)
+     - 1 track / 2 tracks
+     - 0
+     - 13,098 / 28,141
+     - 1,944 / 4,053

@@ -18,8 +18,8 @@ The picture is made by `make picture` from the latest layout of the top.
 
 ## Status
 
-Release 1.3 prepares three revisions of both levels, and is not yet
-signed off (below). The base revision
+Release 1.3 signs off three revisions of both levels, each held to the
+release bars (below). The base revision
 has the requirement's budgets and the emitter command bus on the west edge.
 The revision (ECO) raises the pixel readout budget to 556 ps and the
 converter budget to 611 ps and moves the emitter command bus to the east
@@ -44,29 +44,32 @@ level's testbench alone.
 | Revision | Level | Release sign-off | Mutants (all, control) | Lines, branches |
 |---|---|---|---|---|
 | base | `genk_strip` | SIGNOFF PASS genk_strip: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| base | `genk_tds` | SIGNOFF FAIL genk_tds (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| base | `genk_tds` | SIGNOFF PASS genk_tds: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
 | revision | `genk_strip_eco` | SIGNOFF PASS genk_strip_eco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| revision | `genk_tds_eco` | no verdict: killed for want of memory after `power`, every check before it passed | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
-| metal-only | `genk_strip_meco` | not reached; a whole run without `--release` on the first patch printed SIGNOFF FAIL genk_strip_meco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels (no record row yet) | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| metal-only | `genk_tds_meco` | not reached; no whole run | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| revision | `genk_tds_eco` | SIGNOFF PASS genk_tds_eco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| metal-only | `genk_strip_meco` | SIGNOFF PASS genk_strip_meco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
+| metal-only | `genk_tds_meco` | SIGNOFF PASS genk_tds_meco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
 
-**Release 1.3 is not signed off.** The verdicts above come from one `make
-signoff RELEASE=1` in a clean clone of commit `29d7f2f`, which was stopped
-after 23 steps (`runs/020-release.rst`). The base top failed only `record`:
-its power had been recorded by a run with no partition run on the same
-GDS, so without the eight partitions' power (1.64 against 350.07 mW). The
-top revision's run was killed by the kernel for want of memory while
-record runs ran beside it, and the metal-only levels were not reached.
-Since that run, the records of the base top and the top revision were
-made again beside partition runs that sign-off counts. A new release run
-from a clean clone is the next step. Every own check that ran in it
-passed, and so did the faults of the three levels that ended.
+The verdicts come from one `make signoff RELEASE=1` in a clean clone of
+commit `c3c25ef` with an empty build folder (`runs/021-release.rst`); later
+commits change documents only. `faults` passed at every level (5 of 5, 5
+of 5, 3 of 3, 9 of 9, 3 of 3 and 3 of 3), so did `record` against
+`runs/signoff.csv`, and every own check passed: flat timing of each revision (+83.8 ps of setup and +8.6 ps of
+hold in all three), the clock budgets (insertion 333.1 ps against 350 ps,
+the port registers of `clk` within 18.6 ps), scan shift, the four-state
+reset check, the floorplans, the spare reach (22.1 and 21.8 um against
+25 um), the SLVT share, the bumps, the classification of added cells, the
+revision's written budgets and equivalence, the clock tree comparisons and
+cell counts, and the hand-off.
+The steps ran as a graph, three at a time, with the six sign-off runs one
+after another; the run took 156 minutes. Run 020 records the release run of
+`29d7f2f`, which was stopped after 23 steps.
 
 Each own check that `make signoff` runs also has a deliberate fault in the
 sign-off configuration of the level it judges, which sign-off plants in a
 copy of the project and sees the check fail (`faults`): flat timing, the
 clock budgets, scan shift, the four-state reset check, the floorplans, the
-SLVT share, the bump list, the classification of added cells, the
+spare reach, the SLVT share, the bump list, the classification of added cells, the
 hand-off comparison, for the revision the clock tree comparison, the cell
 count, the equivalence with the base and the written budgets, and for the
 metal-only revision the patch's check against function B, the wiring check
@@ -88,7 +91,7 @@ NOR2, AND2, OR2, XOR2, AOI21, OAI21, a scan flip-flop on the clock tree and
 a chain, and their own tie cells. Every register lies within 22.1 um of a
 full group in the partition and 21.8 um at the top (limit 25 um). The
 figures below are sign-off's, release 1.2 from run 017 and release 1.3 from
-the release run (`runs/020-release.rst`); cells are the routed standard cells of the base, taps and fill
+the release run (`runs/021-release.rst`, the same as run 020's); cells are the routed standard cells of the base, taps and fill
 excluded, and power is outside the memories (clock, sequential and
 combinational) on each level's own workload.
 
@@ -126,22 +129,21 @@ revision's layout. Nets wired above M4 keep that wiring.
 | Cells added, removed, resized, moved (sign-off `frozen`) | 0, 0, 0, 0 | 0, 0, 0, 0 | all 0: met |
 | Nets rerouted (sign-off goal) | 44 | 5 | the patch's: met |
 | Layers changed | M1 to M4, V1 to V3 | M1 to M4, V1 to V3 | M1 to M4 and their vias: met |
-| Worst setup / hold through a used spare, flow | +117.8 ps (SS) / +30.4 ps (FF) | +202.9 ps (SS) / +52.9 ps (FF) | listed |
-| Level setup / hold at sign-off | +83.8 / +8.6 ps (revision +83.8 / +8.6) | +65.4 / +10.8 ps (revision +97.2 / +10.8) | revision's less 5 ps / +5 ps: partition met, top setup missed by 26.8 ps |
-| Flat setup / hold | +71.1 / +8.6 ps (revision +83.8 / +8.6) | | |
+| Worst setup / hold through a used spare, flow | +202.0 ps (SS) / +44.1 ps (FF) | +202.9 ps (SS) / +52.9 ps (FF) | listed in `runs/021-release.rst`, section 5 |
+| Level setup / hold at sign-off | +83.8 / +8.6 ps (revision +83.8 / +8.6) | +97.0 / +10.8 ps (revision +97.2 / +10.8) | revision's less 5 ps / +5 ps: met at both levels |
+| Flat setup / hold | +83.8 / +8.6 ps (revision +83.8 / +8.6) | | revision's less 5 ps / +5 ps: met |
 | Clock tree against the revision | identical, 254 cells, 2,275 sinks | identical, 538 cells, 4,579 sinks | identical |
 
-The top's setup and the flat setup of the metal-only revision miss their
-target. Both worst paths run from the top's reset register of partition 6
-into lane 0 of the qualifier: the patch of lane 0 takes the zero test into
-the reset input of the qualified register's clear term (`_12698_/A`), so
-the partition's `rst_n` path passes the spare OR2 of group 5, and the
-partition's timing view asks 307 ps of setup at `rst_n`. A patch on lane
-0's checked flag instead brought the top to +97.0 ps, but its branch to a
-kept net met that net only in a cell pin, which extraction does not join,
-and the partition failed sign-off's `parasitics` check. The first patch
-stays until the stage lands each branch on the kept wiring
-(`runs/019-metal-only.rst`, section 4).
+Lane 0's patch takes the checked flag of the qualified register's clear
+term (`_12698_/B`), whose net keeps its M5 wiring. A first patch took the
+reset input instead, which put the partition's `rst_n` path through the
+spare OR2 of group 5 and left the metal-only top at +65.4 ps of setup
+(release run of `29d7f2f`). The checked-flag patch had then failed
+sign-off's `parasitics` check, because one branch's via landed inside a
+kept wire, where extraction joins no pieces; the splice now splits the kept
+wiring at each joint without changing a shape (`runs/019-metal-only.rst`,
+section 4). The metal-only layouts take the start's written constraints,
+so that their views and written budgets are the revision's.
 
 ### Open items and known weaknesses
 
@@ -180,12 +182,13 @@ The first two also stand in `signoff/pending`.
   (`runs/013-partition-testbench.rst`, section 5).
 - The metal-only stage reads the revision back from DEF, so its routed
   database lacks what DEF does not carry; `dont_touch` is set again from a
-  list. A branch routed to a kept net can meet that net only in a cell pin,
-  which extraction does not join; the committed patches pass, but the stage
-  does not yet prevent it.
-- The spare reach check has been seen to fail on a smaller limit and on a
-  group with a renamed cell, but has no `[[fault]]` in a sign-off
-  configuration yet.
+  list. The splice joins a branch to the kept wiring at common points of
+  straight wires and stops on two wires that touch elsewhere; a join by
+  other shapes is left to the router's check and sign-off's extraction.
+- The reset check of the metal-only netlists takes the modules that the
+  netlists leave out (the memories' models and the package) from the
+  project's RTL, not from the function-B copy; function B changes none of
+  them.
 
 ## Targets and results
 
@@ -195,8 +198,8 @@ base, both figures are given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz (1.111 ns) | setup +83.8 ps at SS, hold +8.6 ps at FF, routed, every revision | `runs/020-release.rst` |
-| Core clock, top | 900 MHz (1.111 ns) | base: setup +97.9 ps at SS, hold +10.8 ps at FF; flat func setup +83.8 ps, hold +8.6 ps. revision: setup +97.2 ps, hold +10.8 ps. metal-only: setup +65.4 ps, hold +10.8 ps | `runs/020-release.rst` |
+| Core clock, partition | 900 MHz (1.111 ns) | setup +83.8 ps at SS, hold +8.6 ps at FF, routed, every revision | `runs/021-release.rst` |
+| Core clock, top | 900 MHz (1.111 ns) | base: setup +97.9 ps at SS, hold +10.8 ps at FF; flat func setup +83.8 ps, hold +8.6 ps. revision: setup +97.2 ps, hold +10.8 ps. metal-only: setup +97.0 ps, hold +10.8 ps; flat +83.8 ps and +8.6 ps in every revision | `runs/021-release.rst` |
 | Pixel readout input budget | base 444 ps, revision 556 ps | both met at sign-off; the partition's constraints hold 620 ps | `runs/011-revision.rst` |
 | Converter output budget | base 500 ps, revision 611 ps | both met at sign-off; the partition's constraints hold 676 ps | `runs/011-revision.rst` |
 | Emitter command bus | 556 ps, west edge in the base, east edge in the revision | revision: +182.2 ps on the bus after extraction in the ECO stage (release 1.2), two `BUFx6f` repeaters a bit | `runs/017-release.rst` |
@@ -204,25 +207,24 @@ base, both figures are given.
 | Conversion interval | at most 20 cycles | 20.0 | `runs/017-release.rst` (top testbench `workload`) |
 | Event to assignment | at most 6 cycles | 5 cycles | `runs/017-release.rst` (top testbench, every run) |
 | Last beat to first fire (quota) | at most 40 cycles | 22 cycles | `runs/017-release.rst` (top testbench, every run) |
-| SLVT share | at most 32% of cells | partition 14.6%, top 11.6% | `runs/020-release.rst` |
+| SLVT share | at most 32% of cells | partition 14.6%, top 11.6% | `runs/021-release.rst` |
 | Partition utilization | 54% | 55.0% after routing | `runs/015-added-cells.rst` |
 | Channel width | at most 12 um | 10.368 um | `runs/004-top-place.rst` |
-| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.261%, VSS 0.249% | `runs/020-release.rst` |
-| Static IR drop, top | 1.5% (share of 2%) | base 0.926% VDD, 0.795% VSS from bumps | `runs/020-release.rst` |
-| Top clock | insertion at most 350 ps, port registers within 25 ps | 333.1 ps, port registers spread over 18.6 ps, at most 13.1 ps from the mean (flat) | `runs/020-release.rst` |
+| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.261%, VSS 0.249% | `runs/021-release.rst` |
+| Static IR drop, top | 1.5% (share of 2%) | base 0.926% VDD, 0.795% VSS from bumps | `runs/021-release.rst` |
+| Top clock | insertion at most 350 ps, port registers within 25 ps | 333.1 ps, port registers spread over 18.6 ps, at most 13.1 ps from the mean (flat) | `runs/021-release.rst` |
 | Partition clock | insertion at most 350 ps, port registers within 25 ps | 199.2 ps (release 1.2: 177.1 ps) | `runs/018-spare-cells.rst` |
-| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,098 routed (195 of them spares) | `runs/020-release.rst` |
-| Cells, top logic | about 16,000 | 16,612 synthesized, 28,141 routed in the base (435 of them spares), 28,205 in the revision and the metal-only revision | `runs/020-release.rst` |
+| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,098 routed (195 of them spares) | `runs/021-release.rst` |
+| Cells, top logic | about 16,000 | 16,612 synthesized, 28,141 routed in the base (435 of them spares), 28,205 in the revision and the metal-only revision | `runs/021-release.rst` |
 | Revision: cells added or moved | at most 3% a level | partition 0 of 392, top 64 of 844 (64 repeaters added, none moved, resized or removed) | `runs/018-spare-cells.rst` |
-| Revision: clock tree frozen | identical cells, places and sinks | identical: 538 tree cells and 4,579 sinks at the top, 254 and 2,275 in the partition, traced from the clock ports; the metal-only revision's the same | `runs/018-spare-cells.rst`, `runs/020-release.rst` |
-| Metal-only revision | cells unchanged, wiring on M1 to M4 | sign-off `frozen`: 0 added, removed, resized or moved at both levels; 44 and 5 nets rerouted, M1 to M4 and V1 to V3 only | `runs/019-metal-only.rst`, `runs/020-release.rst` |
+| Revision: clock tree frozen | identical cells, places and sinks | identical: 538 tree cells and 4,579 sinks at the top, 254 and 2,275 in the partition, traced from the clock ports; the metal-only revision's the same | `runs/018-spare-cells.rst`, `runs/021-release.rst` |
+| Metal-only revision | cells unchanged, wiring on M1 to M4 | sign-off `frozen`: 0 added, removed, resized or moved at both levels; 44 and 5 nets rerouted, M1 to M4 and V1 to V3 only | `runs/019-metal-only.rst`, `runs/021-release.rst` |
 | Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/017-release.rst` |
 | Global-route overflow | none | partition one track on one edge (tightest area 107%), top two tracks (103%), after three attempts at a margin in earlier releases | `runs/018-spare-cells.rst`, `runs/016-global-route-third.rst` |
-| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20; the same in function B | `runs/020-release.rst` |
+| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20; the same in function B | `runs/021-release.rst` |
 
 The sign-off figures come from `make signoff RELEASE=1` in a clean clone
-of commit `29d7f2f` (`runs/020-release.rst`), and those of the metal-only
-revision from the runs named in that record. The memories have only a typical
+of commit `c3c25ef` (`runs/021-release.rst`). The memories have only a typical
 timing and power model, so every figure that passes through them is an
 estimate.
 
@@ -232,7 +234,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It compares the locked limits, runs the reference model's tests, runs the
+It compares the locked limits, runs the reference model's tests and the
+cases of the metal-only splice (`tests/meco/splice_test.sh`), runs the
 testbench at both levels with coverage and mutants, builds the function-B
 copy and runs its partition testbench, takes the partition
 through placement with its own floorplan and scan check, proves the placed
@@ -255,7 +258,7 @@ beside the flows, which take three of the 15 cores. Other targets:
 | `make check-spares-strip check-spares-top` | Largest distance from a register to a full spare group, by area |
 | `make check-clock-tree-strip check-clock-tree-top`, `count-cells-strip count-cells-top` | Clock tree comparison and cell count of the revision against the base; `test-revision-checks` shows both failing on faulty copies |
 | `make equiv-revision-strip equiv-revision-top` | Each revised netlist proved equal to the base's final netlist |
-| `make signoff` | All three revisions of every level rebuilt, all six sign-offs, every own check and the hand-off; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
+| `make signoff` | All three revisions of every level rebuilt, all six sign-offs, every own check and the hand-off, as a graph of steps run `SIGNOFF_JOBS` (3) at a time with the sign-off runs one after another; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
 | `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of the three revisions in `build/handoff`, from the sign-off runs' databases and parasitics |
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
 | `make flat-timing check-clocks` | Flat timing across the hierarchy and the clock budgets |
