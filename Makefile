@@ -194,6 +194,7 @@ ci:
 -include flow/genk_tds/top.mk
 include eco/eco.mk
 include eco/function_b.mk
+include flow/grade_1ghz/grade.mk
 include eco/meco.mk
 include tools/checks.mk
 

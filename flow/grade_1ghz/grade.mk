@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------
+# grade.mk                     Flows of the 1 GHz speed grade
+# ----------------------------------------------------------------------
+
+# The grade is the function-B copy of the RTL, synthesized again for a
+# core clock of 1.000 GHz, with the next stepping's interface. Its flows
+# are the base's targets, run in a make of their own on the grade's
+# folders, sources and constraints, with the settings below given on that
+# make's command line. Make passes them down to the flow, where they take
+# the place of the base's values; the base's files stay as released.
+
+.PHONY: grade grade-strip grade-top
+
+GRADE_STRIP_BUILD ?= build/genk_strip_1ghz
+GRADE_TOP_BUILD   ?= build/genk_tds_1ghz
+GRADE_STRIP_SDC    = constraints/genk_strip_1ghz.sdc
+GRADE_TOP_SDC      = constraints/genk_tds_1ghz.sdc
+
+# A stage of the grade reruns when this file or a hook of its own changes
+GRADE_SETTINGS     = flow/grade_1ghz/grade.mk $(sort $(wildcard flow/grade_1ghz/*.tcl))
+
+# ----------------------------------------------------------------------
+# Settings of the flows
+# ----------------------------------------------------------------------
+
+# Partition. The outline is the base's, which the top's floorplan and
+# the eight placements assume: derived from the grade's netlist it would
+# be one site wider (26.028 um).
+GRADE_STRIP_FLOW   = SDC_FILE=$(abspath $(GRADE_STRIP_SDC)) \
+                     DIE_AREA='0 0 25.920 324.000' CORE_AREA='0.540 0.540 25.920 323.460' \
+                     SETUP_SLACK_MARGIN=40
+
+# Top: the emitter command pins on the east edge, and the grade's
+# partition merged into the GDS
+GRADE_TOP_FLOW     = PRE_TAPCELL_TCL=$(abspath flow/grade_1ghz/pins.tcl) \
+                     STRIP_GDS=$(abspath $(GRADE_STRIP_BUILD))/final.gds \
+                     SETUP_SLACK_MARGIN=40
+
+# ----------------------------------------------------------------------
+# Makes of the grade
+# ----------------------------------------------------------------------
+
+# Sources and folders of each level; the top's make builds the partition's
+# views from the grade's partition
+GRADE_STRIP_VARS   = STRIP_BUILD=$(GRADE_STRIP_BUILD) STRIP_RTL="$(FUNCTION_B_STRIP_RTL)" \
+                     STRIP_SDC=$(GRADE_STRIP_SDC) STRIP_SCRIPTS="$(STRIP_SCRIPTS) $(GRADE_SETTINGS)"
+GRADE_TOP_VARS     = $(GRADE_STRIP_VARS) TOP_BUILD=$(GRADE_TOP_BUILD) TOP_RTL="$(FUNCTION_B_TOP_RTL)" \
+                     TOP_SDC=$(GRADE_TOP_SDC) TOP_SCRIPTS="$(TOP_SCRIPTS) $(GRADE_SETTINGS)"
+
+# Any goal of the base on the grade, as $(GRADE_STRIP_MAKE) GOAL
+GRADE_STRIP_MAKE   = $(MAKE) --no-print-directory $(GRADE_STRIP_VARS) $(GRADE_STRIP_FLOW)
+GRADE_TOP_MAKE     = $(MAKE) --no-print-directory $(GRADE_TOP_VARS) $(GRADE_TOP_FLOW)
+
+grade: grade-strip grade-top
+
+# ----------------------------------------------------------------------
+# Design files
+# ----------------------------------------------------------------------
+
+# The function-B copy's, with every bench run at the grade's period
+GRADE_DESIGNS = $(FUNCTION_B_BUILD)/designs/genk_strip_1ghz.json $(FUNCTION_B_BUILD)/designs/genk_tds_1ghz.json
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_DESIGNS)
+
+$(FUNCTION_B_BUILD)/designs/%_1ghz.json: $(FUNCTION_B_BUILD)/designs/%.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py $< $@ --period-ns 1.0 --sdc constraints/$*_1ghz.sdc
+
+# make grade-strip-STAGE runs STAGE-strip on the grade, and
+# make grade-top-STAGE runs STAGE-top, for place, cts, grt, route, final
+# and views
+grade-strip: grade-strip-final grade-strip-views
+grade-top: grade-top-final grade-top-views
+
+grade-strip-%: $(FUNCTION_B_DESIGNS)
+	$(GRADE_STRIP_MAKE) $*-strip
+
+grade-top-%: $(FUNCTION_B_DESIGNS) grade-strip-views
+	$(GRADE_TOP_MAKE) $*-top
+
+# ----------------------------------------------------------------------
+# The 900 MHz line
+# ----------------------------------------------------------------------
+
+# The six 900 MHz configurations must rebuild to release 1.3's layouts.
+# runs/release-1.3.sha256 holds the checksums of their final DEFs and
+# netlists, written by make line-900mhz-sums from the release run of
+# c3c25ef (run 021).
+.PHONY: check-line-900mhz line-900mhz-sums
+
+LINE_900MHZ_SUMS   = runs/release-1.3.sha256
+LINE_900MHZ_LEVELS = genk_strip genk_tds genk_strip_eco genk_tds_eco genk_strip_meco genk_tds_meco
+LINE_900MHZ_FILES  = $(foreach level,$(LINE_900MHZ_LEVELS),build/$(level)/final.def build/$(level)/final.v)
+
+check-line-900mhz:
+	sha256sum --strict -c $(LINE_900MHZ_SUMS)
+
+line-900mhz-sums:
+	sha256sum $(LINE_900MHZ_FILES) > $(LINE_900MHZ_SUMS)
