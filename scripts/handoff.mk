@@ -14,7 +14,7 @@ endif
 .PHONY: handoff handoff-sources
 
 HANDOFF_BUILD        ?= build/handoff
-HANDOFF_REVISIONS    ?= base eco meco
+HANDOFF_REVISIONS    ?= base eco meco 1ghz
 HANDOFF_LEVELS        = genk_strip genk_tds
 HANDOFF_MODES         = func shift
 HANDOFF_CORNERS       = slow fast typical
@@ -31,6 +31,8 @@ HANDOFF_SOURCE.eco.genk_strip  = $(STRIP_ECO_BUILD)
 HANDOFF_SOURCE.eco.genk_tds    = $(TOP_ECO_BUILD)
 HANDOFF_SOURCE.meco.genk_strip = $(STRIP_MECO_BUILD)
 HANDOFF_SOURCE.meco.genk_tds   = $(TOP_MECO_BUILD)
+HANDOFF_SOURCE.1ghz.genk_strip = $(GRADE_STRIP_BUILD)
+HANDOFF_SOURCE.1ghz.genk_tds   = $(GRADE_TOP_BUILD)
 
 # Sign-off run of each level, whose netlist and parasitics are handed off
 HANDOFF_RUN.base.genk_strip    = $(SIGNOFF_OUT)/genk_strip
@@ -39,6 +41,8 @@ HANDOFF_RUN.eco.genk_strip     = $(SIGNOFF_OUT)/genk_strip_eco
 HANDOFF_RUN.eco.genk_tds       = $(SIGNOFF_OUT)/genk_tds_eco
 HANDOFF_RUN.meco.genk_strip    = $(SIGNOFF_OUT)/genk_strip_meco
 HANDOFF_RUN.meco.genk_tds      = $(SIGNOFF_OUT)/genk_tds_meco
+HANDOFF_RUN.1ghz.genk_strip    = $(SIGNOFF_OUT)/genk_strip_1ghz
+HANDOFF_RUN.1ghz.genk_tds      = $(SIGNOFF_OUT)/genk_tds_1ghz
 
 # Constraints of each level. The first file is read, and the revision's
 # top constraints source the base's.
@@ -48,6 +52,8 @@ HANDOFF_SDC.eco.genk_strip     = constraints/genk_strip.sdc
 HANDOFF_SDC.eco.genk_tds       = constraints/genk_tds_eco.sdc constraints/genk_tds.sdc
 HANDOFF_SDC.meco.genk_strip    = constraints/genk_strip.sdc
 HANDOFF_SDC.meco.genk_tds      = constraints/genk_tds_eco.sdc constraints/genk_tds.sdc
+HANDOFF_SDC.1ghz.genk_strip    = $(GRADE_STRIP_SDC)
+HANDOFF_SDC.1ghz.genk_tds      = $(GRADE_TOP_SDC)
 
 # Sign-off extracts once a corner
 HANDOFF_KIT_CORNER.slow        = SS

@@ -35,11 +35,11 @@ flat_strip_spef    = $(SIGNOFF_OUT)/$(FLAT_STRIP_RUN)/parasitics/$(1).spef
 flat_top_spef      = $(SIGNOFF_OUT)/$(FLAT_TOP_RUN)/parasitics/$(1).spef
 FLAT_TOP_CLOCK     = propagated
 else ifeq ($(FLAT_SOURCE),flow)
-FLAT_STRIP_NETLIST = build/genk_strip/final.v
-flat_strip_spef    = build/genk_strip/final.spef
-ifneq ($(wildcard build/genk_tds/final.v),)
-FLAT_TOP_NETLIST   = build/genk_tds/final.v
-flat_top_spef      = build/genk_tds/final.spef
+FLAT_STRIP_NETLIST = $(STRIP_BUILD)/final.v
+flat_strip_spef    = $(STRIP_BUILD)/final.spef
+ifneq ($(wildcard $(TOP_BUILD)/final.v),)
+FLAT_TOP_NETLIST   = $(TOP_BUILD)/final.v
+flat_top_spef      = $(TOP_BUILD)/final.spef
 FLAT_TOP_CLOCK     = propagated
 else
 FLAT_TOP_NETLIST   = $(FLAT_BUILD)/top_placed.v
@@ -196,10 +196,10 @@ define signoff_step
 	@touch $(SIGNOFF_STEPS)/$(1).done
 endef
 
-# Steps run side by side where their inputs allow, SIGNOFF_JOBS at a time,
-# but the six sign-off runs one after another: each top's run needs its
-# partition's run on the same layout, and one whole run at a time keeps
-# the memory within the machine's. Steps that build into one folder (the
+# Steps run side by side where their inputs allow, SIGNOFF_JOBS at a time.
+# The six sign-off runs of the 900 MHz line follow one another, since each
+# top's run needs its partition's run on the same layout, and so do the
+# grade's two. The two lines' runs may overlap. Steps that build into one folder (the
 # checks' models and the classification) run in one chain.
 SIGNOFF_JOBS ?= 3
 # A step's own make runs its goals in order, one at a time, as the flow's
@@ -218,7 +218,11 @@ SIGNOFF_ORDER = build_strip build_top signoff_strip signoff_top flat_timing cloc
   function_b build_strip_meco build_top_meco signoff_strip_meco signoff_top_meco \
   flat_timing_meco clocks_meco reset_x_meco scan_strip_meco scan_top_meco budgets_top_meco \
   slvt_strip_meco slvt_top_meco clock_tree_strip_meco clock_tree_top_meco cells_strip_meco \
-  cells_top_meco handoff
+  cells_top_meco \
+  build_strip_1ghz build_top_1ghz signoff_strip_1ghz signoff_top_1ghz flat_timing_1ghz clocks_1ghz \
+  reset_x_1ghz scan_strip_1ghz scan_top_1ghz floorplan_strip_1ghz floorplan_top_1ghz budgets_top_1ghz \
+  spares_strip_1ghz spares_top_1ghz bumps_top_1ghz slvt_strip_1ghz slvt_top_1ghz classify_strip_1ghz \
+  classify_top_1ghz line_900mhz handoff
 
 .PHONY: signoff signoff-steps
 signoff:
@@ -388,6 +392,65 @@ $(S)/cells_strip_meco.done: $(call step_done,clock_tree_top_meco)
 $(S)/cells_top_meco.done: $(call step_done,cells_strip_meco)
 	$(call signoff_step,cells_top_meco,$(STEP_MAKE) count-cells-top $(MECO_REVISION))
 
-# Hand-off views and timing reports from the six runs, last
+# ----------------------------------------------------------------------
+# 1 GHz grade, from synthesis of the function-B copy
+# ----------------------------------------------------------------------
+
+# The grade's sign-off runs follow one another beside the 900 MHz line's.
+# Its own checks run in one chain after the metal-only revision's, on the
+# grade's folders.
+GRADE_FLAT    = FLAT_SOURCE=signoff FLAT_BUILD=build/flat_1ghz FLAT_SDC=$(GRADE_TOP_SDC) \
+                FLAT_STRIP_RUN=genk_strip_1ghz FLAT_TOP_RUN=genk_tds_1ghz
+GRADE_CHECKS  = build/checks_1ghz
+GRADE_STRIP_FINAL = $(GRADE_STRIP_BUILD)/final.v
+GRADE_TOP_FINAL   = $(GRADE_TOP_BUILD)/final.v
+
+$(S)/build_strip_1ghz.done: $(call step_done,function_b)
+	$(call signoff_step,build_strip_1ghz,$(STEP_MAKE) grade-designs grade-strip)
+$(S)/build_top_1ghz.done: $(call step_done,build_strip_1ghz)
+	$(call signoff_step,build_top_1ghz,$(STEP_MAKE) grade-top)
+
+$(S)/signoff_strip_1ghz.done: $(call step_done,build_strip_1ghz)
+	$(call signoff_step,signoff_strip_1ghz,$(SIGNOFF) run signoff/genk_strip_1ghz.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_strip_1ghz)
+$(S)/signoff_top_1ghz.done: $(call step_done,build_top_1ghz signoff_strip_1ghz)
+	$(call signoff_step,signoff_top_1ghz,$(SIGNOFF) run signoff/genk_tds_1ghz.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genk_tds_1ghz)
+
+$(S)/flat_timing_1ghz.done: $(call step_done,signoff_top_1ghz)
+	$(call signoff_step,flat_timing_1ghz,$(MAKE) -k -j2 flat-timing $(GRADE_FLAT))
+$(S)/clocks_1ghz.done: $(call step_done,flat_timing_1ghz)
+	$(call signoff_step,clocks_1ghz,$(STEP_MAKE) check-clocks $(GRADE_FLAT))
+
+$(S)/reset_x_1ghz.done: $(call step_done,build_top_1ghz cells_top_meco)
+	$(call signoff_step,reset_x_1ghz,$(STEP_MAKE) check-reset-x NETLIST="$(GRADE_TOP_FINAL) $(GRADE_STRIP_FINAL)" CHECKS_BUILD=$(GRADE_CHECKS) RESET_TB="$(MECO_RESET_TB)")
+$(S)/scan_strip_1ghz.done: $(call step_done,reset_x_1ghz)
+	$(call signoff_step,scan_strip_1ghz,$(STEP_MAKE) check-scan-strip STRIP_NETLIST=$(GRADE_STRIP_FINAL) CHECKS_BUILD=$(GRADE_CHECKS))
+$(S)/scan_top_1ghz.done: $(call step_done,scan_strip_1ghz)
+	$(call signoff_step,scan_top_1ghz,$(STEP_MAKE) check-scan-top STRIP_NETLIST=$(GRADE_STRIP_FINAL) TOP_NETLIST=$(GRADE_TOP_FINAL) CHECKS_BUILD=$(GRADE_CHECKS))
+$(S)/floorplan_strip_1ghz.done: $(call step_done,scan_top_1ghz)
+	$(call signoff_step,floorplan_strip_1ghz,$(PYTHON) scripts/check_floorplan.py --def $(GRADE_STRIP_BUILD)/placed.def --config $(STRIP_CONFIG) $(addprefix --lef ,$(STRIP_LEFS)))
+$(S)/floorplan_top_1ghz.done: $(call step_done,floorplan_strip_1ghz)
+	$(call signoff_step,floorplan_top_1ghz,$(PYTHON) scripts/check_top_floorplan.py --def $(GRADE_TOP_BUILD)/placed.def --config $(TOP_CONFIG) --lef $(GRADE_TOP_BUILD)/abstract/genk_strip.lef --emit-edge east)
+$(S)/budgets_top_1ghz.done: $(call step_done,floorplan_top_1ghz)
+	$(call signoff_step,budgets_top_1ghz,$(PYTHON) scripts/check_port_budgets.py --sdc $(GRADE_TOP_BUILD)/final.sdc $(ECO_BUDGETS))
+$(S)/spares_strip_1ghz.done: $(call step_done,budgets_top_1ghz)
+	$(call signoff_step,spares_strip_1ghz,$(STEP_MAKE) check-spares-strip SPARE_STRIP_DEF=$(GRADE_STRIP_BUILD)/final.def)
+$(S)/spares_top_1ghz.done: $(call step_done,spares_strip_1ghz)
+	$(call signoff_step,spares_top_1ghz,$(STEP_MAKE) check-spares-top SPARE_TOP_DEF=$(GRADE_TOP_BUILD)/final.def)
+$(S)/bumps_top_1ghz.done: $(call step_done,spares_top_1ghz)
+	$(call signoff_step,bumps_top_1ghz,$(call bump_sources,$(GRADE_TOP_BUILD)/final.def,$(GRADE_TOP_BUILD)/bumps.toml) && diff -u $(TOP_BUMPS) $(GRADE_TOP_BUILD)/bumps.toml)
+$(S)/slvt_strip_1ghz.done: $(call step_done,bumps_top_1ghz)
+	$(call signoff_step,slvt_strip_1ghz,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(GRADE_STRIP_FINAL))
+$(S)/slvt_top_1ghz.done: $(call step_done,slvt_strip_1ghz)
+	$(call signoff_step,slvt_top_1ghz,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(GRADE_TOP_FINAL))
+$(S)/classify_strip_1ghz.done: $(call step_done,slvt_top_1ghz)
+	$(call signoff_step,classify_strip_1ghz,$(GRADE_STRIP_MAKE) -j1 classify-strip CLASSIFY_BUILD=build/classify_1ghz)
+$(S)/classify_top_1ghz.done: $(call step_done,classify_strip_1ghz)
+	$(call signoff_step,classify_top_1ghz,$(GRADE_TOP_MAKE) -j1 classify-top CLASSIFY_BUILD=build/classify_1ghz)
+
+# The 900 MHz line against release 1.3, once its six layouts stand
+$(S)/line_900mhz.done: $(call step_done,build_top_meco)
+	$(call signoff_step,line_900mhz,$(STEP_MAKE) check-line-900mhz)
+
+# Hand-off views and timing reports from the eight runs, last
 $(S)/handoff.done: $(call step_done,$(filter-out handoff,$(SIGNOFF_ORDER)))
 	$(call signoff_step,handoff,$(MAKE) -j4 handoff)

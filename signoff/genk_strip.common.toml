@@ -6,13 +6,15 @@
 # Modes
 # ----------------------------------------------------------------------
 
+# Each configuration names its constraints as strip_sdc
+
 [[mode]]
 name = "func"
-sdc  = ["constraints/genk_strip.sdc"]
+sdc  = ["$strip_sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/genk_strip.sdc"]
+sdc  = ["$strip_sdc"]
 
 # ----------------------------------------------------------------------
 # Port budgets

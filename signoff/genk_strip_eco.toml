@@ -6,6 +6,9 @@ include = ["signoff/genk_strip.limits.toml", "signoff/genk_strip.common.toml"]
 
 design = "designs/genk_strip.json"
 
+[vars]
+strip_sdc = "constraints/genk_strip.sdc"
+
 [files]
 synth = "build/genk_strip/genk_strip.v"
 def   = "build/genk_strip_eco/final.def"

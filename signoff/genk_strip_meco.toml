@@ -7,6 +7,9 @@ include = ["signoff/genk_strip.limits.toml", "signoff/genk_strip.common.toml"]
 # Function B: the design files of the patched copy (make function-b)
 design = "build/function_b/designs/genk_strip.json"
 
+[vars]
+strip_sdc = "constraints/genk_strip.sdc"
+
 # ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
