@@ -58,11 +58,13 @@ says    = "check_flat_timing: FAIL"
 needs   = ["build/genk_strip_1ghz/final.v", "build/genk_strip_1ghz/final.spef", "build/genk_tds_1ghz/final.v", "build/genk_tds_1ghz/final.spef"]
 release = true
 
-# Clock budget, the port registers of one partition clocked late
+# Clock budget, the port registers of one partition clocked late. The
+# planted arrivals are newer than the session's inputs, so the check reads
+# them; without the fault the check times the session itself.
 [[fault]]
 name    = "partition_clock_late"
 build   = "make build/flat_check/func_SS/clock_arrivals.tsv FLAT_SOURCE=flow STRIP_BUILD=build/genk_strip_1ghz TOP_BUILD=build/genk_tds_1ghz FLAT_SDC=constraints/genk_tds_1ghz.sdc FLAT_BUILD=build/flat_check && python3 tests/faults/delay_partition_clock.py build/flat_check/func_SS/clock_arrivals.tsv 'g_strip[5].u_strip'"
-command = "make -o build/flat_check/func_SS/clock_arrivals.tsv check-clocks FLAT_SOURCE=flow STRIP_BUILD=build/genk_strip_1ghz TOP_BUILD=build/genk_tds_1ghz FLAT_SDC=constraints/genk_tds_1ghz.sdc FLAT_BUILD=build/flat_check"
+command = "make check-clocks FLAT_SOURCE=flow STRIP_BUILD=build/genk_strip_1ghz TOP_BUILD=build/genk_tds_1ghz FLAT_SDC=constraints/genk_tds_1ghz.sdc FLAT_BUILD=build/flat_check"
 says    = "off the mean of clk"
 needs   = ["build/genk_strip_1ghz/final.v", "build/genk_strip_1ghz/final.spef", "build/genk_tds_1ghz/final.v", "build/genk_tds_1ghz/final.spef"]
 

@@ -5,9 +5,10 @@
 # The grade is the function-B copy of the RTL, synthesized again for a
 # core clock of 1.000 GHz, with the next stepping's interface. Its flows
 # are the base's targets, run in a make of their own on the grade's
-# folders, sources and constraints, with the settings below given on that
-# make's command line. Make passes them down to the flow, where they take
-# the place of the base's values; the base's files stay as released.
+# folders, sources and constraints, with the values of settings.mk on
+# that make's command line. Make passes them down to the flow, where they
+# take the place of the base's values, so the base's files stay as
+# released.
 
 .PHONY: grade grade-strip grade-top
 
@@ -16,25 +17,10 @@ GRADE_TOP_BUILD   ?= build/genk_tds_1ghz
 GRADE_STRIP_SDC    = constraints/genk_strip_1ghz.sdc
 GRADE_TOP_SDC      = constraints/genk_tds_1ghz.sdc
 
-# A stage of the grade reruns when this file or a hook of its own changes
-GRADE_SETTINGS     = flow/grade_1ghz/grade.mk $(sort $(wildcard flow/grade_1ghz/*.tcl))
-
-# ----------------------------------------------------------------------
-# Settings of the flows
-# ----------------------------------------------------------------------
-
-# Partition. The outline is the base's, which the top's floorplan and
-# the eight placements assume: derived from the grade's netlist it would
-# be one site wider (26.028 um).
-GRADE_STRIP_FLOW   = SDC_FILE=$(abspath $(GRADE_STRIP_SDC)) \
-                     DIE_AREA='0 0 25.920 324.000' CORE_AREA='0.540 0.540 25.920 323.460' \
-                     SETUP_SLACK_MARGIN=40
-
-# Top: the emitter command pins on the east edge, and the grade's
-# partition merged into the GDS
-GRADE_TOP_FLOW     = PRE_TAPCELL_TCL=$(abspath flow/grade_1ghz/pins.tcl) \
-                     STRIP_GDS=$(abspath $(GRADE_STRIP_BUILD))/final.gds \
-                     SETUP_SLACK_MARGIN=40
+# The flows' settings of the grade. A stage of the grade reruns when they
+# or a hook of the grade change.
+include flow/grade_1ghz/settings.mk
+GRADE_SETTINGS     = flow/grade_1ghz/settings.mk flow/grade_1ghz/pins.tcl
 
 # ----------------------------------------------------------------------
 # Makes of the grade
@@ -97,3 +83,46 @@ check-line-900mhz:
 
 line-900mhz-sums:
 	sha256sum $(LINE_900MHZ_FILES) > $(LINE_900MHZ_SUMS)
+
+# ----------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------
+
+# Worst setup path of each class at placement and after global routing,
+# for the run record: make grade-path-classes
+.PHONY: grade-path-classes
+
+CLASSES_STRIP = grant_loop -to pins {u_allocator.*/D} \
+                update_mean -to pins {u_estimate.update_mean*/D} \
+                mapper_threshold -to pins {u_mapper.threshold*/D} \
+                control_counters -to pins {u_ctl.g_counter*/D} \
+                load_report -to pins {u_load_report.*/D} \
+                memory_read -from macro {*u_macro} \
+                memory_write -to macro {*u_macro} \
+                pixel_inputs -from ports {pix_*} \
+                converter_outputs -to ports {cnv_*}
+CLASSES_TOP   = zone_ranking -to pins {u_zone_sched.zone_load*/D} \
+                zone_pick -to pins {u_zone_sched.zone_pick*/D} \
+                partition_pick -to pins {u_zone_sched.part_*/D} \
+                sorter -to pins {u_zone_sched.u_sorter.*/D} \
+                register_block -to pins {u_reg_block.*/D} \
+                pixel_inputs -from ports {pix_*} \
+                converter_outputs -to ports {cnv_*} \
+                emitter_outputs -to ports {emit_*}
+
+grade-path-classes: $(FUNCTION_B_DESIGNS)
+	for stage in 3_place 5_1_grt; do \
+	  $(GRADE_STRIP_MAKE) path-classes-strip CLASS_STAGE=$$stage || exit 1; \
+	  $(GRADE_TOP_MAKE) path-classes-top CLASS_STAGE=$$stage || exit 1; \
+	done
+
+.PHONY: path-classes-strip path-classes-top
+path-classes-strip:
+	$(FLOW_STRIP) CORNERS=slow run RUN_SCRIPT=$(abspath scripts/path_classes.tcl) RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE) \
+	  CLASS_STAGE=$(CLASS_STAGE) CLASS_LIST='$(CLASSES_STRIP)' CLASS_REPORT=$(abspath $(STRIP_BUILD))/classes_$(CLASS_STAGE).rpt
+	cat $(STRIP_BUILD)/classes_$(CLASS_STAGE).rpt
+
+path-classes-top:
+	$(FLOW_TOP) CORNERS=slow run RUN_SCRIPT=$(abspath scripts/path_classes.tcl) RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE) \
+	  CLASS_STAGE=$(CLASS_STAGE) CLASS_LIST='$(CLASSES_TOP)' CLASS_REPORT=$(abspath $(TOP_BUILD))/classes_$(CLASS_STAGE).rpt
+	cat $(TOP_BUILD)/classes_$(CLASS_STAGE).rpt
