@@ -9,8 +9,10 @@ hazards. Each fault found is listed in the table below with the case that
 shows it, its severity, the fix that was taken into the specification, and
 the testbench run (``+test=NAME``) or flow run that covers it. Rows R1 to R10
 come from the first review of the plan, rows S1 to S3 from a second reading,
-and rows M1 to M5 from the review of the spare cells and the metal-only
-revision of function B (specification, section on spare cells).
+rows M1 to M5 from the review of the spare cells and the metal-only
+revision of function B (specification, section on spare cells), and rows G1
+to G6 from the review of the 1 GHz speed grade (specification, section
+7.6).
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +187,84 @@ revision of function B (specification, section on spare cells).
        allowance follows the base as rebuilt, and the metal-only stage
        clears ``dont_touch`` on every spare that the patch uses.
      - Spare reach check, revision cell count, metal-only patch stage
+   * - G1
+     - The partition starts about 27 ps short at 1 GHz (+83.8 ps in run
+       021, less 111 ps). Had ``update_mean`` been changed in the RTL that
+       both lines build from, after three failed attempts, the 900 MHz base
+       would be rebuilt on it. Every cell would move, the layouts handed
+       off in release 1.3 would be lost, the budget revision would no longer
+       match the frozen RTL, and the metal-only patch would be derived
+       against a layout that was never released.
+     - High
+     - An RTL change for the grade alone is a second patch applied to the
+       function-B copy. It keeps the cycle behaviour of every port and is
+       judged by the function-B testbenches. Otherwise the miss is listed.
+       The 900 MHz line is not touched.
+     - The grade's RTL is the function-B copy (``make function-b``), and no
+       patch of the grade's own exists. The release run compares the six
+       900 MHz final DEFs and netlists with release 1.3's by checksum
+       (``make check-line-900mhz``).
+   * - G2
+     - The pixel readout input delay was scaled to 400 ps, 40% of 1.0 ns.
+       The 444 ps is a repeater chain at the same SS corner, which a faster
+       grade does not shorten, so a path closed at +5 ps against 400 ps
+       fails by 39 ps against the real delay. The converter outputs lose
+       50 ps in the same way, and the emitter bus 56 ps.
+     - High
+     - The locked limits keep the delays in time, and the partition keeps
+       620 ps and 676 ps. The grade loses the whole 111 ps inside each port
+       path.
+     - Sign-off's ``sdc`` and ``slack`` checks against the grade's locked
+       limits, the grade's written budgets check
+       (``scripts/check_port_budgets.py`` at 556, 611 and 556 ps), and the
+       grade's flat timing
+   * - G3
+     - A grade built for the base's interface (emitter bus on the west
+       edge, 444 ps and 500 ps) cannot follow the next stepping, which moves
+       the emitter driver east and raises the budgets to 556 ps and 611 ps.
+       It would need a second ECO, and its port paths would start about
+       11 ps short at 1 GHz (the revision's boundary slack of +100.0 ps less
+       111 ps).
+     - Medium
+     - The grade has the next stepping's interface from synthesis on, with
+       the emitter pins placed on the east edge by the floorplan and 556,
+       611 and 556 ps in its locked limits.
+     - Sign-off of ``genk_tds_1ghz``, the top floorplan check with the
+       emitter pins on the east edge (``--emit-edge east``), and the
+       grade's flat timing
+   * - G4
+     - A repair margin changed in a hook that both lines use moves one
+       buffer of the 900 MHz rebuild, while its slack stays within the 2%
+       tolerance of sign-off's ``record`` check. The committed metal-only
+       patch then names nets that have changed, and the base layers no
+       longer match release 1.3.
+     - Medium
+     - The grade's settings are new files, in ``flow/grade_1ghz/`` with
+       ``grade.mk``, and in ``constraints/genk_strip_1ghz.sdc`` and
+       ``genk_tds_1ghz.sdc``, which ``scripts/grade_sdc.py`` writes from the
+       base's. They reach the flow on the command line of the grade's own
+       make, so no file that the 900 MHz flows read changes.
+     - The release run's checksum comparison with release 1.3
+       (``make check-line-900mhz``)
+   * - G5
+     - A grade built from the frozen RTL has function A. Recharge words
+       with a count of 0 at threshold 0 in cycles 0 to 3 take all four of a
+       lane's converters and four of the quota, so the lane drops every
+       real event until cycle 20. The metal-only revision, as shipped, does
+       not.
+     - Medium
+     - The grade is built from the function-B copy, with its reference
+       model, case tables and testbenches.
+     - Both levels' function-B testbenches in the grade's sign-off
+       (``bench``, coverage and mutants)
+   * - G6
+     - The grade's clock budgets were cited from a section that does not
+       hold them.
+     - Minor
+     - The specification's section on the grade cites section 4.1 for the
+       insertion delay of at most 350 ps and the port registers within
+       25 ps of the mean.
+     - None, since it is a reference
 
 Partition verification at its own ports
 =======================================

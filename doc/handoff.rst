@@ -7,7 +7,8 @@ holds eight copies of the hardened partition ``genk_strip``. Both levels
 are delivered in three revisions: the base design, the revision whose
 port budgets and emitter pins are given in the *Genk-TDS specification*,
 sections 6 and 7, and the metal-only revision of function B on it
-(section 10 of the specification, and section 1.6 below). ``make handoff``
+(section 10 of the specification, and section 1.6 below). The 1 GHz
+speed grade is delivered beside them (section 4). ``make handoff``
 collects the views of every level of each revision into
 ``build/handoff/REVISION/LEVEL/``, writes the resolved
 constraints of each mode and times each level in every mode and corner.
@@ -544,3 +545,29 @@ the specification, section 7.3
         1   20.5   48.7   46.5  551.7 ^ eco_emit_cmd_26_repeater_0/Y (BUFx6f_ASAP7_75t_L)
         1   18.6   46.3   56.4  608.1 ^ eco_emit_cmd_26_repeater_1/Y (BUFx6f_ASAP7_75t_L)
                    86.8   25.4  633.4 ^ emit_cmd[26] (out)
+
+4. 1 GHz speed grade
+====================
+
+The 1 GHz speed grade of release 1.4 is handed over as the configurations
+``genk_strip_1ghz`` and ``genk_tds_1ghz``. It is laid out anew from
+synthesis of the function-B copy, with ``clk`` at 1.000 GHz in ``func``
+(*Genk-TDS specification*, section 7.6). Its interface is the next
+stepping's: 556 ps on the ``pix_*`` inputs, 611 ps on the ``cnv_*``
+outputs and 556 ps on the ``emit_*`` outputs, with the 32 ``emit_cmd`` pins
+at the north end of the east edge. The partition keeps its constraints of
+620 ps on ``pix_*`` and 676 ps on ``cnv_*``. The register port and scan
+shift are as in the other revisions.
+
+The final breakpoint count of the grade is ``NUM_BREAKPOINTS`` = 15, as in
+every revision, since the function-B copy keeps the package constant.
+``ID`` reads 0x4754_020F, as in the metal-only revision.
+
+The hand-off folder gets the grade's views (GDS, LEF, Liberty, netlist,
+SPEF, SDC and timing reports) as a fourth revision, ``1ghz``, beside
+``base``, ``eco`` and ``meco`` (section 1.2). They are made by the rules of
+section 1 from sources named with ``_1ghz``: the build folders
+``build/genk_strip_1ghz`` and ``build/genk_tds_1ghz``, the sign-off runs
+``build/signoff/genk_strip_1ghz`` and ``build/signoff/genk_tds_1ghz``, and
+the constraints ``constraints/genk_strip_1ghz.sdc`` and
+``constraints/genk_tds_1ghz.sdc``.

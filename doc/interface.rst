@@ -146,6 +146,41 @@ Pixel ``a`` of a strip (0 to 2,047) arrives in ambient beat ``a / 8``, byte
 partition (0 to 15) serves event lane ``c / 4``. An event's ``addr`` is the
 pixel number within its strip.
 
+1.3 Speed grades
+----------------
+
+The block is delivered at 900 MHz and as a 1 GHz speed grade for the next
+stepping of the sensor (``genk_strip_1ghz`` and ``genk_tds_1ghz``). The
+figures below depend on the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz
+     - 1 GHz grade
+   * - ``clk`` period in ``func``
+     - 1.111 ns
+     - 1.000 ns
+   * - ``pix_*`` input delay
+     - 444 ps, 556 ps in the revision
+     - 556 ps
+   * - ``cnv_*`` output delay
+     - 500 ps, 611 ps in the revision
+     - 611 ps
+   * - ``emit_*`` output delay
+     - 556 ps
+     - 556 ps
+   * - ``emit_cmd`` pins
+     - west edge, east edge in the revision
+     - east edge
+
+Everything else in this document holds for both grades: the register port
+and its 100 MHz clock, scan shift at 100 MHz, the minimum reset length of
+40 ns, every cycle count and latency, and the register map. The grade has
+function B, so its ``ID`` reads version 2, as the metal-only revision's
+does, and software cannot tell the two apart by ``ID``.
+
 2. Event path
 =============
 

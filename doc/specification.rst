@@ -47,6 +47,8 @@ testbench and the sign-off configuration.
        (emitter driver), ``reg_*`` (register port)
    * - Sizing parameter
      - ``NUM_BREAKPOINTS``, a package constant
+   * - 1 GHz speed grade (section 7.6)
+     - ``genk_strip_1ghz``, ``genk_tds_1ghz``
 
 1.2 Throughput and latency
 --------------------------
@@ -75,6 +77,8 @@ measured at the ports by the testbench.
    * - Grant loop
      - 1 cycle
      - 1 cycle
+
+The 1 GHz speed grade keeps every figure of this table (section 7.6).
 
 2. Partition ``genk_strip``
 ===========================
@@ -292,6 +296,8 @@ clock tree, before it is frozen.
    * - Insertion delay
      - at most 350 ps
      - The 5% derate costs 5% of it on every port path
+
+The 1 GHz speed grade keeps both budgets (section 7.6).
 
 4.2 Resets
 ----------
@@ -559,6 +565,10 @@ check against the partition's timing views holds that minimum. Every other
 input keeps a minimum of 0, the pixel inputs because they come from outside
 the top.
 
+The 1 GHz speed grade keeps the revision's budgets at the top and the
+partition's constraints of 620 ps and 676 ps at its shorter period
+(section 7.6).
+
 7. Revision
 ===========
 
@@ -734,6 +744,138 @@ count the changed cells against 3% (``make count-cells-strip
 count-cells-top``) and prove each revised netlist equal to the base's final
 netlist (``make equiv-revision-strip equiv-revision-top``). ``make signoff``
 runs both revisions.
+
+7.6 1 GHz speed grade
+---------------------
+
+The 1 GHz speed grade is a faster grade of the product as it ships, for the
+next stepping of the sensor. It has the revision's interface and function B
+(section 10, in the edition of this document that ``make function-b``
+writes), and ``clk`` runs at 1.000 GHz in ``func``. The grade is not an
+ECO. Both levels are synthesized again from the function-B copy of the RTL
+and laid out anew, as the configurations ``genk_strip_1ghz`` and
+``genk_tds_1ghz`` of release 1.4, each with its own locked limits. The grade
+keeps the base's outlines, memories, partitioning, floorplan and spare
+groups. The 900 MHz line stays as released in release 1.3.
+
+Throughput and latency are set in cycles, so the figures of section 1.2
+hold unchanged. Each converter's pixel edge waits on a delay line that is
+fixed in time at 6.67 ns, the 6 cycles of the requirement at 900 MHz, and
+the assignment must arrive before it ends. At 1 GHz the 5 cycles from event
+to assignment take 5.0 ns and stay inside the delay line.
+
+The pixel readout, the converter bank and the emitter driver are reached
+through repeater chains at the same SS corner as the block. Their delays do
+not shrink with the period, so the grade keeps the next stepping's budgets
+at the top: 556 ps on the ``pix_*`` inputs, 611 ps on the ``cnv_*`` outputs
+and 556 ps on the ``emit_*`` outputs. The top's wiring between its pins and
+the partition's pins is as short as in the base, so the top's share of
+56 ps still holds (section 6) and the partition keeps its constraints of
+620 ps and 676 ps. Every port path therefore loses the whole 111 ps of the
+shorter period inside the block. The table below gives the time left inside
+each budgeted path, which is the period less the budget and the setup
+uncertainty of 33 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Level
+     - Budget
+     - Left at 1.111 ns
+     - Left at 1.000 ns
+   * - ``pix_*`` inputs
+     - ``genk_tds``
+     - 556 ps
+     - 522 ps
+     - 411 ps
+   * - ``cnv_*`` outputs
+     - ``genk_tds``
+     - 611 ps
+     - 467 ps
+     - 356 ps
+   * - ``emit_*`` outputs
+     - ``genk_tds``
+     - 556 ps
+     - 522 ps
+     - 411 ps
+   * - ``pix_*`` inputs
+     - ``genk_strip``
+     - 620 ps
+     - 458 ps
+     - 347 ps
+   * - ``cnv_*`` outputs
+     - ``genk_strip``
+     - 676 ps
+     - 402 ps
+     - 291 ps
+
+The shorter period takes 111 ps from every setup slack. Release 1.3 closed
+at +83.8 ps in the partition, +97.9 ps at the top and +100.0 ps on the
+revision's boundary paths in flat timing (run 021), so the same paths
+would start about 27 ps, 13 ps and 11 ps short at 1 GHz before synthesis
+and repair are run for the new period. SLVT cells made up 14.6% of the
+partition and 11.6% of the top in that run.
+
+The 32 ``emit_cmd`` pins stand at the north end of the east edge. Each
+keeps the M4 track and the order that the 900 MHz base gives it on the west
+edge, so the pins take the places that they have in the revision
+(section 7.3). The floorplan
+puts the pins there before any cell is placed, and the bus runs from its
+registers in the west region across the die through the north band. Its
+repeaters are inserted by the layout flow's repair, not taken from the
+designed chain of the revision.
+
+The grade's clocks and targets are listed below. Every figure except the
+period of ``clk`` in ``func`` is the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``clk`` in ``func``
+     - 1.000 GHz (1.000 ns)
+   * - ``reg_clk`` and the register port
+     - 100 MHz, 5 ns input and output delay, unchanged
+   * - ``clk`` and ``reg_clk`` in ``shift``
+     - 100 MHz, unchanged
+   * - Clock uncertainty
+     - 33 ps setup, 8 ps hold
+   * - Corners
+     - setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
+   * - Clock insertion delay
+     - at most 350 ps (section 4.1)
+   * - Port register arrival
+     - within 25 ps of the mean at SS (section 4.1)
+   * - SLVT share
+     - at most 32% of the cells of each level
+   * - Static IR drop
+     - 0.5% inside a partition and 1.5% in the top (section 5.3)
+
+Dynamic power grows with the clock at the same activity per cycle, by
+1.000/0.900, or about 11%. A partition's current of 60 mA (section 5.3)
+becomes at most about 67 mA (60 mA x 1.000/0.900), since leakage does not
+grow with the clock. The static drop of each level rises by at most the
+same ratio, against the limits in the table above.
+
+The grade's make and flow settings are new files in ``flow/grade_1ghz/``.
+Its constraints, ``constraints/genk_strip_1ghz.sdc`` and
+``constraints/genk_tds_1ghz.sdc``, are written by ``scripts/grade_sdc.py``
+from the base's, with the period, the crossings' bound of one period and
+the top's pixel and converter budgets changed. ``make grade`` runs the
+base's targets in a make of its own on the grade's folders and passes the
+settings on that make's command line, so no file that the 900 MHz flows
+read is changed. The six 900 MHz configurations must rebuild to the
+layouts of release 1.3, and ``make check-line-900mhz`` compares their final
+DEFs and netlists with release 1.3's by checksum.
+
+A path that the implementation cannot meet may be changed in the RTL for
+the grade alone, with its reason from the grade's slow-corner report. The
+change is a second patch applied to the function-B copy, and it must keep
+the cycle behaviour of every port, which the function-B testbenches judge.
+No such patch is applied. In the grade's sign-off each level's function-B
+testbench must meet the release bars of section 8.2.
 
 8. Verification
 ===============

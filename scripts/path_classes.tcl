@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------
 
 # CLASS_STAGE names the saved stage (3_place or 5_1_grt) and CLASS_LIST
-# the classes, as name, -from or -to, and a pattern of register data pins
-# (pins), ports (ports) or macro pins (macro). Placement is read with
+# the classes, as name, -from, -to or -within, and a pattern of register
+# data pins (pins), ports (ports), macro pins (macro) or cells (cells). Placement is read with
 # ideal clocks, as the flow times it, and global routing with the tree.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CLASS_STAGE)
@@ -25,11 +25,17 @@ foreach {name side kind pattern} $::env(CLASS_LIST) {
     pins  { set objects [get_pins $pattern] }
     ports { set objects [get_ports $pattern] }
     macro { set objects [get_pins -of_objects [get_cells $pattern]] }
+    cells { set objects [get_cells $pattern] }
   }
   if {![llength $objects]} {
     utl::error FLW 970 "Class $name: nothing matches $pattern."
   }
-  set path [lindex [find_timing_paths $side $objects -path_delay max -corner slow -sort_by_slack] 0]
+  # -within: from the registers of the pattern to the same registers
+  if {$side eq "-within"} {
+    set path [lindex [find_timing_paths -from $objects -to $objects -path_delay max -corner slow -sort_by_slack] 0]
+  } else {
+    set path [lindex [find_timing_paths $side $objects -path_delay max -corner slow -sort_by_slack] 0]
+  }
   if {$path eq ""} {
     utl::error FLW 971 "Class $name: no timed path."
   }

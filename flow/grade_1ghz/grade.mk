@@ -92,7 +92,8 @@ line-900mhz-sums:
 # for the run record: make grade-path-classes
 .PHONY: grade-path-classes
 
-CLASSES_STRIP = grant_loop -to pins {u_allocator.*/D} \
+CLASSES_STRIP = grant_loop -within cells {u_allocator.*} \
+                allocator_inputs -to pins {u_allocator.*/D} \
                 update_mean -to pins {u_estimate.update_mean*/D} \
                 mapper_threshold -to pins {u_mapper.threshold*/D} \
                 control_counters -to pins {u_ctl.g_counter*/D} \
