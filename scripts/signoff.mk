@@ -443,9 +443,9 @@ $(S)/slvt_strip_1ghz.done: $(call step_done,bumps_top_1ghz)
 $(S)/slvt_top_1ghz.done: $(call step_done,slvt_strip_1ghz)
 	$(call signoff_step,slvt_top_1ghz,$(PYTHON) scripts/check_vt_share.py --max-pct 32 $(GRADE_TOP_FINAL))
 $(S)/classify_strip_1ghz.done: $(call step_done,slvt_top_1ghz)
-	$(call signoff_step,classify_strip_1ghz,$(GRADE_STRIP_MAKE) -j1 classify-strip CLASSIFY_BUILD=build/classify_1ghz)
+	$(call signoff_step,classify_strip_1ghz,$(STEP_MAKE) grade-classify-strip)
 $(S)/classify_top_1ghz.done: $(call step_done,classify_strip_1ghz)
-	$(call signoff_step,classify_top_1ghz,$(GRADE_TOP_MAKE) -j1 classify-top CLASSIFY_BUILD=build/classify_1ghz)
+	$(call signoff_step,classify_top_1ghz,$(STEP_MAKE) grade-classify-top)
 
 # The 900 MHz line against release 1.3, once its six layouts stand
 $(S)/line_900mhz.done: $(call step_done,build_top_meco)

@@ -78,7 +78,7 @@ needs   = ["build/genk_strip_1ghz/final.def"]
 [[fault]]
 name    = "unclassified_cell"
 build   = "make classify-plant-strip STRIP_BUILD=build/genk_strip_1ghz CLASSIFY_PLANT_TO=build/genk_strip_1ghz/orfs/results/asap7/genk_strip/base/6_final.odb"
-command = "make classify-strip STRIP_BUILD=build/genk_strip_1ghz CLASSIFY_BUILD=build/classify_1ghz"
+command = "make grade-classify-strip"
 says    = "added cells in no class"
 needs   = ["build/genk_strip_1ghz/orfs/results/asap7/genk_strip/base/6_final.odb", "build/genk_strip_1ghz/genk_strip.v",
            "build/genk_strip_1ghz/final.spef", "build/genk_strip_1ghz/final.sdc"]

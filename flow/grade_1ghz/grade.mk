@@ -127,3 +127,16 @@ path-classes-top:
 	$(FLOW_TOP) CORNERS=slow run RUN_SCRIPT=$(abspath scripts/path_classes.tcl) RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE) \
 	  CLASS_STAGE=$(CLASS_STAGE) CLASS_LIST='$(CLASSES_TOP)' CLASS_REPORT=$(abspath $(TOP_BUILD))/classes_$(CLASS_STAGE).rpt
 	cat $(TOP_BUILD)/classes_$(CLASS_STAGE).rpt
+
+# ----------------------------------------------------------------------
+# Own checks that read the grade's flow settings
+# ----------------------------------------------------------------------
+
+.PHONY: grade-classify-strip grade-classify-top
+GRADE_CLASSIFY_BUILD = build/classify_1ghz
+
+grade-classify-strip:
+	$(GRADE_STRIP_MAKE) -j1 classify-strip CLASSIFY_BUILD=$(GRADE_CLASSIFY_BUILD)
+
+grade-classify-top:
+	$(GRADE_TOP_MAKE) -j1 classify-top CLASSIFY_BUILD=$(GRADE_CLASSIFY_BUILD)
