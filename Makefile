@@ -215,6 +215,10 @@ picture:
 	  PICTURE_DEF=$(TOP_ECO_BUILD)/final.def PICTURE_LEFS=$(TOP_ECO_BUILD)/abstract/genk_strip.lef \
 	  PICTURE=doc/images/genk_tds_eco.png PICTURE_RESOLUTION=0.45 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/readme_picture.tcl; fi
+	if [ -f $(GRADE_TOP_BUILD)/final.def ]; then \
+	  PICTURE_DEF=$(GRADE_TOP_BUILD)/final.def PICTURE_LEFS=$(GRADE_TOP_BUILD)/abstract/genk_strip.lef \
+	  PICTURE=doc/images/genk_tds_1ghz.png PICTURE_RESOLUTION=0.45 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/readme_picture.tcl; fi
 	PICTURE_DEF=$(STRIP_PICTURE_DEF) PICTURE=doc/images/genk_strip.png PICTURE_RESOLUTION=0.2 \
 	  PICTURE_LEFS="$(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256x32.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/readme_picture.tcl

@@ -18,6 +18,25 @@ genk_strip,setup_slack_ns,0.083765
 genk_strip,synth_cells,10177
 genk_strip,timed_endpoints,10570
 genk_strip,wire_length_um,125535
+genk_strip_1ghz,bench_assignments,1594
+genk_strip_1ghz,bench_assignments_per_cycle,0.778
+genk_strip_1ghz,bench_conversion_interval_cycles,20
+genk_strip_1ghz,bench_cycles,2391
+genk_strip_1ghz,bench_event_latency_cycles,5
+genk_strip_1ghz,bench_events_per_cycle,4
+genk_strip_1ghz,bench_mean_conversion_interval_cycles,20.93
+genk_strip_1ghz,cell_area_um2,1977.15
+genk_strip_1ghz,core_area_um2,8195.71
+genk_strip_1ghz,die_area_um2,8398.08
+genk_strip_1ghz,excepted_endpoints,0
+genk_strip_1ghz,exceptions,2
+genk_strip_1ghz,hold_slack_ns,0.007708
+genk_strip_1ghz,period_ns,1
+genk_strip_1ghz,power_mw,47.2057
+genk_strip_1ghz,setup_slack_ns,0.052485
+genk_strip_1ghz,synth_cells,10336
+genk_strip_1ghz,timed_endpoints,10596
+genk_strip_1ghz,wire_length_um,124420
 genk_strip_eco,bench_assignments,1594
 genk_strip_eco,bench_assignments_per_cycle,0.778
 genk_strip_eco,bench_conversion_interval_cycles,20
@@ -73,6 +92,23 @@ genk_tds,setup_slack_ns,0.097891
 genk_tds,synth_cells,16612
 genk_tds,timed_endpoints,24464
 genk_tds,wire_length_um,405104
+genk_tds_1ghz,bench_ambient_to_fire_cycles,22
+genk_tds_1ghz,bench_conversion_interval_cycles,20
+genk_tds_1ghz,bench_event_latency_cycles,5
+genk_tds_1ghz,bench_events_per_cycle,4
+genk_tds_1ghz,cell_area_um2,4117.04
+genk_tds_1ghz,core_area_um2,111044
+genk_tds_1ghz,die_area_um2,112490
+genk_tds_1ghz,excepted_endpoints,208
+genk_tds_1ghz,exceptions,12
+genk_tds_1ghz,hold_slack_ns,0.009025
+genk_tds_1ghz,max_delays_ns,11
+genk_tds_1ghz,period_ns,1
+genk_tds_1ghz,power_mw,379.434
+genk_tds_1ghz,setup_slack_ns,0.069352
+genk_tds_1ghz,synth_cells,16952
+genk_tds_1ghz,timed_endpoints,24522
+genk_tds_1ghz,wire_length_um,421068
 genk_tds_eco,bench_ambient_to_fire_cycles,22
 genk_tds_eco,bench_conversion_interval_cycles,20
 genk_tds_eco,bench_event_latency_cycles,5
