@@ -38,6 +38,8 @@ step lock signoff lock
 step model python3 -m pytest -q tests/model_test.py
 # Cases of the metal-only stage's splice, on small DEFs
 step splice bash tests/meco/splice_test.sh
+# The 1 GHz grade's constraints, as generated from the base's
+step grade_sdc python3 scripts/grade_sdc.py --check
 
 # ----------------------------------------------------------------------
 # Benches, coverage and mutants
@@ -50,13 +52,15 @@ step splice bash tests/meco/splice_test.sh
 # testbench runs in well under a second, so its mutants need one core, and
 # the top's mutants, the longest step, get the rest. The partition's bench
 # core then builds the function-B copy, whose model tests check the case
-# tables written there, and runs the copy's partition bench. That proves
-# the patches and the copy's design files in about two minutes, where the
-# copy's top bench would take seven.
+# tables written there, and runs the copy's partition bench, at 900 MHz
+# and at the 1 GHz grade's period, and the copy's top bench at 1 GHz, the
+# grade's locked limits with each.
 (
   bench_step bench_strip   signoff/genk_strip.toml      lock,design,bench 1
-  step       function_b    make function-b
+  step       function_b    make function-b grade-designs
   bench_step bench_strip_b signoff/genk_strip_meco.toml lock,design,bench 1
+  bench_step bench_strip_1ghz signoff/genk_strip_1ghz.toml lock,design,bench 1
+  bench_step bench_top_1ghz   signoff/genk_tds_1ghz.toml   lock,design,bench 1
 ) &
 bench_step coverage_strip signoff/genk_strip.toml coverage          1 &
 bench_step mutants_strip  signoff/genk_strip.toml mutants           1 &
@@ -84,7 +88,7 @@ bench_step mutants_top    signoff/genk_tds.toml   mutants           7 &
 ) &
 wait
 
-steps=16
+steps=19
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo
