@@ -201,7 +201,7 @@ endef
 # top's run needs its partition's run on the same layout, and so do the
 # grade's two. The two lines' runs may overlap. Steps that build into one folder (the
 # checks' models and the classification) run in one chain.
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
 # A step's own make runs its goals in order, one at a time, as the flow's
 # stages need: the flow's make takes several stages as goals of one call.
 STEP_MAKE = $(MAKE) -j1
@@ -397,8 +397,8 @@ $(S)/cells_top_meco.done: $(call step_done,cells_strip_meco)
 # ----------------------------------------------------------------------
 
 # The grade's sign-off runs follow one another beside the 900 MHz line's.
-# Its own checks run in one chain after the metal-only revision's, on the
-# grade's folders.
+# Its own checks run in one chain of their own, since they build into the
+# grade's folders (build/checks_1ghz, build/classify_1ghz).
 GRADE_FLAT    = FLAT_SOURCE=signoff FLAT_BUILD=build/flat_1ghz FLAT_SDC=$(GRADE_TOP_SDC) \
                 FLAT_STRIP_RUN=genk_strip_1ghz FLAT_TOP_RUN=genk_tds_1ghz
 GRADE_CHECKS  = build/checks_1ghz
@@ -420,7 +420,7 @@ $(S)/flat_timing_1ghz.done: $(call step_done,signoff_top_1ghz)
 $(S)/clocks_1ghz.done: $(call step_done,flat_timing_1ghz)
 	$(call signoff_step,clocks_1ghz,$(STEP_MAKE) check-clocks $(GRADE_FLAT))
 
-$(S)/reset_x_1ghz.done: $(call step_done,build_top_1ghz cells_top_meco)
+$(S)/reset_x_1ghz.done: $(call step_done,build_top_1ghz)
 	$(call signoff_step,reset_x_1ghz,$(STEP_MAKE) check-reset-x NETLIST="$(GRADE_TOP_FINAL) $(GRADE_STRIP_FINAL)" CHECKS_BUILD=$(GRADE_CHECKS) RESET_TB="$(MECO_RESET_TB)")
 $(S)/scan_strip_1ghz.done: $(call step_done,reset_x_1ghz)
 	$(call signoff_step,scan_strip_1ghz,$(STEP_MAKE) check-scan-strip STRIP_NETLIST=$(GRADE_STRIP_FINAL) CHECKS_BUILD=$(GRADE_CHECKS))
