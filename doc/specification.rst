@@ -877,6 +877,63 @@ the cycle behaviour of every port, which the function-B testbenches judge.
 No such patch is applied. In the grade's sign-off each level's function-B
 testbench must meet the release bars of section 8.2.
 
+Both levels met timing by implementation alone: synthesis for 1.0 ns and
+a setup repair margin of 20 ps, sized from the paths of the grade's first
+build, where every path class gained between the tree's repair and the
+final report. Repair put 7 or 8 buffers on each bit of the emitter bus
+(232 in all). The table below sets the grade's sign-off figures beside
+those of the 900 MHz base of release 1.3. Power is outside the memories,
+on each level's own workload at its own period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``genk_strip``
+     - ``genk_strip_1ghz``
+     - ``genk_tds``
+     - ``genk_tds_1ghz``
+   * - Setup at SS
+     - +83.8 ps
+     - +52.5 ps
+     - +97.9 ps
+     - +69.4 ps
+   * - Hold at FF
+     - +8.6 ps
+     - +7.7 ps
+     - +10.8 ps
+     - +9.0 ps
+   * - Routed standard cells
+     - 13,098
+     - 13,431
+     - 28,141
+     - 28,703
+   * - Standard-cell area
+     - 1,944.0 um2
+     - 1,977.2 um2
+     - 4,052.7 um2
+     - 4,117.0 um2
+   * - SLVT share
+     - 14.6%
+     - 12.5%
+     - 11.6%
+     - 9.9%
+   * - Power outside the memories
+     - 3.440 mW
+     - 3.864 mW
+     - 1.637 mW
+     - 1.789 mW
+   * - Static IR drop
+     - 0.261%
+     - 0.277%
+     - 0.926%
+     - 1.012%
+
+Flat timing of the grade gives +52.5 ps of setup at SS and +7.7 ps of hold
+at FF, with a clock insertion of 326.1 ps and the port registers of
+``clk`` within 15.0 ps of their mean. The figures come from the grade's
+record runs and flat timing (run 022).
+
 8. Verification
 ===============
 
