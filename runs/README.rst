@@ -300,3 +300,28 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,098 / 28,141
      - 1,944 / 4,053
+   * - ``022-grade-1ghz``
+     - ``genk_strip_1ghz`` / ``genk_tds_1ghz``
+     - 1 GHz grade from synthesis of the function-B copy, record runs:
+       SIGNOFF PASS at both levels; repair margin 20 ps; flat timing
+       +52.5 / +7.7 ps
+     - +52.5 / +69.4
+     - 0
+     - +7.7 / +9.0 (FF)
+     - 1 track / 7 tracks
+     - 0
+     - 13,431 / 28,703
+     - 1,977 / 4,117
+   * - ``023-release``
+     - all eight
+     - ``make signoff RELEASE=1`` in a clean clone of ``2f4fd1c``: SIGNOFF
+       PASS at all eight levels with ``--release``, ``faults`` and
+       ``record`` passed, all 81 steps passed in 117 minutes; the six
+       900 MHz layouts identical to release 1.3's by checksum
+     - +83.8 / +97.9 (base), +52.5 / +69.4 (1 GHz)
+     - 0
+     - +8.6 / +10.8, +7.7 / +9.0 (FF)
+     - 1 track / 2 tracks, 1 track / 7 tracks
+     - 0
+     - 13,098 / 28,141, 13,431 / 28,703
+     - 1,944 / 4,053, 1,977 / 4,117

@@ -1,7 +1,7 @@
 # Genk-TDS
 
 Genk-TDS is the ambient-adaptive converter scheduler of a 16,384-pixel SPAD
-flash lidar sensor, built in ASAP7 at 900 MHz. Between shots it keeps a
+flash lidar sensor, built in ASAP7 at 900 MHz and in a 1 GHz speed grade. Between shots it keeps a
 running mean of the ambient counts of every macro-pixel and maps each mean to
 a coincidence threshold. During a shot it qualifies up to four events per
 cycle in each of eight column strips against those thresholds and grants
@@ -18,28 +18,31 @@ The picture is made by `make picture` from the latest layout of the top.
 
 ## Status
 
-Release 1.3 signs off three revisions of both levels, each held to the
-release bars (below). The base revision
-has the requirement's budgets and the emitter command bus on the west edge.
-The revision (ECO) raises the pixel readout budget to 556 ps and the
-converter budget to 611 ps and moves the emitter command bus to the east
-edge, on the routed base with the clock tree frozen (`doc/specification.rst`,
-section 7). The metal-only revision changes the function on the routed
-revision in metal alone (function B, section 10): an event whose
-coincidence count is 0 is never qualified, and `ID` reads version 2. It
-uses spare cells that release 1.3 adds to the base of both levels
-(section 9), so the base and the revision were rebuilt on them. `make
-handoff` builds the views of all three (`doc/handoff.rst`). The RTL and
-both testbenches of the base and the revision are those of release 1.1;
-function B is a set of patches in `eco/function_b`, which make applies to
-a copy of the project.
+Release 1.4 signs off eight configurations, each held to the release bars
+(below): the three 900 MHz revisions of both levels as released in 1.3,
+and the 1 GHz speed grade of both levels. The base revision has the
+requirement's budgets and the emitter command bus on the west edge. The
+revision (ECO) raises the pixel readout budget to 556 ps and the converter
+budget to 611 ps and moves the emitter command bus to the east edge, on the
+routed base with the clock tree frozen (`doc/specification.rst`, section
+7). The metal-only revision changes the function on the routed revision in
+metal alone (function B, section 10): an event whose coincidence count is
+0 is never qualified, and `ID` reads version 2. It uses spare cells that
+release 1.3 added to the base of both levels (section 9). The 1 GHz grade
+(section 7.6) is function B with the revision's interface, synthesized
+again from the function-B copy for a 1.000 ns core clock and laid out anew
+(`genk_strip_1ghz`, `genk_tds_1ghz`). `make handoff` builds the views of
+all four (`doc/handoff.rst`). The RTL and both testbenches of the base and
+the revision are those of release 1.1; function B is a set of patches in
+`eco/function_b`, which make applies to a copy of the project, and the
+grade has no RTL change of its own.
 
 Each level is verified at its own ports by its own testbench
 (`doc/specification.rst`, section 8), in function A for the base and the
-revision and in function B for the metal-only revision. The table gives
-the verdict of each level held to the release bars (`signoff run
---release`), as the run printed it, with the mutants and coverage of that
-level's testbench alone.
+revision and in function B for the metal-only revision and the grade, whose
+testbench runs at 1.000 ns. The table gives the verdict of each level held
+to the release bars (`signoff run --release`), as the run printed it, with
+the mutants and coverage of that level's testbench alone.
 
 | Revision | Level | Release sign-off | Mutants (all, control) | Lines, branches |
 |---|---|---|---|---|
@@ -49,21 +52,26 @@ level's testbench alone.
 | revision | `genk_tds_eco` | SIGNOFF PASS genk_tds_eco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
 | metal-only | `genk_strip_meco` | SIGNOFF PASS genk_strip_meco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
 | metal-only | `genk_tds_meco` | SIGNOFF PASS genk_tds_meco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| 1 GHz grade | `genk_strip_1ghz` | SIGNOFF PASS genk_strip_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
+| 1 GHz grade | `genk_tds_1ghz` | SIGNOFF PASS genk_tds_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
 
 The verdicts come from one `make signoff RELEASE=1` in a clean clone of
-commit `c3c25ef` with an empty build folder (`runs/021-release.rst`); later
+commit `2f4fd1c` with an empty build folder (`runs/023-release.rst`); later
 commits change documents only. `faults` passed at every level (5 of 5, 5
-of 5, 3 of 3, 9 of 9, 3 of 3 and 3 of 3), so did `record` against
-`runs/signoff.csv`, and every own check passed: flat timing of each revision (+83.8 ps of setup and +8.6 ps of
-hold in all three), the clock budgets (insertion 333.1 ps against 350 ps,
-the port registers of `clk` within 18.6 ps), scan shift, the four-state
-reset check, the floorplans, the spare reach (22.1 and 21.8 um against
-25 um), the SLVT share, the bumps, the classification of added cells, the
-revision's written budgets and equivalence, the clock tree comparisons and
-cell counts, and the hand-off.
-The steps ran as a graph, three at a time, with the six sign-off runs one
-after another; the run took 156 minutes. Run 020 records the release run of
-`29d7f2f`, which was stopped after 23 steps.
+of 5, 3 of 3, 9 of 9, 3 of 3, 3 of 3, 5 of 5 and 7 of 7), so did `record`
+against `runs/signoff.csv`, and every own check passed: flat timing of
+each configuration (+83.8 ps of setup and +8.6 ps of hold in all three
+900 MHz revisions, +52.5 ps and +7.7 ps in the grade), the clock budgets
+(insertion 333.1 ps and 326.1 ps against 350 ps, the port registers of
+`clk` spread over 18.6 ps and 23.7 ps), scan shift, the four-state reset
+check, the floorplans, the spare reach, the SLVT share, the bumps, the
+classification of added cells, the written budgets of the revision and the
+grade, the revision's equivalence, clock tree comparisons and cell counts,
+and the hand-off. The six 900 MHz final DEFs and netlists of the clean
+build were identical by checksum to release 1.3's (`make
+check-line-900mhz`, `runs/release-1.3.sha256`). The steps ran as a graph,
+four at a time, with the grade's sign-off runs beside the 900 MHz line's;
+the run took 117 minutes.
 
 Each own check that `make signoff` runs also has a deliberate fault in the
 sign-off configuration of the level it judges, which sign-off plants in a
@@ -73,7 +81,9 @@ spare reach, the SLVT share, the bump list, the classification of added cells, t
 hand-off comparison, for the revision the clock tree comparison, the cell
 count, the equivalence with the base and the written budgets, and for the
 metal-only revision the patch's check against function B, the wiring check
-against the revision and the clock tree comparison.
+against the revision and the clock tree comparison. The grade's
+configurations hold the faults of its own checks, except the hand-off
+comparison's (see the open items).
 
 The RTL is frozen at commit `c5135ef`, and a later RTL change needs a reason
 from a sign-off report, a review or a failing test. The final breakpoint
@@ -82,6 +92,45 @@ is 25.920 x 324.000 um (8,398 um2), with a core of 25.380 x 322.920 um
 (8,196 um2) sized at 54% utilization. The top's outline is 322.218 x 349.110
 um (112,490 um2), with a core of 320.058 x 346.950 um (111,044 um2). Both
 outlines are goals of the locked limits and are the same in every revision.
+
+### 1 GHz grade against 900 MHz
+
+The grade keeps the base's outlines, memories, floorplan and spare groups,
+and the neighbours' budgets in time (556, 611 and 556 ps at the top, 620
+and 676 ps in the partition), so every port path loses the whole 111 ps of
+the shorter period inside the block. Its constraints are generated from the
+base's by `scripts/grade_sdc.py`, and its flow settings stand in
+`flow/grade_1ghz/settings.mk`, which `make grade` passes to the base's
+targets on the command line of a make of its own. The emitter command pins
+are placed on the east edge by the floorplan, and repair puts 7 or 8
+buffers on each bit of the bus across the die. Setup repair keeps a margin
+of 20 ps, sized from the paths of the first build (`runs/022-grade-1ghz.rst`).
+The figures are sign-off's, from the grade's record runs and flat timing
+and, for 900 MHz, from release 1.3's base (`runs/021-release.rst`). Power is
+outside the memories on each level's workload at its own period.
+
+| Figure | `genk_strip` | `genk_strip_1ghz` | `genk_tds` | `genk_tds_1ghz` |
+|---|---|---|---|---|
+| Routed standard cells | 13,098 | 13,431 | 28,141 | 28,703 |
+| Standard-cell area | 1,944.0 um2 | 1,977.2 um2 | 4,052.7 um2 | 4,117.0 um2 |
+| Power outside the memories | 3.440 mW | 3.864 mW (+12.3%) | 1.637 mW | 1.789 mW (+9.3%) |
+| SLVT share | 14.6% | 12.5% | 11.6% | 9.9% |
+| Hold cells (classification) | 962 | 1,089 | 662 | 619 |
+| Static IR drop (limit 0.5%, 1.5%) | 0.261% | 0.277% | 0.926% | 1.012% |
+| Clock insertion (limit 350 ps) | 204.2 ps | 203.0 ps | 333.1 ps (flat) | 326.1 ps (flat) |
+| Setup at SS, hold at FF | +83.8 / +8.6 ps | +52.5 / +7.7 ps | +97.9 / +10.8 ps | +69.4 / +9.0 ps |
+| Flat setup, hold | +83.8 / +8.6 ps | | | +52.5 / +7.7 ps |
+
+The three worst setup paths of each level of the grade at SS:
+
+| Level | Slack | Start | End |
+|---|---|---|---|
+| `genk_strip_1ghz` | +52.5 ps | `u_estimate.update_counts[56]` | `u_estimate.update_mean[126]` |
+| `genk_strip_1ghz` | +55.3 ps | `u_estimate.update_counts[56]` | `u_estimate.update_mean[123]` |
+| `genk_strip_1ghz` | +55.6 ps | `u_estimate.update_counts[24]` | `u_estimate.update_mean[61]` |
+| `genk_tds_1ghz` | +69.4 ps | `u_zone_sched.u_sorter.stage2[121]` | `u_zone_sched.u_sorter.ranked[7]` |
+| `genk_tds_1ghz` | +77.3 ps | `u_zone_sched.zone_pick[144]` | `u_zone_sched.zone_load[187]` |
+| `genk_tds_1ghz` | +80.0 ps | `u_sequencer.emit_cmd[13]` | `emit_cmd[13]` |
 
 ### Release 1.2 against 1.3: the cost of the spare cells
 
@@ -155,7 +204,12 @@ The first two also stand in `signoff/pending`.
   with two edges over at 103%. Three attempts at a margin below 95% missed
   it before (`runs/008-global-route.rst`, `runs/012-global-route-margin.rst`,
   `runs/016-global-route-third.rst`). The detailed router finishes every
-  level without a marker.
+  level without a marker. The grade's partition meets release 1.3's figure
+  (one track, 107%), but its top ends seven tracks over on seven edges at
+  105%, a miss against release 1.3's two tracks: its top logic is 340
+  cells larger after synthesis for 1.0 ns in the same 30 um wide west
+  region, whose vertical tracks run short beside the register port pins.
+  No change was tried for it (`runs/022-grade-1ghz.rst`, section 5).
 - The revision's own port budgets in its sign-off configuration do not
   bind, which the sign-off command does not allow for: the locked limits'
   entries for the same ports bind first, so the `sdc` check passes the
@@ -185,10 +239,17 @@ The first two also stand in `signoff/pending`.
   list. The splice joins a branch to the kept wiring at common points of
   straight wires and stops on two wires that touch elsewhere; a join by
   other shapes is left to the router's check and sign-off's extraction.
-- The reset check of the metal-only netlists takes the modules that the
-  netlists leave out (the memories' models and the package) from the
-  project's RTL, not from the function-B copy; function B changes none of
-  them.
+- The reset check of the metal-only netlists and of the grade takes the
+  modules that the netlists leave out (the memories' models and the
+  package) from the project's RTL, not from the function-B copy; function
+  B changes none of them.
+- The grade's hand-off comparison has no fault of its own: the hand-off
+  follows the grade's last sign-off run, so no configuration of the grade
+  can plant one in it. The revision's configuration plants that fault in
+  the base's hand-off, which the same rules make.
+- The grade's port registers of `clk` spread over 23.7 ps in flat timing,
+  at most 15.0 ps from their mean (release 1.3: 18.6 ps and 13.1 ps),
+  against a window of 25 ps.
 
 ## Targets and results
 
@@ -222,9 +283,22 @@ base, both figures are given.
 | Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/017-release.rst` |
 | Global-route overflow | none | partition one track on one edge (tightest area 107%), top two tracks (103%), after three attempts at a margin in earlier releases | `runs/018-spare-cells.rst`, `runs/016-global-route-third.rst` |
 | Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20; the same in function B | `runs/021-release.rst` |
+| 1 GHz grade, partition | 1.000 ns; setup and hold at least +5 ps at SS, hold at SS and FF | setup +52.5 ps at SS, hold +7.7 ps at FF | `runs/022-grade-1ghz.rst`, `runs/023-release.rst` |
+| 1 GHz grade, top | 1.000 ns; the same | setup +69.4 ps at SS, hold +9.0 ps at FF; flat setup +52.5 ps, hold +7.7 ps | `runs/022-grade-1ghz.rst`, `runs/023-release.rst` |
+| 1 GHz grade, budgets | top 556, 611 and 556 ps; partition 620 and 676 ps | met at sign-off; the written constraints hold 556, 611 and 556 ps | `runs/022-grade-1ghz.rst` |
+| 1 GHz grade, throughput and latency | 4 events per cycle, 20 cycles a conversion, event to assignment inside the 6.67 ns delay line | 4.0, 20.0, 5 cycles (5.0 ns), top testbench at 1.000 ns | `runs/022-grade-1ghz.rst` |
+| 1 GHz grade, SLVT share | at most 32% | partition 12.5%, top 9.9% | `runs/022-grade-1ghz.rst` |
+| 1 GHz grade, static IR drop | 0.5% and 1.5% | 0.277% and 1.012% | `runs/022-grade-1ghz.rst` |
+| 1 GHz grade, clock | insertion at most 350 ps, port registers within 25 ps | 326.1 ps; port registers spread over 23.7 ps, at most 15.0 ps from the mean (flat) | `runs/022-grade-1ghz.rst` |
+| 1 GHz grade, spare reach | 25 um | 19.4 um and 21.6 um | `runs/022-grade-1ghz.rst` |
+| 1 GHz grade, global-route overflow | no worse than release 1.3 | partition one track (107%): met; top seven tracks (105%): missed | `runs/022-grade-1ghz.rst` |
+| 1 GHz grade, release bars | as above, function-B testbenches at 1.000 ns | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/022-grade-1ghz.rst`, `runs/023-release.rst` |
+| 900 MHz line in release 1.4 | final DEFs and netlists identical to release 1.3's | identical, all twelve files | `runs/023-release.rst` |
 
 The sign-off figures come from `make signoff RELEASE=1` in a clean clone
-of commit `c3c25ef` (`runs/021-release.rst`). The memories have only a typical
+of commit `c3c25ef` (`runs/021-release.rst`) and, for the grade and the
+900 MHz checksums, of commit `2f4fd1c` (`runs/023-release.rst`), which
+gave the same 900 MHz layouts and figures. The memories have only a typical
 timing and power model, so every figure that passes through them is an
 estimate.
 
@@ -237,7 +311,9 @@ The test command, which continuous integration runs, is:
 It compares the locked limits, runs the reference model's tests and the
 cases of the metal-only splice (`tests/meco/splice_test.sh`), runs the
 testbench at both levels with coverage and mutants, builds the function-B
-copy and runs its partition testbench, takes the partition
+copy and runs its partition testbench at 900 MHz and both levels'
+testbenches at the 1 GHz grade's period, checks the grade's constraints
+against their generator, takes the partition
 through placement with its own floorplan and scan check, proves the placed
 netlist equal to the RTL, and runs the early sign-off of both levels. The
 bench, coverage and mutants of each level run as separate sign-off runs
@@ -258,8 +334,11 @@ beside the flows, which take three of the 15 cores. Other targets:
 | `make check-spares-strip check-spares-top` | Largest distance from a register to a full spare group, by area |
 | `make check-clock-tree-strip check-clock-tree-top`, `count-cells-strip count-cells-top` | Clock tree comparison and cell count of the revision against the base; `test-revision-checks` shows both failing on faulty copies |
 | `make equiv-revision-strip equiv-revision-top` | Each revised netlist proved equal to the base's final netlist |
-| `make signoff` | All three revisions of every level rebuilt, all six sign-offs, every own check and the hand-off, as a graph of steps run `SIGNOFF_JOBS` (3) at a time with the sign-off runs one after another; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
-| `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of the three revisions in `build/handoff`, from the sign-off runs' databases and parasitics |
+| `make signoff` | All three revisions and the grade of every level rebuilt, all eight sign-offs, every own check, the 900 MHz checksum comparison and the hand-off, as a graph of steps run `SIGNOFF_JOBS` (4) at a time, with the 900 MHz line's sign-off runs one after another and the grade's beside them; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
+| `make grade` (or `grade-strip-STAGE`, `grade-top-STAGE`) | 1 GHz grade of both levels from the function-B copy, `build/genk_strip_1ghz`, `build/genk_tds_1ghz` |
+| `make grade-path-classes` | Worst setup path of each path class of the grade at placement and after global routing |
+| `make check-line-900mhz` | The six 900 MHz final DEFs and netlists compared with release 1.3's checksums |
+| `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of the three revisions and the grade in `build/handoff`, from the sign-off runs' databases and parasitics |
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
 | `make flat-timing check-clocks` | Flat timing across the hierarchy and the clock budgets |
 | `make bumps-top`, `check-bumps-top` | Supply bump list of the top, written or compared with the layout |
@@ -279,5 +358,5 @@ steps they run are listed in `tools/README.rst`.
 | `doc/specification.rst` | Structure, clocking, floorplan and budgets |
 | `doc/interface.rst` | Ports, registers and cycle relations |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
-| `doc/handoff.rst` | Hand-off views of the three revisions, how they are made, breakpoint count and timing |
+| `doc/handoff.rst` | Hand-off views of the three revisions and the grade, how they are made, breakpoint count and timing |
 | `runs/` | Table of runs and a record of each run that decided something |
