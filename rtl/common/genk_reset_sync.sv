@@ -6,11 +6,13 @@ module genk_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
   input  logic test_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_registered
 );
 
   logic stage1;
   logic stage2;
+  logic registered;
 
   // The only asynchronously reset flip-flops of the design
   always_ff @(posedge clk or negedge rst_n_async) begin
@@ -23,7 +25,16 @@ module genk_reset_sync (
     end
   end
 
+  // Registered view of the same reset. It falls at the first clk edge after
+  // rst_n_async falls, as one flip-flop decides, and rises with stage2.
+  // Logic that takes several decisions from a reset's assertion reads this
+  // view, so that they all see it at the same edge.
+  always_ff @(posedge clk) begin
+    registered <= stage1;
+  end
+
   // Test mode hands the reset pin straight to the logic
-  assign rst_n_sync = test_mode ? rst_n_async : stage2;
+  assign rst_n_sync       = test_mode ? rst_n_async : stage2;
+  assign rst_n_registered = test_mode ? rst_n_async : registered;
 
 endmodule

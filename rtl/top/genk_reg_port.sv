@@ -8,6 +8,8 @@ module genk_reg_port
   input  logic                 reg_clk,
   input  logic                 port_rst_n,
   input  logic                 port_core_rst_n,
+  input  logic                 port_rst_n_q,
+  input  logic                 port_core_rst_n_q,
   input  logic                 test_mode,
 
   // Host side
@@ -34,11 +36,15 @@ module genk_reg_port
   logic done;
   logic capture;
   logic finish;
-  logic done_next;
   logic held_clk;
   logic rdata_clk;
 
-  assign ready = port_rst_n & port_core_rst_n;
+  // Both resets are asserted asynchronously. Only reg_ack reads them as
+  // their synchronizers give them, so that it falls at the first reg_clk
+  // edge after either is asserted; it is one flip-flop and takes that
+  // decision alone. Every other decision of the port, and both clock gate
+  // enables, read the registered views, which change at a reg_clk edge.
+  assign ready = port_rst_n_q & port_core_rst_n_q;
 
   // Acknowledge synchronizer and two-edge filter
   // Both are cleared while the core is in reset, so that an acknowledge
@@ -61,20 +67,26 @@ module genk_reg_port
   assign ack_accept = request & ack_sync & ack_previous & ready;
 
   // Handshake state
-  assign capture   = ready & reg_req & ~request & ~done & ~ack_sync & ~ack_previous;
-  assign finish    = done & ~reg_req & ~ack_sync;
-  assign done_next = ack_accept | (done & ~finish);
+  // The transfer is acknowledged when reg_ack rises. The request level and
+  // the done flag follow reg_ack one edge later, so a transfer stays pending
+  // with its own held command until the host has seen its acknowledge, and
+  // a transfer that the host has seen acknowledged is never performed again.
+  // A core reset keeps both; a port reset clears them.
+  assign capture = ready & reg_req & ~request & ~done & ~reg_ack & ~ack_sync & ~ack_previous;
+  assign finish  = done & ~reg_req & ~ack_sync;
 
   always_ff @(posedge reg_clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n_q) begin
       request <= 1'b0;
       done    <= 1'b0;
-      reg_ack <= 1'b0;
     end else begin
-      request <= capture | (request & ~ack_accept);
-      done    <= done_next;
-      reg_ack <= done_next & port_core_rst_n;
+      request <= capture | (request & ~reg_ack);
+      done    <= (done | reg_ack) & ~finish;
     end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    reg_ack <= port_rst_n & port_core_rst_n & (ack_accept | (done & ~finish));
   end
 
   // Held request, stable while the request level is high

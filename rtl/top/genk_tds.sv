@@ -47,17 +47,21 @@ module genk_tds
   logic [NUM_STRIPS-1:0] strip_rst_n;
   logic                  port_rst_n;
   logic                  port_core_rst_n;
+  logic                  port_rst_n_q;
+  logic                  port_core_rst_n_q;
 
   genk_reset_ctrl u_reset_ctrl (
-    .clk             (clk),
-    .reg_clk         (reg_clk),
-    .rst_n           (rst_n),
-    .reg_rst_n       (reg_rst_n),
-    .test_mode       (test_mode),
-    .core_rst_n      (core_rst_n),
-    .strip_rst_n     (strip_rst_n),
-    .port_rst_n      (port_rst_n),
-    .port_core_rst_n (port_core_rst_n)
+    .clk               (clk),
+    .reg_clk           (reg_clk),
+    .rst_n             (rst_n),
+    .reg_rst_n         (reg_rst_n),
+    .test_mode         (test_mode),
+    .core_rst_n        (core_rst_n),
+    .strip_rst_n       (strip_rst_n),
+    .port_rst_n        (port_rst_n),
+    .port_core_rst_n   (port_core_rst_n),
+    .port_rst_n_q      (port_rst_n_q),
+    .port_core_rst_n_q (port_core_rst_n_q)
   );
 
   // ----------------------------------------------------------------------
@@ -72,22 +76,24 @@ module genk_tds
   logic [31:0] read_data;
 
   genk_reg_port u_reg_port (
-    .reg_clk         (reg_clk),
-    .port_rst_n      (port_rst_n),
-    .port_core_rst_n (port_core_rst_n),
-    .test_mode       (test_mode),
-    .reg_req         (reg_req),
-    .reg_write       (reg_write),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata),
-    .request         (request),
-    .request_write   (request_write),
-    .request_addr    (request_addr),
-    .request_wdata   (request_wdata),
-    .acknowledge     (acknowledge),
-    .read_data       (read_data)
+    .reg_clk           (reg_clk),
+    .port_rst_n        (port_rst_n),
+    .port_core_rst_n   (port_core_rst_n),
+    .port_rst_n_q      (port_rst_n_q),
+    .port_core_rst_n_q (port_core_rst_n_q),
+    .test_mode         (test_mode),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .request           (request),
+    .request_write     (request_write),
+    .request_addr      (request_addr),
+    .request_wdata     (request_wdata),
+    .acknowledge       (acknowledge),
+    .read_data         (read_data)
   );
 
   logic                                  run;
