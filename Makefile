@@ -79,6 +79,8 @@ $(STRIP_STAMPS)/place: $(STRIP_RESULTS)/2_floorplan.odb $(STRIP_SDC) $(STRIP_SCR
 
 $(STRIP_BUILD)/placed.def: $(STRIP_STAMPS)/place
 	$(FLOW_STRIP) do-place
+	$(call RUN_STRIP,flow/common/check_sdc.tcl,_shift_placed) SIGNOFF_MODE=shift TEST_PINS_FREE=0 \
+	  CHECK_DATABASE=3_place.odb
 	$(call RUN_STRIP,flow/common/report_place.tcl) PLACED_DEF=$(abspath $@)
 	$(FLOW_STRIP) OPENROAD_EXE=openroad run RUN_SCRIPT=$(abspath flow/common/picture.tcl) RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$(abspath $@) PICTURE=$(abspath $(STRIP_BUILD))/placed.png

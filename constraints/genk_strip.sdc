@@ -17,8 +17,8 @@ if {$mode ni {func shift}} {
   error "genk_strip.sdc: unknown mode $mode"
 }
 
-# The layout flow leaves the test pins free, so that repair sees the shift
-# paths beside the functional ones.
+# The layout flow leaves the test pins free in its functional reading, so
+# that repair sees the shift paths beside the functional ones.
 set test_pins_free [expr {[info exists ::env(TEST_PINS_FREE)] && $::env(TEST_PINS_FREE)}]
 
 # ----------------------------------------------------------------------
@@ -48,12 +48,14 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64} {
 # Test pins
 # ----------------------------------------------------------------------
 
-# Shift holds the scan path and opens every clock gate; functional timing
-# holds both pins low.
-if {!$test_pins_free} {
-  set test_level [dict get {func 0 shift 1} $mode]
-  set_case_analysis $test_level [get_ports scan_en]
-  set_case_analysis $test_level [get_ports test_mode]
+# Shift holds test_mode high, which opens every clock gate, and leaves
+# scan_en free, since the tester switches it between shift and capture.
+# Functional timing holds both low.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+} elseif {!$test_pins_free} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------

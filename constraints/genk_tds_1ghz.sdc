@@ -22,8 +22,9 @@ if {$mode ni {func shift}} {
   error "genk_tds.sdc: unknown mode $mode"
 }
 
-# The layout flow leaves scan_en free, so that repair sees the shift paths
-# beside the functional ones. test_mode is static in every mode.
+# The layout flow leaves scan_en free in its functional reading too, so
+# that repair sees the shift paths beside the functional ones. test_mode is
+# static in every mode.
 set test_pins_free [expr {[info exists ::env(TEST_PINS_FREE)] && $::env(TEST_PINS_FREE)}]
 
 # ----------------------------------------------------------------------
@@ -52,19 +53,20 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 # Test pins
 # ----------------------------------------------------------------------
 
-# Shift holds the scan path and opens every clock gate; functional timing
-# holds both pins low.
+# Shift holds test_mode high, which opens every clock gate and bypasses
+# the reset synchronizers, and leaves scan_en free, since the tester
+# switches it between shift and capture. Functional timing holds both low.
 set test_level [dict get {func 0 shift 1} $mode]
 set_case_analysis $test_level [get_ports test_mode]
-if {!$test_pins_free} {
-  set_case_analysis $test_level [get_ports scan_en]
+if {$mode eq "func" && !$test_pins_free} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
-# The flow's reading times scan_en on clk at the functional period. Its
-# fan-out to the reg_clk flip-flops only switches in shift, where both
-# clocks come from one source and the shift mode times it, so it is cut
-# from reg_clk here. Sign-off never reads this branch.
-if {$test_pins_free} {
+# The flow's functional reading times scan_en on clk at the functional
+# period. Its fan-out to the reg_clk flip-flops switches only in test,
+# where both clocks come from one source and the shift mode times it, so
+# it is cut from reg_clk here.
+if {$mode eq "func" && $test_pins_free} {
   set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
@@ -114,8 +116,8 @@ set_input_delay  {*}$outside -min 0 [get_ports {scan_en test_mode}]
 # Port budgets on reg_clk
 # ----------------------------------------------------------------------
 
-# The ports are named one by one, so that no budget reaches reg_clk or
-# reg_rst_n
+# The ports are named one by one, so that no budget reaches reg_clk, and
+# reg_rst_n has its own below
 set port_outside [at_mean_arrival reg_clk]
 
 set_input_delay  {*}$port_outside -max 5000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
@@ -128,15 +130,24 @@ set_input_delay  {*}$port_outside -max [expr {$scan_in_share * 10000}] [get_port
 set_input_delay  {*}$port_outside -min 0 [get_ports {scan_in[0]}]
 
 # ----------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ----------------------------------------------------------------------
 
-# rst_n and reg_rst_n are asserted asynchronously and reach only the clear
-# pins of the reset synchronizers, and in test mode their bypass. Their
-# delay is bounded to one period of clk, and hold has no meaning for an
-# input that no clock launches.
-set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# In func, rst_n and reg_rst_n are asserted asynchronously and reach only
+# the clear pins of the reset synchronizers. Their delay is bounded to one
+# period of clk, and hold has no meaning for an input that no clock
+# launches. In test mode the synchronizers are bypassed and the tester
+# drives both pins from the clocks' source, so they take the test pins'
+# budget on their own clocks.
+if {$mode eq "func"} {
+  set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+} else {
+  set_input_delay {*}$outside      -max [expr {0.20 * $period}] [get_ports rst_n]
+  set_input_delay {*}$outside      -min 0 [get_ports rst_n]
+  set_input_delay {*}$port_outside -max [expr {0.20 * 10000}] [get_ports reg_rst_n]
+  set_input_delay {*}$port_outside -min 0 [get_ports reg_rst_n]
+}
 
 # ----------------------------------------------------------------------
 # Register port crossings, func only

@@ -44,11 +44,15 @@ reason = "scan flip-flops and chains are inserted after the floorplan, and the c
 # Crossings
 # ----------------------------------------------------------------------
 
+# The reset pins reach the clear pins of the two-stage synchronizers alone.
+# Logic reads each reset through its synchronizer's last stage or through
+# a registered view of it, both clocked by the domain that reads them.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
+to     = ["u_reset_ctrl.u_core_sync.stage*", "u_reset_ctrl.u_port_sync.stage*", "u_reset_ctrl.u_port_core_sync.stage*"]
 modes  = ["func"]
-reason = "asynchronous resets, asserted at once and released through synchronizers"
+reason = "asynchronous resets into the clear pins of their two-stage synchronizers, asserted at once and released on the synchronizers' clocks"
 
 # Register port: a four-phase handshake between reg_clk and clk
 [[crossing]]

@@ -94,7 +94,9 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	cp $(TOP_SYNTH_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(FLOW_TOP) do-1_synth
-	$(call RUN_TOP,flow/common/check_sdc.tcl)
+	$(call RUN_TOP,flow/common/check_sdc.tcl) RUN_LOG_NAME_STEM=check_sdc_func SIGNOFF_MODE=func TEST_PINS_FREE=0
+	$(call RUN_TOP,flow/common/check_sdc.tcl) RUN_LOG_NAME_STEM=check_sdc_shift SIGNOFF_MODE=shift TEST_PINS_FREE=0
+	$(call RUN_TOP,flow/common/check_sdc.tcl) RUN_LOG_NAME_STEM=check_sdc_flow SIGNOFF_MODE=func TEST_PINS_FREE=1
 	$(FLOW_TOP) do-floorplan
 
 # ----------------------------------------------------------------------
@@ -106,6 +108,8 @@ $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) $(
 
 $(TOP_BUILD)/placed.def: $(TOP_STAMPS)/place
 	$(FLOW_TOP) do-place
+	$(call RUN_TOP,flow/common/check_sdc.tcl) RUN_LOG_NAME_STEM=check_sdc_shift_placed SIGNOFF_MODE=shift \
+	  TEST_PINS_FREE=0 CHECK_DATABASE=3_place.odb
 	$(FLOW_TOP) CORNERS=slow run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) \
 	  RUN_LOG_NAME_STEM=report_place PLACED_DEF=$(abspath $@)
 	$(FLOW_TOP) OPENROAD_EXE=openroad run RUN_SCRIPT=$(abspath flow/common/picture.tcl) \
