@@ -272,8 +272,11 @@ bus is all zero. The fields are given in the table below.
 ------------------
 
 While ``CTRL.RUN`` is 1, the sequencer starts a frame with an ambient
-command in cycle ``A``. The pixel readout answers with 256 beats per
-partition, the first marked by ``pix_amb_first``. Beats sampled from cycle
+command in cycle ``A``. With the sequencer idle, the ambient command comes
+before ``reg_ack`` of the write that sets ``CTRL.RUN`` rises. The pixel
+readout answers with 256 beats per partition, the first marked by
+``pix_amb_first``. Ambient words with ``pix_amb_valid`` at 0 are ignored,
+whatever ``pix_amb_first`` and ``pix_amb_data`` hold. Beats sampled from cycle
 ``A + 2`` up to and including cycle ``C + 1`` are inside the ambient window,
 where ``C`` is the cycle of the frame's close command.
 
@@ -299,17 +302,19 @@ command of that frame. The latest report of each partition and zone counts.
 The frame's ambient phase ends in one of three ways:
 
 1. Every partition has reported every zone, none short: the close command
-   follows with aborted = 0, and the schedule is computed (section 3.4).
-2. A short report arrives: the close command follows with aborted = 1, at
-   most 16 cycles after the beat or window event that ended the refresh.
+   follows with aborted = 0, 9 cycles after the beat that completes the set,
+   and the schedule is computed (section 3.4).
+2. A short report arrives: the close command follows with aborted = 1, 8 or
+   9 cycles after the beat that ends a refresh short.
 3. ``AMB_TIMEOUT`` cycles pass: the close command follows in cycle
-   ``A + AMB_TIMEOUT`` with aborted = 1, unless case 1 or 2 came first. A
-   value of 0 acts as 1.
+   ``A + AMB_TIMEOUT`` with aborted = 1. A value of 0 acts as 1.
 
-When two endings fall in one cycle, a short report wins over a complete set
-of reports, and both win over the time-out. ``AMB_TIMEOUT`` is read at the
-ambient command and ``SHOT_LEN`` at each fire command, so a write during a
-frame takes effect from the next ambient or fire command.
+The earliest of these closes the frame. When two endings fall in one cycle,
+a short report wins over a complete set of reports, and both win over the
+time-out. Only reports of beats sampled up to cycle ``C - 9`` count.
+``AMB_TIMEOUT`` is read at the ambient command and ``SHOT_LEN`` at each fire
+command, so a write during a frame takes effect from the next ambient or
+fire command.
 
 After an aborted frame, the ambient window stays closed for a hold-off of
 32 cycles, and every report that arrives then is discarded. The next ambient
@@ -355,6 +360,13 @@ From the reports of a complete ambient phase, the top computes:
 These results are readable in ``ZONE_LOAD``, ``PART_LOAD``,
 ``FIRING_ORDER`` and ``PART_QUOTA`` once the first fire command of the frame
 has been issued, and keep their values until the next complete ambient phase.
+Between the close command of a complete frame and its first fire command,
+their values are being computed and are not defined.
+
+``LOAD_LEVEL`` and ``QUOTA_TABLE`` are read once per complete frame, between
+its close and its first fire command. A write acknowledged before the close
+counts in that frame. A write in flight at that time counts in that frame or
+in the next.
 
 4. Running mean and threshold
 =============================
@@ -395,13 +407,19 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The block lowers ``reg_ack``. The host raises ``reg_req`` again only once
    ``reg_ack`` is low.
 
+Counted from the ``reg_clk`` edge that launches ``reg_req``, with ``clk`` at
+its rated frequency, ``reg_ack`` rises 5 or 6 ``reg_clk`` periods after
+``reg_req`` rises from idle, and falls at most 4 periods after ``reg_req``
+falls. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both low.
+
 Every register is 32 bits wide and addressed by word. A read of an unused
 address returns 0 and a write to it or to a read-only register has no
 effect. Write data bits outside a register's fields have no effect; no field
 takes bits 31 to 27, so ``reg_wdata[31:27]`` is not read. No register has a
-side effect on read, so an access that is repeated
-after a reset (section 6) is harmless. A write takes effect in the core no
-later than ``reg_ack`` rises.
+side effect on read, so an access that is repeated after a reset (section 6)
+is harmless. A write takes effect in the core no later than ``reg_ack``
+rises. A write to ``BREAKPOINT`` or ``SHIFT`` reaches every partition in the
+same cycle.
 
 5.2 Register map
 ----------------
@@ -430,8 +448,11 @@ The registers are listed below. Fields not shown read as 0.
      - ``STATUS``
      - RO
      - 0
-     - [0] busy, [3:1] phase (0 idle, 1 ambient, 2 schedule, 3 shots,
-       4 hold-off), [6:4] current shot (0 outside the shots)
+     - [0] busy, 1 while the phase is not idle, [3:1] phase (0 idle,
+       1 ambient, 2 schedule, 3 shots, 4 hold-off), [6:4] current shot (0
+       outside the shots). Phase and shot change in the cycle of the command
+       that begins the phase: ambient 1, close 2 or 4, fire 3. The phase
+       returns to 0 in the cycle in which the next ambient command would come.
    * - 0x0003
      - ``SHIFT``
      - RW
@@ -566,11 +587,13 @@ from the cycle in which ``rst_n`` falls:
 
 A core reset alone leaves the ``reg_clk`` side running. A transfer that has
 not been acknowledged when ``rst_n`` falls is performed again once the core
-reset has ended, and is then acknowledged. The ``reg_clk`` side accepts the
-core's acknowledge only when it is seen high on two successive ``reg_clk``
-edges and the core is not in reset, and it clears its acknowledge
-synchronizer while the core is in reset, so an acknowledge cut short by the
-reset is discarded.
+reset has ended, and is then acknowledged. A transfer acknowledged before
+``rst_n`` falls is not performed again. If ``reg_req`` is still high when the
+reset ends, ``reg_ack`` rises again and stays high until ``reg_req`` falls.
+The ``reg_clk`` side accepts the core's acknowledge only when it is seen
+high on two successive ``reg_clk`` edges and the core is not in reset, and
+it clears its acknowledge synchronizer while the core is in reset, so an
+acknowledge cut short by the reset is discarded.
 
 6.2 Register port reset ``reg_rst_n``
 -------------------------------------
@@ -580,7 +603,8 @@ synchronizer on ``reg_clk``. It clears the ``reg_clk`` side of the handshake.
 The core sees the request fall, finishes an access already started and
 drops its acknowledge. An access in progress when ``reg_rst_n`` falls may or
 may not have been performed, and is never acknowledged: the host repeats it.
-Requests are not accepted until the reset has ended. ``reg_rdata`` holds a
+Requests are not accepted until the reset has ended. A request still high
+when the reset ends is taken as a new transfer. ``reg_rdata`` holds a
 register that neither reset clears.
 
 6.3 Both resets
