@@ -159,7 +159,10 @@ chain inverts, so a chain of odd length returns the complement of the
 shifted pattern.
 ``make check-scan-top`` traces the chains and reports their lengths and
 polarities. ``test_mode`` must be 1 during scan shift and capture, and 0 in
-functional operation.
+functional operation. In test mode the reset synchronizers are bypassed, so
+the tester drives ``rst_n``, ``reg_rst_n`` and ``scan_en`` like ``test_mode``,
+from the clocks' source, within 20% of the period after the clock at the
+block's pins.
 
 5. Open items
 =============

@@ -316,6 +316,20 @@ the core is in reset it clears the acknowledge synchronizer and its
 two-edge filter and holds ``reg_ack`` low, so an acknowledge cut short by a
 core reset is discarded and the request is performed again after the reset.
 
+A reset asserted near a clock edge would reach every flip-flop and clock
+gate enable that reads it at once, and each can resolve on its own. Each
+synchronizer therefore also gives a registered view of its reset, a plain
+flip-flop behind the first stage that falls at the first edge after the
+assertion and rises together with the last stage. Apart from the core
+synchronizer's own distribution stage, only ``reg_ack`` reads a synchronizer's
+last stage directly, so that it falls at the first ``reg_clk`` edge after
+either reset is asserted. Every other decision of the ``reg_clk`` side, and
+both of its clock gate enables, read the registered views. The transfer is
+acknowledged when ``reg_ack`` rises, and the request level and the done flag
+follow ``reg_ack`` one edge later, so a transfer stays pending with its own
+held command until the host has seen its acknowledge. A core reset keeps
+both, and a port reset clears them.
+
 Every register group behind a clock gate must see its reset. The clock gate
 wrapper therefore enables the gate while its reset is asserted.
 
@@ -337,6 +351,14 @@ within a leaf then needs no hold delay, and only the paths between leaves
 are padded. In ``shift`` the tester drives ``clk`` and
 ``reg_clk`` from one source in phase, and the shift constraints time the two
 clocks together. SRAM write enables are forced off while ``scan_en`` is high.
+
+The shift constraints hold ``test_mode`` at 1 and leave ``scan_en`` free, so
+both the shift and the capture paths of each scan flip-flop, and its scan
+enable pin, have setup and hold checks at 100 MHz. With the synchronizers
+bypassed, ``rst_n`` and ``reg_rst_n`` are timed in shift as inputs on
+``clk`` and ``reg_clk`` with the test pins' budget of 20% of the period.
+Functional timing holds both test pins at 0 and takes both resets as
+asynchronous inputs, bounded to one ``clk`` period with no hold check.
 
 Clock gates are instantiated through a wrapper around the kit's integrated
 clock gate for every register group with an enable: estimate pipeline,
