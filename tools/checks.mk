@@ -2,10 +2,11 @@
 # checks.mk                    Reset and scan simulations with Poppy
 # ----------------------------------------------------------------------
 
-.PHONY: check-reset-x check-scan-strip check-scan-top
+.PHONY: check-reset-x check-scan-strip check-scan-top check-port-reset
 
 POPPY           ?= poppy
 OPENROAD        ?= openroad
+YOSYS           ?= yosys
 PYTHON          ?= python3
 CHECK_THREADS   ?= 4
 CHECKS_BUILD    ?= build/checks
@@ -71,6 +72,39 @@ check-reset-x: $(RESET_TB) $(RESET_DEPS)
 	  grep -E 'resets |read 0x|RESET X-CHECK|ERROR|FATAL' $$log | head -20; \
 	  grep -q '^RESET X-CHECK PASS' $$log && test $$status -eq 0 || exit 1; \
 	done
+
+# ----------------------------------------------------------------------
+# Register port resets asserted at a reg_clk edge
+# ----------------------------------------------------------------------
+
+# The simulator gives every flip-flop the same value of a reset that falls
+# at an edge. The elements that a reset pin reaches combinationally are
+# therefore found in the elaborated RTL, and the testbench sets each
+# combination of their two values itself.
+PORT_RESET_BUILD ?= $(CHECKS_BUILD)/port_reset
+PORT_RESET_SEED  ?= 1
+PORT_RESET_CASES  = 8
+PORT_RESET_TB     = tests/port_reset/genk_port_reset_tb.sv
+PORT_RESET_MODELS = sim/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
+
+check-port-reset: $(PORT_RESET_TB) tests/port_reset/reset_fanout.py $(CHECK_RTL) $(PORT_RESET_MODELS)
+	mkdir -p $(PORT_RESET_BUILD)
+	$(YOSYS) -q -l $(PORT_RESET_BUILD)/elaborate.log \
+	  -p "read_verilog -lib $(PORT_RESET_MODELS)" \
+	  -p "read_slang --ignore-assertions --top genk_tds $(CHECK_RTL)" \
+	  -p "hierarchy -top genk_tds; proc; flatten; connect -set test_mode 1'b0; opt_expr; opt_clean" \
+	  -p "write_json $(PORT_RESET_BUILD)/genk_tds.json"
+	$(PYTHON) tests/port_reset/reset_fanout.py $(PORT_RESET_BUILD)/genk_tds.json --top genk_tds \
+	  --domain reg_clk --reset rst_n --reset reg_rst_n --gate ICGx1_ASAP7_75t_L --acknowledge reg_ack \
+	  --include $(PORT_RESET_BUILD)/port_reset_elements.svh --report $(PORT_RESET_BUILD)/elements.rpt
+	printf '%s\n' --timescale 1ns/1ps +incdir+$(CURDIR) +incdir+$(abspath $(PORT_RESET_BUILD)) \
+	  $(abspath $(CHECK_RTL) $(PORT_RESET_MODELS) $(PORT_RESET_TB)) > $(PORT_RESET_BUILD)/sources.f
+	$(POPPY_SIM) --seed $(PORT_RESET_SEED) -f $(PORT_RESET_BUILD)/sources.f --top genk_port_reset_tb \
+	  > $(PORT_RESET_BUILD)/sim.log 2>&1; \
+	  status=$$?; grep -E '^  |[Ee]rror' $(PORT_RESET_BUILD)/sim.log | head -60; \
+	  grep -E '^case |PORT RESET' $(PORT_RESET_BUILD)/sim.log; \
+	  test $$status -eq 0 && grep -q '^PORT RESET PASS' $(PORT_RESET_BUILD)/sim.log \
+	    && test $$(grep -c '^case ' $(PORT_RESET_BUILD)/sim.log) -eq $(PORT_RESET_CASES)
 
 # ----------------------------------------------------------------------
 # Scan shift simulations
