@@ -319,8 +319,8 @@ core reset is discarded and the request is performed again after the reset.
 A reset asserted near a clock edge would reach every flip-flop and clock
 gate enable that reads it at once, and each can resolve on its own. Each
 synchronizer therefore also gives a registered view of its reset, a plain
-flip-flop behind the first stage that falls at the first edge after the
-assertion and rises together with the last stage. Apart from the core
+flip-flop behind the last stage that falls at the first edge after the
+assertion and rises one edge after the last stage. Apart from the core
 synchronizer's own distribution stage, only ``reg_ack`` reads a synchronizer's
 last stage directly, so that it falls at the first ``reg_clk`` edge after
 either reset is asserted. Every other decision of the ``reg_clk`` side, and

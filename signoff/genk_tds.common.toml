@@ -54,6 +54,15 @@ to     = ["u_reset_ctrl.u_core_sync.stage*", "u_reset_ctrl.u_port_sync.stage*", 
 modes  = ["func"]
 reason = "asynchronous resets into the clear pins of their two-stage synchronizers, asserted at once and released on the synchronizers' clocks"
 
+# In test mode the synchronizers are bypassed and the tester drives rst_n
+# with both clocks from one source in phase. The shift constraints time
+# rst_n on clk into both domains, with setup and hold.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode: rst_n, clk and reg_clk come from the tester's one source in phase, and rst_n is timed into the reg_clk flip-flops like any clk input"
+
 # Register port: a four-phase handshake between reg_clk and clk
 [[crossing]]
 scheme = "synchroniser"

@@ -25,16 +25,19 @@ module genk_reset_sync (
     end
   end
 
-  // Registered view of the same reset. It falls at the first clk edge after
-  // rst_n_async falls, as one flip-flop decides, and rises with stage2.
-  // Logic that takes several decisions from a reset's assertion reads this
-  // view, so that they all see it at the same edge.
+  // Registered view of the same reset, behind the last stage. It falls at
+  // the first clk edge after rst_n_async falls, as one flip-flop decides,
+  // and rises one edge after stage2. Logic that takes several decisions
+  // from a reset's assertion reads this view, so that they all see it at
+  // the same edge.
   always_ff @(posedge clk) begin
-    registered <= stage1;
+    registered <= stage2;
   end
 
-  // Test mode hands the reset pin straight to the logic
-  assign rst_n_sync       = test_mode ? rst_n_async : stage2;
+  // Test mode hands the reset pin straight to the logic. stage2 is low
+  // whenever the pin is, so the pin is only ORed in, and with test_mode at
+  // 0 no path from the pin bypasses the synchronizer.
+  assign rst_n_sync       = stage2 | (test_mode & rst_n_async);
   assign rst_n_registered = test_mode ? rst_n_async : registered;
 
 endmodule
