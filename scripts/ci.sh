@@ -40,6 +40,8 @@ step model python3 -m pytest -q tests/model_test.py
 step splice bash tests/meco/splice_test.sh
 # The 1 GHz grade's constraints, as generated from the base's
 step grade_sdc python3 scripts/grade_sdc.py --check
+# The register port's decisions at a reset's assertion
+step port_reset make check-port-reset
 
 # ----------------------------------------------------------------------
 # Benches, coverage and mutants

@@ -222,7 +222,7 @@ SIGNOFF_ORDER = build_strip build_top signoff_strip signoff_top flat_timing cloc
   build_strip_1ghz build_top_1ghz signoff_strip_1ghz signoff_top_1ghz flat_timing_1ghz clocks_1ghz \
   reset_x_1ghz scan_strip_1ghz scan_top_1ghz floorplan_strip_1ghz floorplan_top_1ghz budgets_top_1ghz \
   spares_strip_1ghz spares_top_1ghz bumps_top_1ghz slvt_strip_1ghz slvt_top_1ghz classify_strip_1ghz \
-  classify_top_1ghz line_900mhz handoff
+  classify_top_1ghz port_reset handoff
 
 .PHONY: signoff signoff-steps
 signoff:
@@ -447,9 +447,9 @@ $(S)/classify_strip_1ghz.done: $(call step_done,slvt_top_1ghz)
 $(S)/classify_top_1ghz.done: $(call step_done,classify_strip_1ghz)
 	$(call signoff_step,classify_top_1ghz,$(STEP_MAKE) grade-classify-top)
 
-# The 900 MHz line against release 1.3, once its six layouts stand
-$(S)/line_900mhz.done: $(call step_done,build_top_meco)
-	$(call signoff_step,line_900mhz,$(STEP_MAKE) check-line-900mhz)
+# The register port's decisions at a reset's assertion, on the RTL
+$(S)/port_reset.done:
+	$(call signoff_step,port_reset,$(STEP_MAKE) check-port-reset)
 
 # Hand-off views and timing reports from the eight runs, last
 $(S)/handoff.done: $(call step_done,$(filter-out handoff,$(SIGNOFF_ORDER)))
