@@ -466,7 +466,7 @@ def derive_top(netlist, places, changed, functions, synthesized, seed):
     select of the ID word (read_misc with access_index 0) enters bit 8's
     cone as one AND input, found by tying each candidate high and
     simulating against function B. Bit 9 is ANDed with the same select
-    ahead of its output inverter."""
+    ahead of the inverter or NAND gate that drives it."""
     spares = Spares(netlist, places)
     bit8 = find_register(netlist, r"u_reg_block\.read_data\[8\]\$\S*")
     bit9 = find_register(netlist, r"u_reg_block\.read_data\[9\]\$\S*")
@@ -494,10 +494,11 @@ def derive_top(netlist, places, changed, functions, synthesized, seed):
     if select is None:
         sys.exit("meco_patch: no single input of read_data[8]'s cone carries the ID select")
     gate, gate_pin, select_net = select
+    # An inverter or a NAND gate drives bit 9: the select joins its input A
     inverter, _ = netlist.driver[netlist.cells[bit9][1]["D"]]
     inverter_master, inverter_pins = netlist.cells[inverter]
-    if not inverter_master.startswith("INV"):
-        sys.exit(f"meco_patch: read_data[9] D is driven by {inverter_master}, not an inverter")
+    if not inverter_master.startswith(("INV", "NAND")):
+        sys.exit(f"meco_patch: read_data[9] D is driven by {inverter_master}, not an inverter or a NAND gate")
     tie = spares.nearest("tiehi", places[gate])
     group = re.match(r"(spare_\d+)_", tie).group(1)
     tie_net = SPARE_NETLIST.cells[tie][1].get("H")

@@ -68,10 +68,11 @@ grade-top-%: $(FUNCTION_B_DESIGNS) grade-strip-views
 # The 900 MHz line
 # ----------------------------------------------------------------------
 
-# The six 900 MHz configurations must rebuild to release 1.3's layouts.
-# runs/release-1.3.sha256 holds the checksums of their final DEFs and
-# netlists, written by make line-900mhz-sums from the release run of
-# c3c25ef (run 021).
+# Release 1.4's six 900 MHz configurations rebuilt to release 1.3's
+# layouts. runs/release-1.3.sha256 holds the checksums of their final DEFs
+# and netlists, written by make line-900mhz-sums from the release run of
+# c3c25ef (run 021). The check applies to commit 2f4fd1c and is not part
+# of make signoff, since the register port's reset change moved the tops.
 .PHONY: check-line-900mhz line-900mhz-sums
 
 LINE_900MHZ_SUMS   = runs/release-1.3.sha256
