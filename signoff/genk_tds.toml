@@ -68,6 +68,13 @@ command = 'make check-reset-x NETLIST="build/genk_tds/final.v build/genk_strip/f
 says    = "not idle"
 needs   = ["build/genk_tds/final.v", "build/genk_strip/final.v"]
 
+# Register port resets, the port's decisions read the raw resets again
+[[fault]]
+name    = "port_ready_raw"
+patch   = "tests/faults/port_reset_raw.patch"
+command = "make check-port-reset"
+says    = "PORT RESET FAIL"
+
 # Scan shift, one partition's scan enable tied low
 [[fault]]
 name    = "partition_scan_enable_cut"
