@@ -10,13 +10,13 @@ genk_strip,cell_area_um2,1943.98
 genk_strip,core_area_um2,8195.71
 genk_strip,die_area_um2,8398.08
 genk_strip,excepted_endpoints,0
-genk_strip,exceptions,2
+genk_strip,exceptions,3
 genk_strip,hold_slack_ns,0.008565
 genk_strip,period_ns,1.111
 genk_strip,power_mw,43.5538
 genk_strip,setup_slack_ns,0.083765
 genk_strip,synth_cells,10177
-genk_strip,timed_endpoints,10570
+genk_strip,timed_endpoints,12859
 genk_strip,wire_length_um,125535
 genk_strip_1ghz,bench_assignments,1594
 genk_strip_1ghz,bench_assignments_per_cycle,0.778
@@ -29,13 +29,13 @@ genk_strip_1ghz,cell_area_um2,1977.15
 genk_strip_1ghz,core_area_um2,8195.71
 genk_strip_1ghz,die_area_um2,8398.08
 genk_strip_1ghz,excepted_endpoints,0
-genk_strip_1ghz,exceptions,2
+genk_strip_1ghz,exceptions,3
 genk_strip_1ghz,hold_slack_ns,0.007708
 genk_strip_1ghz,period_ns,1
 genk_strip_1ghz,power_mw,47.2057
 genk_strip_1ghz,setup_slack_ns,0.052485
 genk_strip_1ghz,synth_cells,10336
-genk_strip_1ghz,timed_endpoints,10596
+genk_strip_1ghz,timed_endpoints,12859
 genk_strip_1ghz,wire_length_um,124420
 genk_strip_eco,bench_assignments,1594
 genk_strip_eco,bench_assignments_per_cycle,0.778
@@ -48,13 +48,13 @@ genk_strip_eco,cell_area_um2,1943.98
 genk_strip_eco,core_area_um2,8195.71
 genk_strip_eco,die_area_um2,8398.08
 genk_strip_eco,excepted_endpoints,0
-genk_strip_eco,exceptions,2
+genk_strip_eco,exceptions,3
 genk_strip_eco,hold_slack_ns,0.008565
 genk_strip_eco,period_ns,1.111
 genk_strip_eco,power_mw,43.5538
 genk_strip_eco,setup_slack_ns,0.083765
 genk_strip_eco,synth_cells,10177
-genk_strip_eco,timed_endpoints,10570
+genk_strip_eco,timed_endpoints,12859
 genk_strip_eco,wire_length_um,125535
 genk_strip_meco,bench_assignments,1594
 genk_strip_meco,bench_assignments_per_cycle,0.778
@@ -67,79 +67,79 @@ genk_strip_meco,cell_area_um2,1943.98
 genk_strip_meco,core_area_um2,8195.71
 genk_strip_meco,die_area_um2,8398.08
 genk_strip_meco,excepted_endpoints,0
-genk_strip_meco,exceptions,2
+genk_strip_meco,exceptions,3
 genk_strip_meco,hold_slack_ns,0.008571
 genk_strip_meco,period_ns,1.111
 genk_strip_meco,power_mw,43.5596
 genk_strip_meco,setup_slack_ns,0.083765
 genk_strip_meco,synth_cells,10194
-genk_strip_meco,timed_endpoints,10596
+genk_strip_meco,timed_endpoints,12859
 genk_strip_meco,wire_length_um,125917
 genk_tds,bench_ambient_to_fire_cycles,22
 genk_tds,bench_conversion_interval_cycles,20
 genk_tds,bench_event_latency_cycles,5
 genk_tds,bench_events_per_cycle,4
-genk_tds,cell_area_um2,4052.72
+genk_tds,cell_area_um2,4157.41
 genk_tds,core_area_um2,111044
 genk_tds,die_area_um2,112490
-genk_tds,excepted_endpoints,208
+genk_tds,excepted_endpoints,172
 genk_tds,exceptions,12
-genk_tds,hold_slack_ns,0.010775
-genk_tds,max_delays_ns,11.111
+genk_tds,hold_slack_ns,0.008063
+genk_tds,max_delays_ns,1.111
 genk_tds,period_ns,1.111
-genk_tds,power_mw,350.068
-genk_tds,setup_slack_ns,0.097891
-genk_tds,synth_cells,16612
-genk_tds,timed_endpoints,24464
-genk_tds,wire_length_um,405104
+genk_tds,power_mw,350.149
+genk_tds,setup_slack_ns,0.08116
+genk_tds,synth_cells,16688
+genk_tds,timed_endpoints,29102
+genk_tds,wire_length_um,407698
 genk_tds_1ghz,bench_ambient_to_fire_cycles,22
 genk_tds_1ghz,bench_conversion_interval_cycles,20
 genk_tds_1ghz,bench_event_latency_cycles,5
 genk_tds_1ghz,bench_events_per_cycle,4
-genk_tds_1ghz,cell_area_um2,4117.04
+genk_tds_1ghz,cell_area_um2,4153.58
 genk_tds_1ghz,core_area_um2,111044
 genk_tds_1ghz,die_area_um2,112490
-genk_tds_1ghz,excepted_endpoints,208
+genk_tds_1ghz,excepted_endpoints,172
 genk_tds_1ghz,exceptions,12
-genk_tds_1ghz,hold_slack_ns,0.009025
-genk_tds_1ghz,max_delays_ns,11
+genk_tds_1ghz,hold_slack_ns,0.006792
+genk_tds_1ghz,max_delays_ns,1
 genk_tds_1ghz,period_ns,1
-genk_tds_1ghz,power_mw,379.434
-genk_tds_1ghz,setup_slack_ns,0.069352
-genk_tds_1ghz,synth_cells,16952
-genk_tds_1ghz,timed_endpoints,24522
-genk_tds_1ghz,wire_length_um,421068
+genk_tds_1ghz,power_mw,379.572
+genk_tds_1ghz,setup_slack_ns,0.059238
+genk_tds_1ghz,synth_cells,16920
+genk_tds_1ghz,timed_endpoints,29102
+genk_tds_1ghz,wire_length_um,425634
 genk_tds_eco,bench_ambient_to_fire_cycles,22
 genk_tds_eco,bench_conversion_interval_cycles,20
 genk_tds_eco,bench_event_latency_cycles,5
 genk_tds_eco,bench_events_per_cycle,4
-genk_tds_eco,cell_area_um2,4062.05
+genk_tds_eco,cell_area_um2,4166.75
 genk_tds_eco,core_area_um2,111044
 genk_tds_eco,die_area_um2,112490
-genk_tds_eco,excepted_endpoints,208
+genk_tds_eco,excepted_endpoints,172
 genk_tds_eco,exceptions,12
-genk_tds_eco,hold_slack_ns,0.010775
-genk_tds_eco,max_delays_ns,11.111
+genk_tds_eco,hold_slack_ns,0.008068
+genk_tds_eco,max_delays_ns,1.111
 genk_tds_eco,period_ns,1.111
-genk_tds_eco,power_mw,350.07
-genk_tds_eco,setup_slack_ns,0.097168
-genk_tds_eco,synth_cells,16612
-genk_tds_eco,timed_endpoints,24464
-genk_tds_eco,wire_length_um,415269
+genk_tds_eco,power_mw,350.15
+genk_tds_eco,setup_slack_ns,0.08116
+genk_tds_eco,synth_cells,16688
+genk_tds_eco,timed_endpoints,29102
+genk_tds_eco,wire_length_um,417899
 genk_tds_meco,bench_ambient_to_fire_cycles,22
 genk_tds_meco,bench_conversion_interval_cycles,20
 genk_tds_meco,bench_event_latency_cycles,5
 genk_tds_meco,bench_events_per_cycle,4
-genk_tds_meco,cell_area_um2,4062.05
+genk_tds_meco,cell_area_um2,4166.75
 genk_tds_meco,core_area_um2,111044
 genk_tds_meco,die_area_um2,112490
-genk_tds_meco,excepted_endpoints,208
+genk_tds_meco,excepted_endpoints,172
 genk_tds_meco,exceptions,12
-genk_tds_meco,hold_slack_ns,0.010775
-genk_tds_meco,max_delays_ns,11.111
+genk_tds_meco,hold_slack_ns,0.008068
+genk_tds_meco,max_delays_ns,1.111
 genk_tds_meco,period_ns,1.111
-genk_tds_meco,power_mw,350.116
-genk_tds_meco,setup_slack_ns,0.097048
-genk_tds_meco,synth_cells,16605
-genk_tds_meco,timed_endpoints,24522
-genk_tds_meco,wire_length_um,415312
+genk_tds_meco,power_mw,350.196
+genk_tds_meco,setup_slack_ns,0.08116
+genk_tds_meco,synth_cells,16597
+genk_tds_meco,timed_endpoints,29102
+genk_tds_meco,wire_length_um,417947
