@@ -201,7 +201,7 @@ build of the release run (``eco/genk_strip/function_b.eco``,
      - 44
      - M1 to M4, V1 to V3
    * - ``genk_tds``
-     - the TIEHI cell of group 21 and the AND2 of group 22
+     - the TIEHI cell of group 18 and the AND2 of group 21
      - 5
      - M1 to M4, V1 to V3
 
@@ -549,7 +549,7 @@ the specification, section 7.3
 4. 1 GHz speed grade
 ====================
 
-The 1 GHz speed grade of release 1.4 is handed over as the configurations
+The 1 GHz speed grade is handed over as the configurations
 ``genk_strip_1ghz`` and ``genk_tds_1ghz``. It is laid out anew from
 synthesis of the function-B copy, with ``clk`` at 1.000 GHz in ``func``
 (*Genk-TDS specification*, section 7.6). Its interface is the next

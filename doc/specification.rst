@@ -776,9 +776,9 @@ next stepping of the sensor. It has the revision's interface and function B
 writes), and ``clk`` runs at 1.000 GHz in ``func``. The grade is not an
 ECO. Both levels are synthesized again from the function-B copy of the RTL
 and laid out anew, as the configurations ``genk_strip_1ghz`` and
-``genk_tds_1ghz`` of release 1.4, each with its own locked limits. The grade
-keeps the base's outlines, memories, partitioning, floorplan and spare
-groups. The 900 MHz line stays as released in release 1.3.
+``genk_tds_1ghz``, each with its own locked limits. The grade keeps the
+base's outlines, memories, partitioning, floorplan and spare groups, and
+changes nothing in the 900 MHz line.
 
 Throughput and latency are set in cycles, so the figures of section 1.2
 hold unchanged. Each converter's pixel edge waits on a delay line that is
@@ -888,9 +888,7 @@ from the base's, with the period, the crossings' bound of one period and
 the top's pixel and converter budgets changed. ``make grade`` runs the
 base's targets in a make of its own on the grade's folders and passes the
 settings on that make's command line, so no file that the 900 MHz flows
-read is changed. The six 900 MHz configurations must rebuild to the
-layouts of release 1.3, and ``make check-line-900mhz`` compares their final
-DEFs and netlists with release 1.3's by checksum.
+read is changed.
 
 A path that the implementation cannot meet may be changed in the RTL for
 the grade alone, with its reason from the grade's slow-corner report. The
@@ -904,7 +902,7 @@ a setup repair margin of 20 ps, sized from the paths of the grade's first
 build, where every path class gained between the tree's repair and the
 final report. Repair put 7 or 8 buffers on each bit of the emitter bus
 (232 in all). The table below sets the grade's sign-off figures beside
-those of the 900 MHz base of release 1.3. Power is outside the memories,
+those of the 900 MHz base. Power is outside the memories,
 on each level's own workload at its own period.
 
 .. list-table::
@@ -918,43 +916,43 @@ on each level's own workload at its own period.
    * - Setup at SS
      - +83.8 ps
      - +52.5 ps
-     - +97.9 ps
-     - +69.4 ps
+     - +81.2 ps
+     - +59.2 ps
    * - Hold at FF
      - +8.6 ps
      - +7.7 ps
-     - +10.8 ps
-     - +9.0 ps
+     - +8.1 ps
+     - +6.8 ps
    * - Routed standard cells
      - 13,098
      - 13,431
-     - 28,141
-     - 28,703
+     - 28,478
+     - 28,992
    * - Standard-cell area
      - 1,944.0 um2
      - 1,977.2 um2
-     - 4,052.7 um2
-     - 4,117.0 um2
+     - 4,157.4 um2
+     - 4,153.6 um2
    * - SLVT share
      - 14.6%
      - 12.5%
+     - 9.1%
      - 11.6%
-     - 9.9%
    * - Power outside the memories
      - 3.440 mW
      - 3.864 mW
-     - 1.637 mW
-     - 1.789 mW
+     - 1.718 mW
+     - 1.927 mW
    * - Static IR drop
      - 0.261%
      - 0.277%
      - 0.926%
-     - 1.012%
+     - 1.166%
 
-Flat timing of the grade gives +52.5 ps of setup at SS and +7.7 ps of hold
-at FF, with a clock insertion of 326.1 ps and the port registers of
-``clk`` within 15.0 ps of their mean. The figures come from the grade's
-record runs and flat timing (run 022).
+Flat timing of the grade gives +52.5 ps of setup at SS and +7.7 ps of
+hold at FF in ``func`` (+6.8 ps in ``shift``), with a clock insertion of
+326.1 ps and the port registers of ``clk`` within 11.9 ps of their mean.
+The figures come from the release run of release 1.5 (run 025).
 
 8. Verification
 ===============
@@ -999,6 +997,16 @@ partition's activity for power, so each copy of the partition counts at
 the top with that run's power. Fields that the interface leaves open are
 checked as bounds (report deadlines) or not at all (``load_sum`` in test
 mode, the order of waiting short reports).
+
+A simulation gives every flip-flop the same value of a reset that falls at
+a clock edge, so the register port's decisions at a reset's assertion have
+a test of their own (``tests/port_reset``, ``make check-port-reset``). It
+finds in the elaborated RTL the ``reg_clk`` flip-flops and clock gate
+enables that ``rst_n`` and ``reg_rst_n`` reach combinationally, and at the
+capture and accept edges of a read and a write it runs every combination
+of their values before and after the edge. The host's transfer must then
+be performed and acknowledged as the port interface, sections 5.1, 6.1 and
+6.2, state, and no access that the host did not issue may start.
 
 8.2 Release bars
 ----------------

@@ -325,3 +325,16 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,098 / 28,141, 13,431 / 28,703
      - 1,944 / 4,053, 1,977 / 4,117
+   * - ``024-port-reset``
+     - all eight
+     - Register port's reset decisions from registered views, scan enable
+       and test-mode resets timed in shift; all layouts again from the RTL
+       (partitions unchanged), record runs: SIGNOFF PASS for the partitions
+       and ``genk_tds``, recorded checks passed for the other tops
+     - +83.8 / +81.2 (base), +52.5 / +59.2 (1 GHz)
+     - 0
+     - +8.6 / +8.1, +7.7 / +6.8 (FF)
+     - partitions unchanged / 1 track (both tops)
+     - 0
+     - 13,098 / 28,478, 13,431 / 28,992
+     - 1,944 / 4,157, 1,977 / 4,154
