@@ -338,3 +338,15 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,098 / 28,478, 13,431 / 28,992
      - 1,944 / 4,157, 1,977 / 4,154
+   * - ``025-release``
+     - all eight
+     - ``make signoff RELEASE=1`` in a clean clone of ``8d6f608``: SIGNOFF
+       PASS at all eight levels with ``--release``, ``faults`` and
+       ``record`` passed, all 81 steps passed in 178 minutes
+     - +83.8 / +81.2 (base), +52.5 / +59.2 (1 GHz)
+     - 0
+     - +8.6 / +8.1, +7.7 / +6.8 (FF)
+     - partitions unchanged / 1 track (both tops)
+     - 0
+     - 13,098 / 28,478, 13,431 / 28,992
+     - 1,944 / 4,157, 1,977 / 4,154

@@ -18,9 +18,14 @@ The picture is made by `make picture` from the latest layout of the top.
 
 ## Status
 
-Release 1.4 signs off eight configurations, each held to the release bars
-(below): the three 900 MHz revisions of both levels as released in 1.3,
-and the 1 GHz speed grade of both levels. The base revision has the
+Release 1.5 signs off eight configurations, each held to the release bars
+(below): the three 900 MHz revisions of both levels and the 1 GHz speed
+grade of both levels, as in release 1.4. Release 1.5 mends the register
+port's handling of a reset asserted near a `reg_clk` edge, and times
+`scan_en` and the test-mode resets in the shift mode of both levels
+(`runs/024-port-reset.rst`). Every configuration was laid out again from
+the RTL. The partitions' layouts came out as in release 1.4, and the tops'
+are new. The base revision has the
 requirement's budgets and the emitter command bus on the west edge. The
 revision (ECO) raises the pixel readout budget to 556 ps and the converter
 budget to 611 ps and moves the emitter command bus to the east edge, on the
@@ -32,8 +37,9 @@ release 1.3 added to the base of both levels (section 9). The 1 GHz grade
 (section 7.6) is function B with the revision's interface, synthesized
 again from the function-B copy for a 1.000 ns core clock and laid out anew
 (`genk_strip_1ghz`, `genk_tds_1ghz`). `make handoff` builds the views of
-all four (`doc/handoff.rst`). The RTL and both testbenches of the base and
-the revision are those of release 1.1; function B is a set of patches in
+all four (`doc/handoff.rst`). Both testbenches of the base and the
+revision are those of release 1.1, and the RTL is release 1.1's with the
+register port's reset change. Function B is a set of patches in
 `eco/function_b`, which make applies to a copy of the project, and the
 grade has no RTL change of its own.
 
@@ -47,46 +53,46 @@ the mutants and coverage of that level's testbench alone.
 | Revision | Level | Release sign-off | Mutants (all, control) | Lines, branches |
 |---|---|---|---|---|
 | base | `genk_strip` | SIGNOFF PASS genk_strip: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| base | `genk_tds` | SIGNOFF PASS genk_tds: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| base | `genk_tds` | SIGNOFF PASS genk_tds: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 18 of 20 | 701 of 701, 191 of 191 |
 | revision | `genk_strip_eco` | SIGNOFF PASS genk_strip_eco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| revision | `genk_tds_eco` | SIGNOFF PASS genk_tds_eco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| revision | `genk_tds_eco` | SIGNOFF PASS genk_tds_eco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 18 of 20 | 701 of 701, 191 of 191 |
 | metal-only | `genk_strip_meco` | SIGNOFF PASS genk_strip_meco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| metal-only | `genk_tds_meco` | SIGNOFF PASS genk_tds_meco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| metal-only | `genk_tds_meco` | SIGNOFF PASS genk_tds_meco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 701 of 701, 191 of 191 |
 | 1 GHz grade | `genk_strip_1ghz` | SIGNOFF PASS genk_strip_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| 1 GHz grade | `genk_tds_1ghz` | SIGNOFF PASS genk_tds_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 699 of 699, 191 of 191 |
+| 1 GHz grade | `genk_tds_1ghz` | SIGNOFF PASS genk_tds_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 701 of 701, 191 of 191 |
 
 The verdicts come from one `make signoff RELEASE=1` in a clean clone of
-commit `2f4fd1c` with an empty build folder (`runs/023-release.rst`); later
-commits change documents only. `faults` passed at every level (5 of 5, 5
-of 5, 3 of 3, 9 of 9, 3 of 3, 3 of 3, 5 of 5 and 7 of 7), so did `record`
-against `runs/signoff.csv`, and every own check passed: flat timing of
-each configuration (+83.8 ps of setup and +8.6 ps of hold in all three
-900 MHz revisions, +52.5 ps and +7.7 ps in the grade), the clock budgets
-(insertion 333.1 ps and 326.1 ps against 350 ps, the port registers of
-`clk` spread over 18.6 ps and 23.7 ps), scan shift, the four-state reset
-check, the floorplans, the spare reach, the SLVT share, the bumps, the
-classification of added cells, the written budgets of the revision and the
-grade, the revision's equivalence, clock tree comparisons and cell counts,
-and the hand-off. The six 900 MHz final DEFs and netlists of the clean
-build were identical by checksum to release 1.3's (`make
-check-line-900mhz`, `runs/release-1.3.sha256`). The steps ran as a graph,
-four at a time, with the grade's sign-off runs beside the 900 MHz line's;
-the run took 117 minutes.
+commit `8d6f608` with an empty build folder (`runs/025-release.rst`); later
+commits change documents only. `faults` passed at every level (5 of 5, 6
+of 6, 3 of 3, 9 of 9, 3 of 3, 3 of 3, 5 of 5 and 7 of 7), so did `record` against `runs/signoff.csv`, and every own check passed:
+flat timing of each configuration (+81.2 ps of setup and +8.6 ps of hold
+in `func` in all three 900 MHz revisions, +52.5 ps and +7.7 ps in the grade), the
+clock budgets (insertion 333.1 ps and 326.1 ps against 350 ps, the port
+registers of `clk` spread over 21.9 ps and 20.4 ps), scan shift, the
+four-state reset check, the register port's reset test, the floorplans,
+the spare reach, the SLVT share, the bumps, the classification of added
+cells, the written budgets of the revision and the grade, the revision's
+equivalence, clock tree comparisons and cell counts, and the hand-off. The
+steps ran as a graph, four at a time, with the grade's sign-off runs beside
+the 900 MHz line's; the run took 178 minutes.
 
 Each own check that `make signoff` runs also has a deliberate fault in the
 sign-off configuration of the level it judges, which sign-off plants in a
 copy of the project and sees the check fail (`faults`): flat timing, the
-clock budgets, scan shift, the four-state reset check, the floorplans, the
-spare reach, the SLVT share, the bump list, the classification of added cells, the
-hand-off comparison, for the revision the clock tree comparison, the cell
+clock budgets, scan shift, the four-state reset check, the register port's
+reset test, the floorplans, the spare reach, the SLVT share, the bump list,
+the classification of added cells, the hand-off comparison, for the revision the clock tree comparison, the cell
 count, the equivalence with the base and the written budgets, and for the
 metal-only revision the patch's check against function B, the wiring check
 against the revision and the clock tree comparison. The grade's
 configurations hold the faults of its own checks, except the hand-off
 comparison's (see the open items).
 
-The RTL is frozen at commit `c5135ef`, and a later RTL change needs a reason
-from a sign-off report, a review or a failing test. The final breakpoint
+The RTL was frozen at commit `c5135ef`, and a later RTL change needs a
+reason from a sign-off report, a review or a failing test. Release 1.5
+changes the reset synchronizer, the reset control and the register port on
+such a test, `make check-port-reset`, which fails 7 of its 8 cases on the
+RTL before the change. The final breakpoint
 count is `NUM_BREAKPOINTS` = 15 in every revision. The partition's outline
 is 25.920 x 324.000 um (8,398 um2), with a core of 25.380 x 322.920 um
 (8,196 um2) sized at 54% utilization. The top's outline is 322.218 x 349.110
@@ -105,21 +111,21 @@ targets on the command line of a make of its own. The emitter command pins
 are placed on the east edge by the floorplan, and repair puts 7 or 8
 buffers on each bit of the bus across the die. Setup repair keeps a margin
 of 20 ps, sized from the paths of the first build (`runs/022-grade-1ghz.rst`).
-The figures are sign-off's, from the grade's record runs and flat timing
-and, for 900 MHz, from release 1.3's base (`runs/021-release.rst`). Power is
-outside the memories on each level's workload at its own period.
+The figures are sign-off's and the own checks', from the release run of
+release 1.5 (`runs/025-release.rst`), whose partitions are release 1.4's.
+Power is outside the memories on each level's workload at its own period.
 
 | Figure | `genk_strip` | `genk_strip_1ghz` | `genk_tds` | `genk_tds_1ghz` |
 |---|---|---|---|---|
-| Routed standard cells | 13,098 | 13,431 | 28,141 | 28,703 |
-| Standard-cell area | 1,944.0 um2 | 1,977.2 um2 | 4,052.7 um2 | 4,117.0 um2 |
-| Power outside the memories | 3.440 mW | 3.864 mW (+12.3%) | 1.637 mW | 1.789 mW (+9.3%) |
-| SLVT share | 14.6% | 12.5% | 11.6% | 9.9% |
-| Hold cells (classification) | 962 | 1,089 | 662 | 619 |
-| Static IR drop (limit 0.5%, 1.5%) | 0.261% | 0.277% | 0.926% | 1.012% |
+| Routed standard cells | 13,098 | 13,431 | 28,478 | 28,992 |
+| Standard-cell area | 1,944.0 um2 | 1,977.2 um2 | 4,157.4 um2 | 4,153.6 um2 |
+| Power outside the memories | 3.440 mW | 3.864 mW (+12.3%) | 1.718 mW | 1.927 mW (+12.2%) |
+| SLVT share | 14.6% | 12.5% | 9.1% | 11.6% |
+| Hold cells (classification) | 962 | 1,089 | 616 | 700 |
+| Static IR drop (limit 0.5%, 1.5%) | 0.261% | 0.277% | 0.926% | 1.166% |
 | Clock insertion (limit 350 ps) | 204.2 ps | 203.0 ps | 333.1 ps (flat) | 326.1 ps (flat) |
-| Setup at SS, hold at FF | +83.8 / +8.6 ps | +52.5 / +7.7 ps | +97.9 / +10.8 ps | +69.4 / +9.0 ps |
-| Flat setup, hold | +83.8 / +8.6 ps | | | +52.5 / +7.7 ps |
+| Setup at SS, hold at FF | +83.8 / +8.6 ps | +52.5 / +7.7 ps | +81.2 / +8.1 ps | +59.2 / +6.8 ps |
+| Flat setup, hold | | | +81.2 / +8.6 ps | +52.5 / +7.7 ps |
 
 The three worst setup paths of each level of the grade at SS:
 
@@ -128,9 +134,9 @@ The three worst setup paths of each level of the grade at SS:
 | `genk_strip_1ghz` | +52.5 ps | `u_estimate.update_counts[56]` | `u_estimate.update_mean[126]` |
 | `genk_strip_1ghz` | +55.3 ps | `u_estimate.update_counts[56]` | `u_estimate.update_mean[123]` |
 | `genk_strip_1ghz` | +55.6 ps | `u_estimate.update_counts[24]` | `u_estimate.update_mean[61]` |
-| `genk_tds_1ghz` | +69.4 ps | `u_zone_sched.u_sorter.stage2[121]` | `u_zone_sched.u_sorter.ranked[7]` |
-| `genk_tds_1ghz` | +77.3 ps | `u_zone_sched.zone_pick[144]` | `u_zone_sched.zone_load[187]` |
-| `genk_tds_1ghz` | +80.0 ps | `u_sequencer.emit_cmd[13]` | `emit_cmd[13]` |
+| `genk_tds_1ghz` | +59.2 ps | `u_sequencer.emit_cmd[25]` | `emit_cmd[25]` |
+| `genk_tds_1ghz` | +64.5 ps | `u_sequencer.emit_cmd[24]` | `emit_cmd[24]` |
+| `genk_tds_1ghz` | +78.8 ps | `u_zone_sched.zone_load[82]` | `u_zone_sched.u_sorter.stage1[94]` |
 
 ### Release 1.2 against 1.3: the cost of the spare cells
 
@@ -166,7 +172,8 @@ fewer cells. The spare flip-flops add 13 and 29 clock sinks (0.6%), and
 ### Metal-only revision
 
 The patches are written by `scripts/meco_patch.py` from the routed revision
-and the synthesized function-B netlist, and checked by simulating every
+and the synthesized function-B netlist (`make meco-derive`; the top's again
+for release 1.5's top layout), and checked by simulating every
 register's next state against function B before any wire is drawn
 (`runs/019-metal-only.rst`). The stage routes only the patch nets, on M1 to
 M4, with every other net held as special wiring, and splices them into the
@@ -174,14 +181,14 @@ revision's layout. Nets wired above M4 keep that wiring.
 
 | Figure | `genk_strip_meco` | `genk_tds_meco` | Target |
 |---|---|---|---|
-| Spares used | 16 (NAND2, NOR2, OR2, AND2 of groups 5, 6, 7, 9) | 2 (TIEHI of group 21, AND2 of group 22) | |
+| Spares used | 16 (NAND2, NOR2, OR2, AND2 of groups 5, 6, 7, 9) | 2 (TIEHI of group 18, AND2 of group 21) | |
 | Cells added, removed, resized, moved (sign-off `frozen`) | 0, 0, 0, 0 | 0, 0, 0, 0 | all 0: met |
 | Nets rerouted (sign-off goal) | 44 | 5 | the patch's: met |
 | Layers changed | M1 to M4, V1 to V3 | M1 to M4, V1 to V3 | M1 to M4 and their vias: met |
-| Worst setup / hold through a used spare, flow | +202.0 ps (SS) / +44.1 ps (FF) | +202.9 ps (SS) / +52.9 ps (FF) | listed in `runs/021-release.rst`, section 5 |
-| Level setup / hold at sign-off | +83.8 / +8.6 ps (revision +83.8 / +8.6) | +97.0 / +10.8 ps (revision +97.2 / +10.8) | revision's less 5 ps / +5 ps: met at both levels |
+| Worst setup / hold through a used spare, flow | +202.0 ps (SS) / +44.1 ps (FF) | +217.7 ps (SS) / +42.1 ps (FF) | listed in `build/genk_tds_meco/spare_paths.rpt` |
+| Level setup / hold at sign-off | +83.8 / +8.6 ps (revision +83.8 / +8.6) | +81.2 / +8.1 ps (revision +81.2 / +8.1) | revision's less 5 ps / +5 ps: met at both levels |
 | Flat setup / hold | +83.8 / +8.6 ps (revision +83.8 / +8.6) | | revision's less 5 ps / +5 ps: met |
-| Clock tree against the revision | identical, 254 cells, 2,275 sinks | identical, 538 cells, 4,579 sinks | identical |
+| Clock tree against the revision | identical, 254 cells, 2,275 sinks | identical, 488 cells, 4,581 sinks | identical |
 
 Lane 0's patch takes the checked flag of the qualified register's clear
 term (`_12698_/B`), whose net keeps its M5 wiring. A first patch took the
@@ -194,22 +201,30 @@ wiring at each joint without changing a shape (`runs/019-metal-only.rst`,
 section 4). The metal-only layouts take the start's written constraints,
 so that their views and written budgets are the revision's.
 
+### Files kept for release 1.4
+
+Two files of release 1.4 that the new top layouts no longer match stay in
+the tree, outside `make signoff` and CI. Both run at commit `2f4fd1c`: the
+metal-only patch of release 1.4's top, `eco/genk_tds/release_1.4/function_b.eco`
+(at that commit `eco/genk_tds/function_b.eco`), and the comparison of the
+six 900 MHz layouts with release 1.3's, `make check-line-900mhz` with
+`runs/release-1.3.sha256`. The partitions' final DEFs and netlists of
+release 1.5 still match that file.
+
 ### Open items and known weaknesses
 
 The first two also stand in `signoff/pending`.
 
-- Global routing of the partition now ends with one edge one track over in
+- Global routing of the partition ends with one edge one track over in
   the flow's draw (none in release 1.2), its tightest area at 107% beside
-  the estimate memories, inside the area kept free of spares; the top ends
-  with two edges over at 103%. Three attempts at a margin below 95% missed
-  it before (`runs/008-global-route.rst`, `runs/012-global-route-margin.rst`,
+  the estimate memories, inside the area kept free of spares. The tops of
+  release 1.5 end with one edge one track over, the base's and the
+  grade's alike (release 1.4: two tracks, and seven in the grade), in the
+  congestion report after the stage's last repair (`runs/024-port-reset.rst`).
+  Three attempts at a margin below 95% missed it before
+  (`runs/008-global-route.rst`, `runs/012-global-route-margin.rst`,
   `runs/016-global-route-third.rst`). The detailed router finishes every
-  level without a marker. The grade's partition meets release 1.3's figure
-  (one track, 107%), but its top ends seven tracks over on seven edges at
-  105%, a miss against release 1.3's two tracks: its top logic is 340
-  cells larger after synthesis for 1.0 ns in the same 30 um wide west
-  region, whose vertical tracks run short beside the register port pins.
-  No change was tried for it (`runs/022-grade-1ghz.rst`, section 5).
+  level without a marker.
 - The revision's own port budgets in its sign-off configuration do not
   bind, which the sign-off command does not allow for: the locked limits'
   entries for the same ports bind first, so the `sdc` check passes the
@@ -226,10 +241,17 @@ The first two also stand in `signoff/pending`.
   the size it finds.
 - The top's largest clock insertion is now 16.9 ps under its limit of
   350 ps, against 32.0 ps in release 1.2.
-- Partition mutants 10, 19 and control 94 survive the partition's testbench,
-  and top mutants 15 and control 92 the top's, in both functions. None
-  changes an output in a specified mode, and the design review gives each
-  reason. The testbenches do not drive scan shift in function B; the scan
+- Partition mutants 10, 19 and control 94 survive the partition's
+  testbench, and top mutants 16 and control 92 and 106 the top's in
+  function A, 16 and control 92 in function B (`runs/025-release.rst`). The register
+  port's change redrew the top's mutants: 16 is the sorter mutant that was
+  15 before, and control 106, which inverts partition 5's reset of the
+  first zone of its short reports, had been set aside by sign-off's rule in
+  release 1.1. None changes an output in a specified mode. The design review
+  gives the partition's reasons. Control 106 only adds short reports of
+  zones that the refresh has already reported, and the top closes the
+  frame aborted at the first short report, whose cycle does not change;
+  this was read from the RTL and not simulated. The testbenches do not drive scan shift in function B; the scan
   shift simulation of the metal-only netlists covers the chains. The
   partition's testbench checks report deadlines as bounds, and neither the
   order of waiting short reports nor `load_sum` in test mode
@@ -247,9 +269,12 @@ The first two also stand in `signoff/pending`.
   follows the grade's last sign-off run, so no configuration of the grade
   can plant one in it. The revision's configuration plants that fault in
   the base's hand-off, which the same rules make.
-- The grade's port registers of `clk` spread over 23.7 ps in flat timing,
-  at most 15.0 ps from their mean (release 1.3: 18.6 ps and 13.1 ps),
-  against a window of 25 ps.
+- The register port's reset test runs one phase of `clk` against
+  `reg_clk`, splits a reset only at the capture and accept edges, never
+  both resets together and not in test mode, and gives a split element one
+  of its two values (no late resolution, runt pulse or X). The
+  distribution stage of the core reset, one `clk` flip-flop, is left out.
+  In its `reg_rst_n` cases the host drops `reg_req` at the reset.
 
 ## Targets and results
 
@@ -259,8 +284,8 @@ base, both figures are given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz (1.111 ns) | setup +83.8 ps at SS, hold +8.6 ps at FF, routed, every revision | `runs/021-release.rst` |
-| Core clock, top | 900 MHz (1.111 ns) | base: setup +97.9 ps at SS, hold +10.8 ps at FF; flat func setup +83.8 ps, hold +8.6 ps. revision: setup +97.2 ps, hold +10.8 ps. metal-only: setup +97.0 ps, hold +10.8 ps; flat +83.8 ps and +8.6 ps in every revision | `runs/021-release.rst` |
+| Core clock, partition | 900 MHz (1.111 ns) | setup +83.8 ps at SS, hold +8.6 ps at FF, routed, every revision | `runs/025-release.rst` |
+| Core clock, top | 900 MHz (1.111 ns) | base, revision and metal-only: setup +81.2 ps at SS, hold +8.1 ps at FF; flat func setup +81.2 ps, hold +8.6 ps at FF (shift +8.1 ps), the same in every revision | `runs/025-release.rst` |
 | Pixel readout input budget | base 444 ps, revision 556 ps | both met at sign-off; the partition's constraints hold 620 ps | `runs/011-revision.rst` |
 | Converter output budget | base 500 ps, revision 611 ps | both met at sign-off; the partition's constraints hold 676 ps | `runs/011-revision.rst` |
 | Emitter command bus | 556 ps, west edge in the base, east edge in the revision | revision: +182.2 ps on the bus after extraction in the ECO stage (release 1.2), two `BUFx6f` repeaters a bit | `runs/017-release.rst` |
@@ -268,37 +293,35 @@ base, both figures are given.
 | Conversion interval | at most 20 cycles | 20.0 | `runs/017-release.rst` (top testbench `workload`) |
 | Event to assignment | at most 6 cycles | 5 cycles | `runs/017-release.rst` (top testbench, every run) |
 | Last beat to first fire (quota) | at most 40 cycles | 22 cycles | `runs/017-release.rst` (top testbench, every run) |
-| SLVT share | at most 32% of cells | partition 14.6%, top 11.6% | `runs/021-release.rst` |
+| SLVT share | at most 32% of cells | partition 14.6%, top 9.1% | `runs/025-release.rst` |
 | Partition utilization | 54% | 55.0% after routing | `runs/015-added-cells.rst` |
 | Channel width | at most 12 um | 10.368 um | `runs/004-top-place.rst` |
-| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.261%, VSS 0.249% | `runs/021-release.rst` |
-| Static IR drop, top | 1.5% (share of 2%) | base 0.926% VDD, 0.795% VSS from bumps | `runs/021-release.rst` |
-| Top clock | insertion at most 350 ps, port registers within 25 ps | 333.1 ps, port registers spread over 18.6 ps, at most 13.1 ps from the mean (flat) | `runs/021-release.rst` |
+| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.261%, VSS 0.249% | `runs/025-release.rst` |
+| Static IR drop, top | 1.5% (share of 2%) | base 0.926% VDD, 0.834% VSS from bumps | `runs/024-port-reset.rst` (record run of `genk_tds`) |
+| Top clock | insertion at most 350 ps, port registers within 25 ps | 333.1 ps, port registers spread over 21.9 ps, at most 12.8 ps from the mean (flat) | `runs/025-release.rst` |
 | Partition clock | insertion at most 350 ps, port registers within 25 ps | 199.2 ps (release 1.2: 177.1 ps) | `runs/018-spare-cells.rst` |
-| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,098 routed (195 of them spares) | `runs/021-release.rst` |
-| Cells, top logic | about 16,000 | 16,612 synthesized, 28,141 routed in the base (435 of them spares), 28,205 in the revision and the metal-only revision | `runs/021-release.rst` |
-| Revision: cells added or moved | at most 3% a level | partition 0 of 392, top 64 of 844 (64 repeaters added, none moved, resized or removed) | `runs/018-spare-cells.rst` |
-| Revision: clock tree frozen | identical cells, places and sinks | identical: 538 tree cells and 4,579 sinks at the top, 254 and 2,275 in the partition, traced from the clock ports; the metal-only revision's the same | `runs/018-spare-cells.rst`, `runs/021-release.rst` |
-| Metal-only revision | cells unchanged, wiring on M1 to M4 | sign-off `frozen`: 0 added, removed, resized or moved at both levels; 44 and 5 nets rerouted, M1 to M4 and V1 to V3 only | `runs/019-metal-only.rst`, `runs/021-release.rst` |
+| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,098 routed (195 of them spares) | `runs/025-release.rst` |
+| Cells, top logic | about 16,000 | 16,688 synthesized, 28,478 routed in the base (435 of them spares), 28,542 in the revision and the metal-only revision | `runs/025-release.rst` |
+| Revision: cells added or moved | at most 3% a level | partition 0 of 392, top 64 of 854 (64 repeaters added, none moved, resized or removed) | `runs/025-release.rst` |
+| Revision: clock tree frozen | identical cells, places and sinks | identical: 488 tree cells and 4,581 sinks at the top, 254 and 2,275 in the partition, traced from the clock ports; the metal-only revision's the same | `runs/025-release.rst` |
+| Metal-only revision | cells unchanged, wiring on M1 to M4 | sign-off `frozen`: 0 added, removed, resized or moved at both levels; 44 and 5 nets rerouted, M1 to M4 and V1 to V3 only | `runs/019-metal-only.rst`, `runs/025-release.rst` |
 | Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/017-release.rst` |
-| Global-route overflow | none | partition one track on one edge (tightest area 107%), top two tracks (103%), after three attempts at a margin in earlier releases | `runs/018-spare-cells.rst`, `runs/016-global-route-third.rst` |
-| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20; the same in function B | `runs/021-release.rst` |
-| 1 GHz grade, partition | 1.000 ns; setup and hold at least +5 ps at SS, hold at SS and FF | setup +52.5 ps at SS, hold +7.7 ps at FF | `runs/022-grade-1ghz.rst`, `runs/023-release.rst` |
-| 1 GHz grade, top | 1.000 ns; the same | setup +69.4 ps at SS, hold +9.0 ps at FF; flat setup +52.5 ps, hold +7.7 ps | `runs/022-grade-1ghz.rst`, `runs/023-release.rst` |
+| Global-route overflow | none | partition one track on one edge (tightest area 107%), top one track on one edge, after three attempts at a margin in earlier releases | `runs/018-spare-cells.rst`, `runs/024-port-reset.rst` |
+| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 18 of 20; function B (metal-only) partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/025-release.rst` |
+| 1 GHz grade, partition | 1.000 ns; setup and hold at least +5 ps at SS, hold at SS and FF | setup +52.5 ps at SS, hold +7.7 ps at FF | `runs/022-grade-1ghz.rst`, `runs/025-release.rst` |
+| 1 GHz grade, top | 1.000 ns; the same | setup +59.2 ps at SS, hold +6.8 ps at FF; flat func setup +52.5 ps, hold +7.7 ps at FF (shift +6.8 ps) | `runs/025-release.rst` |
 | 1 GHz grade, budgets | top 556, 611 and 556 ps; partition 620 and 676 ps | met at sign-off; the written constraints hold 556, 611 and 556 ps | `runs/022-grade-1ghz.rst` |
 | 1 GHz grade, throughput and latency | 4 events per cycle, 20 cycles a conversion, event to assignment inside the 6.67 ns delay line | 4.0, 20.0, 5 cycles (5.0 ns), top testbench at 1.000 ns | `runs/022-grade-1ghz.rst` |
-| 1 GHz grade, SLVT share | at most 32% | partition 12.5%, top 9.9% | `runs/022-grade-1ghz.rst` |
-| 1 GHz grade, static IR drop | 0.5% and 1.5% | 0.277% and 1.012% | `runs/022-grade-1ghz.rst` |
-| 1 GHz grade, clock | insertion at most 350 ps, port registers within 25 ps | 326.1 ps; port registers spread over 23.7 ps, at most 15.0 ps from the mean (flat) | `runs/022-grade-1ghz.rst` |
-| 1 GHz grade, spare reach | 25 um | 19.4 um and 21.6 um | `runs/022-grade-1ghz.rst` |
-| 1 GHz grade, global-route overflow | no worse than release 1.3 | partition one track (107%): met; top seven tracks (105%): missed | `runs/022-grade-1ghz.rst` |
-| 1 GHz grade, release bars | as above, function-B testbenches at 1.000 ns | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/022-grade-1ghz.rst`, `runs/023-release.rst` |
-| 900 MHz line in release 1.4 | final DEFs and netlists identical to release 1.3's | identical, all twelve files | `runs/023-release.rst` |
+| 1 GHz grade, SLVT share | at most 32% | partition 12.5%, top 11.6% | `runs/025-release.rst` |
+| 1 GHz grade, static IR drop | 0.5% and 1.5% | 0.277% and 1.166% | `runs/025-release.rst` |
+| 1 GHz grade, clock | insertion at most 350 ps, port registers within 25 ps | 326.1 ps; port registers spread over 20.4 ps, at most 11.9 ps from the mean (flat) | `runs/025-release.rst` |
+| 1 GHz grade, spare reach | 25 um | 19.4 um and 21.9 um | `runs/025-release.rst` |
+| 1 GHz grade, global-route overflow | no worse than release 1.3 | partition one track (107%): met; top one track on one edge against release 1.3's two: met | `runs/022-grade-1ghz.rst`, `runs/024-port-reset.rst` |
+| 1 GHz grade, release bars | as above, function-B testbenches at 1.000 ns | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/025-release.rst` |
+| 900 MHz partitions in release 1.5 | final DEFs and netlists identical to release 1.4's | identical, all six files of the partitions; the tops are new | `runs/024-port-reset.rst` |
 
 The sign-off figures come from `make signoff RELEASE=1` in a clean clone
-of commit `c3c25ef` (`runs/021-release.rst`) and, for the grade and the
-900 MHz checksums, of commit `2f4fd1c` (`runs/023-release.rst`), which
-gave the same 900 MHz layouts and figures. The memories have only a typical
+of commit `8d6f608` (`runs/025-release.rst`). The memories have only a typical
 timing and power model, so every figure that passes through them is an
 estimate.
 
@@ -308,8 +331,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It compares the locked limits, runs the reference model's tests and the
-cases of the metal-only splice (`tests/meco/splice_test.sh`), runs the
+It compares the locked limits, runs the reference model's tests, the
+cases of the metal-only splice (`tests/meco/splice_test.sh`) and the
+register port's reset test (`tests/port_reset`), runs the
 testbench at both levels with coverage and mutants, builds the function-B
 copy and runs its partition testbench at 900 MHz and both levels'
 testbenches at the 1 GHz grade's period, checks the grade's constraints
@@ -334,10 +358,11 @@ beside the flows, which take three of the 15 cores. Other targets:
 | `make check-spares-strip check-spares-top` | Largest distance from a register to a full spare group, by area |
 | `make check-clock-tree-strip check-clock-tree-top`, `count-cells-strip count-cells-top` | Clock tree comparison and cell count of the revision against the base; `test-revision-checks` shows both failing on faulty copies |
 | `make equiv-revision-strip equiv-revision-top` | Each revised netlist proved equal to the base's final netlist |
-| `make signoff` | All three revisions and the grade of every level rebuilt, all eight sign-offs, every own check, the 900 MHz checksum comparison and the hand-off, as a graph of steps run `SIGNOFF_JOBS` (4) at a time, with the 900 MHz line's sign-off runs one after another and the grade's beside them; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
+| `make signoff` | All three revisions and the grade of every level rebuilt, all eight sign-offs, every own check, the register port's reset test and the hand-off, as a graph of steps run `SIGNOFF_JOBS` (4) at a time, with the 900 MHz line's sign-off runs one after another and the grade's beside them; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
 | `make grade` (or `grade-strip-STAGE`, `grade-top-STAGE`) | 1 GHz grade of both levels from the function-B copy, `build/genk_strip_1ghz`, `build/genk_tds_1ghz` |
 | `make grade-path-classes` | Worst setup path of each path class of the grade at placement and after global routing |
-| `make check-line-900mhz` | The six 900 MHz final DEFs and netlists compared with release 1.3's checksums |
+| `make check-port-reset` | The register port's decisions at a reset's assertion: every combination of the elements that each reset pin reaches, at the capture and accept edges of a read and a write |
+| `make check-line-900mhz` | The six 900 MHz final DEFs and netlists compared with release 1.3's checksums, for commit `2f4fd1c` only (release 1.5's tops differ); outside `make signoff` and CI |
 | `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of the three revisions and the grade in `build/handoff`, from the sign-off runs' databases and parasitics |
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
 | `make flat-timing check-clocks` | Flat timing across the hierarchy and the clock budgets |
