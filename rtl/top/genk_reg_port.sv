@@ -34,6 +34,7 @@ module genk_reg_port
   logic ack_previous;
   logic ack_accept;
   logic done;
+  logic released;
   logic capture;
   logic finish;
   logic held_clk;
@@ -71,22 +72,31 @@ module genk_reg_port
   // the done flag follow reg_ack one edge later, so a transfer stays pending
   // with its own held command until the host has seen its acknowledge, and
   // a transfer that the host has seen acknowledged is never performed again.
-  // A core reset keeps both; a port reset clears them.
+  // The released flag records that reg_req has been seen low since that
+  // acknowledge. The acknowledged transfer ends once reg_req is low, or has
+  // been, and the acknowledge synchronizer has fallen. A request still held
+  // from it gets reg_ack again, as after a core reset; a request raised
+  // after the release is a new transfer, captured once done has ended and
+  // never acknowledged from done. A core reset keeps the three flags; a
+  // port reset clears them.
   assign capture = ready & reg_req & ~request & ~done & ~reg_ack & ~ack_sync & ~ack_previous;
-  assign finish  = done & ~reg_req & ~ack_sync;
+  assign finish  = done & ~ack_sync & (released | ~reg_req);
 
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n_q) begin
-      request <= 1'b0;
-      done    <= 1'b0;
+      request  <= 1'b0;
+      done     <= 1'b0;
+      released <= 1'b0;
     end else begin
-      request <= capture | (request & ~reg_ack);
-      done    <= (done | reg_ack) & ~finish;
+      request  <= capture | (request & ~reg_ack);
+      done     <= (done | reg_ack) & ~finish;
+      released <= (done | reg_ack) & ~finish & (released | ~reg_req);
     end
   end
 
   always_ff @(posedge reg_clk) begin
-    reg_ack <= port_rst_n & port_core_rst_n & (ack_accept | (done & ~finish));
+    reg_ack <= port_rst_n & port_core_rst_n
+               & (ack_accept | (done & ~finish & ~(released & reg_req)));
   end
 
   // Held request, stable while the request level is high
