@@ -44,6 +44,7 @@ module genk_port_reset_tb;
   localparam int AFTER     = 1;
   localparam int BEFORE    = 2;
   localparam int COMBINED  = 3;
+  localparam int REACQUIRE = 4;
 
   // ----------------------------------------------------------------------
   // Design under test and its split elements
@@ -193,7 +194,7 @@ module genk_port_reset_tb;
     if (checking) begin
       // Low from the first edge after the reset pin falls to the first
       // edge after it rises, which the synchronizer still holds in reset
-      window_start = (kind == BEFORE || ack_forced) ? edge_zero : edge_zero + PERIOD;
+      window_start = (kind == BEFORE || kind == REACQUIRE || ack_forced) ? edge_zero : edge_zero + PERIOD;
       in_window    = injected && release_time != 0
                      && edge_time >= window_start && edge_time < release_time + PERIOD;
 
@@ -642,6 +643,163 @@ module genk_port_reset_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Core reset just after an acknowledge, with the next transfer raised
+  // once reg_ack is low
+  // ----------------------------------------------------------------------
+
+  // Interface 5.1 and 6.3: the host ends a transfer, and a core reset cuts
+  // reg_ack short before the port has ended it. The host raises its next
+  // transfer as soon as it sees reg_ack low. That transfer must be captured
+  // once the core reset has ended, performed, and only then acknowledged,
+  // with its own read data; a write is then read back.
+  localparam int REACQUIRE_OFFSETS = 3;
+  localparam int REACQUIRE_DELAYS  = 2;
+
+  task automatic run_reacquire_scenario(input bit write, input int offset, input int delay);
+    int          waited;
+    time         ack_time;
+    logic [31:0] breakpoint3;
+
+    kind                = REACQUIRE;
+    core_case           = 1'b1;
+    write_case          = write;
+    injected            = 1'b1;
+    ack_forced          = 1'b0;
+    signature           = 64'hCBF2_9CE4_8422_2325;
+    scenario_errors     = 0;
+    first_messages      = "";
+    early_ack           = 1'b0;
+    post_reset_accesses = 0;
+    core_fall_time      = 0;
+    edge_zero           = 0;
+    release_time        = 0;
+
+    // Both domains reset at their minimum length
+    @(negedge reg_clk);
+    checking  = 1'b0;
+    in_flight = 1'b0;
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (3) @(negedge reg_clk);
+    $asserton(0, dut);
+    checking = 1'b1;
+    last_ack = reg_ack;
+
+    // A known value behind the read that the reset follows
+    transfer(1'b1, ADDR_BREAKPOINT7, OLD_DATA, 32'h0);
+
+    // Read of that value: the host sees its acknowledge mid-cycle, after
+    // the edge that raised reg_ack, and lowers its request DELAY periods
+    // later. The core reset falls OFFSET periods after that edge.
+    @(negedge reg_clk);
+    raise(1'b0, ADDR_BREAKPOINT7, 32'h0, OLD_DATA);
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < ACK_LIMIT);
+    if (reg_ack !== 1'b1) begin
+      fail("read before the reset not acknowledged");
+    end
+    ack_time     = $time;
+    edge_zero    = ack_time + REG_CLK_LOW + offset * PERIOD;
+    release_time = edge_zero + RELEASE;
+    fork
+      begin
+        #(edge_zero - REG_CLK_LOW - $time);
+        rst_n = 1'b0;
+        #(release_time - $time);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    repeat (delay) @(negedge reg_clk);
+    reg_req   = 1'b0;
+    in_flight = 1'b0;
+
+    // Next transfer, raised at the first falling edge after the request
+    // fell at which reg_ack is seen low
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < ACK_LIMIT);
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack never seen low after the read");
+    end
+    if (write) begin
+      raise(1'b1, ADDR_BREAKPOINT3, NEW_DATA, 32'h0);
+    end else begin
+      raise(1'b0, ADDR_ID, 32'h0, ID_VALUE);
+    end
+
+    // The host holds it until it is acknowledged after the reset
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      waited++;
+      if ($time > release_time && reg_ack === 1'b1) begin
+        break;
+      end
+      if (waited > ACK_LIMIT + 8) begin
+        fail($sformatf("%s not acknowledged after the reset", command_text(host_write, host_addr, host_wdata)));
+        break;
+      end
+    end
+    finish_transfer(command_text(host_write, host_addr, host_wdata));
+    if (post_reset_accesses != 1) begin
+      fail($sformatf("transfer raised during the reset performed %0d times after it, not once",
+                     post_reset_accesses));
+    end
+
+    // Read-back: the core reset restored BREAKPOINT[7]
+    breakpoint3 = write ? NEW_DATA : BREAKPOINT_RESET;
+    transfer(1'b0, ADDR_BREAKPOINT3, 32'h0, breakpoint3);
+    transfer(1'b0, ADDR_BREAKPOINT7, 32'h0, BREAKPOINT_RESET);
+    repeat (QUIET_CYCLES) @(negedge reg_clk);
+    check_registers(breakpoint3, BREAKPOINT_RESET);
+    checking = 1'b0;
+  endtask
+
+  task automatic run_reacquire_case(input bit write);
+    int    failed;
+    int    runs;
+    string label;
+
+    case_name = $sformatf("rst_n %s reacquire", write ? "write" : "read");
+    failed = 0;
+    runs   = 0;
+    for (int offset = 0; offset < REACQUIRE_OFFSETS; offset++) begin
+      for (int delay = 0; delay < REACQUIRE_DELAYS; delay++) begin
+        run_reacquire_scenario(write, offset, delay);
+        runs++;
+        if (scenario_errors != 0) begin
+          failed++;
+          $display("  %s, reset %0d periods after the acknowledge, request lowered %0d periods after it is seen:%s",
+                   case_name, offset, delay, first_messages);
+        end
+      end
+    end
+
+    label = {case_name, ":"};
+    while (label.len() < 26) begin
+      label = {label, " "};
+    end
+    $display("case %s %0d reset offsets, %0d request delays, %0d of %0d runs failed",
+             label, REACQUIRE_OFFSETS, REACQUIRE_DELAYS, failed, runs);
+    total_runs   += runs;
+    total_failed += failed;
+    cases_run++;
+  endtask
+
+  // ----------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------
 
@@ -678,6 +836,12 @@ module genk_port_reset_tb;
             run_case(core, write, accept);
           end
         end
+      end
+    end
+
+    for (int write = 1; write >= 0; write--) begin
+      if (selected == "" || selected == $sformatf("core_%s_reacquire", write ? "write" : "read")) begin
+        run_reacquire_case(write);
       end
     end
 
