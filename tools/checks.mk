@@ -83,7 +83,7 @@ check-reset-x: $(RESET_TB) $(RESET_DEPS)
 # combination of their two values itself.
 PORT_RESET_BUILD ?= $(CHECKS_BUILD)/port_reset
 PORT_RESET_SEED  ?= 1
-PORT_RESET_CASES  = 8
+PORT_RESET_CASES  = 10
 PORT_RESET_TB     = tests/port_reset/genk_port_reset_tb.sv
 PORT_RESET_MODELS = sim/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
 
