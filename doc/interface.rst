@@ -311,7 +311,8 @@ The frame's ambient phase ends in one of three ways:
 
 The earliest of these closes the frame. When two endings fall in one cycle,
 a short report wins over a complete set of reports, and both win over the
-time-out. Only reports of beats sampled up to cycle ``C - 9`` count.
+time-out. Only reports of beats sampled up to cycle ``C - 9`` count in the
+loads (section 3.4).
 ``AMB_TIMEOUT`` is read at the ambient command and ``SHOT_LEN`` at each fire
 command, so a write during a frame takes effect from the next ambient or
 fire command.
