@@ -589,8 +589,12 @@ from the cycle in which ``rst_n`` falls:
 A core reset alone leaves the ``reg_clk`` side running. A transfer that has
 not been acknowledged when ``rst_n`` falls is performed again once the core
 reset has ended, and is then acknowledged. A transfer acknowledged before
-``rst_n`` falls is not performed again. If ``reg_req`` is still high when the
-reset ends, ``reg_ack`` rises again and stays high until ``reg_req`` falls.
+``rst_n`` falls is not performed again. If the host still holds that
+transfer's ``reg_req`` high when the reset ends, ``reg_ack`` rises again and
+stays high until ``reg_req`` falls. If the host has lowered ``reg_req`` after
+that acknowledge and, seeing ``reg_ack`` low, raises it for its next transfer,
+that transfer is a new one: it is performed once the core reset has ended,
+and then acknowledged.
 The ``reg_clk`` side accepts the core's acknowledge only when it is seen
 high on two successive ``reg_clk`` edges and the core is not in reset, and
 it clears its acknowledge synchronizer while the core is in reset, so an

@@ -327,8 +327,12 @@ either reset is asserted. Every other decision of the ``reg_clk`` side, and
 both of its clock gate enables, read the registered views. The transfer is
 acknowledged when ``reg_ack`` rises, and the request level and the done flag
 follow ``reg_ack`` one edge later, so a transfer stays pending with its own
-held command until the host has seen its acknowledge. A core reset keeps
-both, and a port reset clears them.
+held command until the host has seen its acknowledge. A released flag
+records that ``reg_req`` has been seen low since that acknowledge: a request
+still held from the acknowledged transfer gets ``reg_ack`` again after a core
+reset, and one raised after the release is captured as a new transfer once
+the done flag has ended. A core reset keeps the three flags, and a port
+reset clears them.
 
 Every register group behind a clock gate must see its reset. The clock gate
 wrapper therefore enables the gate while its reset is asserted.
@@ -1004,8 +1008,11 @@ a test of their own (``tests/port_reset``, ``make check-port-reset``). It
 finds in the elaborated RTL the ``reg_clk`` flip-flops and clock gate
 enables that ``rst_n`` and ``reg_rst_n`` reach combinationally, and at the
 capture and accept edges of a read and a write it runs every combination
-of their values before and after the edge. The host's transfer must then
-be performed and acknowledged as the port interface, sections 5.1, 6.1 and
+of their values before and after the edge. It also asserts ``rst_n`` 0, 1
+or 2 ``reg_clk`` periods after an acknowledge, with the host lowering
+``reg_req`` 0 or 1 periods after it sees ``reg_ack`` and raising a write or
+a read as soon as it sees ``reg_ack`` low. The host's transfer must then be
+performed and acknowledged as the port interface, sections 5.1, 6.1 and
 6.2, state, and no access that the host did not issue may start.
 
 8.2 Release bars
