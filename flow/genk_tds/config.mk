@@ -155,7 +155,12 @@ export CLOCK_VIEW_CORRECTION = -6
 # leaf first, so few such paths remain, and the tree's repair keeps 12 ps.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 12
-export SHIFT_HOLD_MARGIN      = 8
+
+# Shift hold repair runs once, on the tree's placement estimate. The
+# removal of rst_n at the core synchronizer then lost 3.4 ps to the routed
+# wires and 4.5 ps more to sign-off's extraction, and ended at +3.7 ps at
+# FF from a margin of 8 ps. 15 ps keeps it above +5 ps.
+export SHIFT_HOLD_MARGIN      = 15
 
 # Setup repair keeps 40 ps, as in the partition. The draw with the spare
 # groups left the zone scheduler's load adders at +43 ps after routing,
