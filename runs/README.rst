@@ -350,3 +350,16 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,098 / 28,478, 13,431 / 28,992
      - 1,944 / 4,157, 1,977 / 4,154
+   * - ``026-port-reacquire``
+     - all eight
+     - Register port: a request raised after the release of an
+       acknowledged transfer is a new one; shift hold repair margin 15 ps;
+       all layouts again from the RTL (partitions unchanged), record runs:
+       SIGNOFF PASS for the partitions, recorded checks passed for the tops
+     - +83.8 / +111.8 (base), +52.5 / +56.8 (1 GHz)
+     - 0
+     - +8.6 / +9.3, +7.7 / +8.2 (FF)
+     - partitions unchanged / 1 track (base top), 11 tracks (1 GHz top)
+     - 0
+     - 13,098 / 29,456, 13,431 / 29,592
+     - 1,944 / 4,186, 1,977 / 4,168
