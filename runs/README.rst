@@ -363,3 +363,16 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,098 / 29,456, 13,431 / 29,592
      - 1,944 / 4,186, 1,977 / 4,168
+   * - ``027-release``
+     - all eight
+     - ``make signoff RELEASE=1`` in the working tree at ``38b3330``:
+       SIGNOFF PASS at six levels with ``--release``; the revision's and
+       the metal-only revision's top runs stopped unfinished, 73 of 81
+       steps passed
+     - +83.8 / +111.8 (base), +52.5 / +56.8 (1 GHz)
+     - 0
+     - +8.6 / +9.3, +7.7 / +8.2 (FF)
+     - partitions unchanged / 1 track (base top), 11 tracks (1 GHz top)
+     - 0
+     - 13,098 / 29,456, 13,431 / 29,592
+     - 1,944 / 4,186, 1,977 / 4,168

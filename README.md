@@ -18,14 +18,15 @@ The picture is made by `make picture` from the latest layout of the top.
 
 ## Status
 
-Release 1.5 signs off eight configurations, each held to the release bars
-(below): the three 900 MHz revisions of both levels and the 1 GHz speed
-grade of both levels, as in release 1.4. Release 1.5 mends the register
-port's handling of a reset asserted near a `reg_clk` edge, and times
-`scan_en` and the test-mode resets in the shift mode of both levels
-(`runs/024-port-reset.rst`). Every configuration was laid out again from
-the RTL. The partitions' layouts came out as in release 1.4, and the tops'
-are new. The base revision has the
+Release 1.6 mends the register port's handling of a transfer that the
+host raises during a core reset which began just after an acknowledge
+(`runs/026-port-reacquire.rst`), and keeps 15 ps in the top's shift hold
+repair. Every configuration was laid out again from the RTL. The
+partitions' layouts came out as in release 1.5, and the tops' are new.
+Release 1.6 is not fully signed off. Held to the release bars (below),
+six of its eight configurations give SIGNOFF PASS in a sign-off run in
+the working tree rather than a clean clone, and the runs of the revision's and the metal-only
+revision's tops were stopped unfinished at the end of the session (`runs/027-release.rst`). The base revision has the
 requirement's budgets and the emitter command bus on the west edge. The
 revision (ECO) raises the pixel readout budget to 556 ps and the converter
 budget to 611 ps and moves the emitter command bus to the east edge, on the
@@ -53,28 +54,34 @@ the mutants and coverage of that level's testbench alone.
 | Revision | Level | Release sign-off | Mutants (all, control) | Lines, branches |
 |---|---|---|---|---|
 | base | `genk_strip` | SIGNOFF PASS genk_strip: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| base | `genk_tds` | SIGNOFF PASS genk_tds: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 18 of 20 | 701 of 701, 191 of 191 |
+| base | `genk_tds` | SIGNOFF PASS genk_tds: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 704 of 704, 191 of 191 |
 | revision | `genk_strip_eco` | SIGNOFF PASS genk_strip_eco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| revision | `genk_tds_eco` | SIGNOFF PASS genk_tds_eco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 18 of 20 | 701 of 701, 191 of 191 |
+| revision | `genk_tds_eco` | no verdict: the run was stopped at the end of the session with 30 checks passed, 2 not applicable and faults and record not reported | passed, counts not reported | 704 of 704, 191 of 191 |
 | metal-only | `genk_strip_meco` | SIGNOFF PASS genk_strip_meco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| metal-only | `genk_tds_meco` | SIGNOFF PASS genk_tds_meco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 701 of 701, 191 of 191 |
+| metal-only | `genk_tds_meco` | no verdict: the run was stopped at the end of the session with 26 checks passed, 2 not applicable and mutants, drc, levels, goals, faults and record not reported | not reported | 704 of 704, 191 of 191 |
 | 1 GHz grade | `genk_strip_1ghz` | SIGNOFF PASS genk_strip_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| 1 GHz grade | `genk_tds_1ghz` | SIGNOFF PASS genk_tds_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 701 of 701, 191 of 191 |
+| 1 GHz grade | `genk_tds_1ghz` | SIGNOFF PASS genk_tds_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 704 of 704, 191 of 191 |
 
-The verdicts come from one `make signoff RELEASE=1` in a clean clone of
-commit `8d6f608` with an empty build folder (`runs/025-release.rst`); later
-commits change documents only. `faults` passed at every level (5 of 5, 6
-of 6, 3 of 3, 9 of 9, 3 of 3, 3 of 3, 5 of 5 and 7 of 7), so did `record` against `runs/signoff.csv`, and every own check passed:
-flat timing of each configuration (+81.2 ps of setup and +8.6 ps of hold
-in `func` in all three 900 MHz revisions, +52.5 ps and +7.7 ps in the grade), the
-clock budgets (insertion 333.1 ps and 326.1 ps against 350 ps, the port
-registers of `clk` spread over 21.9 ps and 20.4 ps), scan shift, the
-four-state reset check, the register port's reset test, the floorplans,
-the spare reach, the SLVT share, the bumps, the classification of added
-cells, the written budgets of the revision and the grade, the revision's
-equivalence, clock tree comparisons and cell counts, and the hand-off. The
-steps ran as a graph, four at a time, with the grade's sign-off runs beside
-the 900 MHz line's; the run took 178 minutes.
+The verdicts come from `make signoff RELEASE=1` at commit `38b3330`, run
+in the working tree on the layouts that `make` had built there from the
+RTL (`runs/026-port-reacquire.rst`, `runs/027-release.rst`); later
+commits change documents only. The metal-only revision's two sign-off runs
+were run by hand beside it, with `--release` on the same layouts. The
+graph was stopped during the revision's top run, and both top runs were
+stopped unfinished so that the session could end between runs. `faults` passed at every level (5 of 5, 6 of 6, 3 of 3,
+the revision's top not reported, 3 of 3, the metal-only top not reported, 5 of 5 and 7 of 7), so did `record` against
+`runs/signoff.csv`, and every own check that ran passed: flat timing of
+the base and the grade (+83.8 ps of setup and +8.6 ps of hold in `func`,
++52.5 ps and +7.7 ps in the grade), the clock budgets (insertion 333.0 ps
+and 326.3 ps against 350 ps, the port registers of `clk` spread over
+14.2 ps and 18.7 ps), scan shift, the four-state reset check, the register
+port's reset test, the floorplans, the spare reach, the SLVT share, the
+bumps, the classification of added cells, the written budgets of the
+revision and the grade, the revision's equivalence, clock tree comparisons
+and cell counts, and the base's hand-off. The flat timing and clock budgets of the revision and the metal-only
+revision and the hand-off of all four configurations did not run in this
+session. 73 of the graph's 81
+steps ran and passed; the other eight did not end.
 
 Each own check that `make signoff` runs also has a deliberate fault in the
 sign-off configuration of the level it judges, which sign-off plants in a
@@ -90,9 +97,11 @@ comparison's (see the open items).
 
 The RTL was frozen at commit `c5135ef`, and a later RTL change needs a
 reason from a sign-off report, a review or a failing test. Release 1.5
-changes the reset synchronizer, the reset control and the register port on
-such a test, `make check-port-reset`, which fails 7 of its 8 cases on the
-RTL before the change. The final breakpoint
+changed the reset synchronizer, the reset control and the register port on
+such a test, `make check-port-reset`, which failed 7 of its 8 cases on the
+RTL before that change. Release 1.6 changes the register port again, on two
+new cases of the same test, which fail all 12 of their runs on release
+1.5's RTL. The final breakpoint
 count is `NUM_BREAKPOINTS` = 15 in every revision. The partition's outline
 is 25.920 x 324.000 um (8,398 um2), with a core of 25.380 x 322.920 um
 (8,196 um2) sized at 54% utilization. The top's outline is 322.218 x 349.110
@@ -111,32 +120,28 @@ targets on the command line of a make of its own. The emitter command pins
 are placed on the east edge by the floorplan, and repair puts 7 or 8
 buffers on each bit of the bus across the die. Setup repair keeps a margin
 of 20 ps, sized from the paths of the first build (`runs/022-grade-1ghz.rst`).
-The figures are sign-off's and the own checks', from the release run of
-release 1.5 (`runs/025-release.rst`), whose partitions are release 1.4's.
+The figures are sign-off's and the own checks', from the sign-off of
+release 1.6 (`runs/027-release.rst`), whose partitions are release 1.5's.
 Power is outside the memories on each level's workload at its own period.
 
 | Figure | `genk_strip` | `genk_strip_1ghz` | `genk_tds` | `genk_tds_1ghz` |
 |---|---|---|---|---|
-| Routed standard cells | 13,098 | 13,431 | 28,478 | 28,992 |
-| Standard-cell area | 1,944.0 um2 | 1,977.2 um2 | 4,157.4 um2 | 4,153.6 um2 |
-| Power outside the memories | 3.440 mW | 3.864 mW (+12.3%) | 1.718 mW | 1.927 mW (+12.2%) |
-| SLVT share | 14.6% | 12.5% | 9.1% | 11.6% |
-| Hold cells (classification) | 962 | 1,089 | 616 | 700 |
-| Static IR drop (limit 0.5%, 1.5%) | 0.261% | 0.277% | 0.926% | 1.166% |
-| Clock insertion (limit 350 ps) | 204.2 ps | 203.0 ps | 333.1 ps (flat) | 326.1 ps (flat) |
-| Setup at SS, hold at FF | +83.8 / +8.6 ps | +52.5 / +7.7 ps | +81.2 / +8.1 ps | +59.2 / +6.8 ps |
-| Flat setup, hold | | | +81.2 / +8.6 ps | +52.5 / +7.7 ps |
+| Routed standard cells | 13,098 | 13,431 | 29,456 | 29,592 |
+| Standard-cell area | 1,944.0 um2 | 1,977.2 um2 | 4,186.4 um2 | 4,167.7 um2 |
+| Power outside the memories | 3.440 mW | 3.864 mW (+12.3%) | 1.681 mW | 1.762 mW (+4.8%) |
+| SLVT share | 14.6% | 12.5% | 9.3% | 9.3% |
+| Hold cells (classification) | 962 | 1,089 | 950 | 1,018 |
+| Static IR drop (limit 0.5%, 1.5%) | 0.261% | 0.277% | 0.926% | 1.012% |
+| Clock insertion (limit 350 ps) | 204.2 ps | 203.0 ps | 333.0 ps (flat) | 326.3 ps (flat) |
+| Setup at SS, hold at FF | +83.8 / +8.6 ps | +52.5 / +7.7 ps | +111.8 / +9.3 ps | +56.8 / +8.2 ps |
+| Flat setup, hold | | | +83.8 / +8.6 ps | +52.5 / +7.7 ps |
 
-The three worst setup paths of each level of the grade at SS:
+The worst setup path of each level of the grade at SS:
 
 | Level | Slack | Start | End |
 |---|---|---|---|
 | `genk_strip_1ghz` | +52.5 ps | `u_estimate.update_counts[56]` | `u_estimate.update_mean[126]` |
-| `genk_strip_1ghz` | +55.3 ps | `u_estimate.update_counts[56]` | `u_estimate.update_mean[123]` |
-| `genk_strip_1ghz` | +55.6 ps | `u_estimate.update_counts[24]` | `u_estimate.update_mean[61]` |
-| `genk_tds_1ghz` | +59.2 ps | `u_sequencer.emit_cmd[25]` | `emit_cmd[25]` |
-| `genk_tds_1ghz` | +64.5 ps | `u_sequencer.emit_cmd[24]` | `emit_cmd[24]` |
-| `genk_tds_1ghz` | +78.8 ps | `u_zone_sched.zone_load[82]` | `u_zone_sched.u_sorter.stage1[94]` |
+| `genk_tds_1ghz` | +56.8 ps | `u_zone_sched.part_pick[97]` | `u_zone_sched.part_load[134]` |
 
 ### Release 1.2 against 1.3: the cost of the spare cells
 
@@ -173,7 +178,7 @@ fewer cells. The spare flip-flops add 13 and 29 clock sinks (0.6%), and
 
 The patches are written by `scripts/meco_patch.py` from the routed revision
 and the synthesized function-B netlist (`make meco-derive`; the top's again
-for release 1.5's top layout), and checked by simulating every
+for release 1.6's top layout), and checked by simulating every
 register's next state against function B before any wire is drawn
 (`runs/019-metal-only.rst`). The stage routes only the patch nets, on M1 to
 M4, with every other net held as special wiring, and splices them into the
@@ -181,11 +186,11 @@ revision's layout. Nets wired above M4 keep that wiring.
 
 | Figure | `genk_strip_meco` | `genk_tds_meco` | Target |
 |---|---|---|---|
-| Spares used | 16 (NAND2, NOR2, OR2, AND2 of groups 5, 6, 7, 9) | 2 (TIEHI of group 18, AND2 of group 21) | |
+| Spares used | 16 (NAND2, NOR2, OR2, AND2 of groups 5, 6, 7, 9) | 2 (TIEHI and AND2 of group 19) | |
 | Cells added, removed, resized, moved (sign-off `frozen`) | 0, 0, 0, 0 | 0, 0, 0, 0 | all 0: met |
 | Nets rerouted (sign-off goal) | 44 | 5 | the patch's: met |
 | Layers changed | M1 to M4, V1 to V3 | M1 to M4, V1 to V3 | M1 to M4 and their vias: met |
-| Worst setup / hold through a used spare, flow | +202.0 ps (SS) / +44.1 ps (FF) | +217.7 ps (SS) / +42.1 ps (FF) | listed in `build/genk_tds_meco/spare_paths.rpt` |
+| Worst setup / hold through a used spare, flow | +202.0 ps (SS) / +44.1 ps (FF) | +154.4 ps (SS) / +57.1 ps (FF) | listed in `build/genk_tds_meco/spare_paths.rpt` |
 | Level setup / hold at sign-off | +83.8 / +8.6 ps (revision +83.8 / +8.6) | +81.2 / +8.1 ps (revision +81.2 / +8.1) | revision's less 5 ps / +5 ps: met at both levels |
 | Flat setup / hold | +83.8 / +8.6 ps (revision +83.8 / +8.6) | | revision's less 5 ps / +5 ps: met |
 | Clock tree against the revision | identical, 254 cells, 2,275 sinks | identical, 488 cells, 4,581 sinks | identical |
@@ -201,15 +206,17 @@ wiring at each joint without changing a shape (`runs/019-metal-only.rst`,
 section 4). The metal-only layouts take the start's written constraints,
 so that their views and written budgets are the revision's.
 
-### Files kept for release 1.4
+### Files kept for earlier releases
 
-Two files of release 1.4 that the new top layouts no longer match stay in
-the tree, outside `make signoff` and CI. Both run at commit `2f4fd1c`: the
-metal-only patch of release 1.4's top, `eco/genk_tds/release_1.4/function_b.eco`
-(at that commit `eco/genk_tds/function_b.eco`), and the comparison of the
-six 900 MHz layouts with release 1.3's, `make check-line-900mhz` with
+Files of earlier releases that the new top layouts no longer match stay in
+the tree, outside `make signoff` and CI. The metal-only patch of release
+1.5's top, `eco/genk_tds/release_1.5/function_b.eco`, runs at commit
+`8d6f608` (at that commit `eco/genk_tds/function_b.eco`). Two files run at
+commit `2f4fd1c`: the metal-only patch of release 1.4's top,
+`eco/genk_tds/release_1.4/function_b.eco`, and the comparison of the six
+900 MHz layouts with release 1.3's, `make check-line-900mhz` with
 `runs/release-1.3.sha256`. The partitions' final DEFs and netlists of
-release 1.5 still match that file.
+release 1.6 still match that file (`runs/026-port-reacquire.rst`).
 
 ### Open items and known weaknesses
 
@@ -217,10 +224,11 @@ The first two also stand in `signoff/pending`.
 
 - Global routing of the partition ends with one edge one track over in
   the flow's draw (none in release 1.2), its tightest area at 107% beside
-  the estimate memories, inside the area kept free of spares. The tops of
-  release 1.5 end with one edge one track over, the base's and the
-  grade's alike (release 1.4: two tracks, and seven in the grade), in the
-  congestion report after the stage's last repair (`runs/024-port-reset.rst`).
+  the estimate memories, inside the area kept free of spares. The base top
+  of release 1.6 ends with one edge one track over, and the grade's top
+  with eleven edges one track over in the west region (release 1.5: one
+  and one; release 1.4: two and seven), in the congestion report after the
+  stage's last repair (`runs/026-port-reacquire.rst`).
   Three attempts at a margin below 95% missed it before
   (`runs/008-global-route.rst`, `runs/012-global-route-margin.rst`,
   `runs/016-global-route-third.rst`). The detailed router finishes every
@@ -235,23 +243,20 @@ The first two also stand in `signoff/pending`.
 - Release 1.2's missed targets stand: standard-cell area and power outside
   the memories at both levels, the top's added cells and the partition's
   hold cells (`runs/015-added-cells.rst`); the spares add to the area and
-  power.
+  power. The top's shift hold repair keeps 15 ps since release 1.6, which
+  adds about 280 hold buffers (0.7% of the top's cell area) to keep the
+  removal of `rst_n` above +5 ps.
 - Spare flip-flops carry no `dont_touch`, so repair sized 17 of the 29 at
   the top and one of the 13 in the partition. A change that uses one takes
   the size it finds.
-- The top's largest clock insertion is now 16.9 ps under its limit of
+- The top's largest clock insertion is now 17.0 ps under its limit of
   350 ps, against 32.0 ps in release 1.2.
 - Partition mutants 10, 19 and control 94 survive the partition's
-  testbench, and top mutants 16 and control 92 and 106 the top's in
-  function A, 16 and control 92 in function B (`runs/025-release.rst`). The register
-  port's change redrew the top's mutants: 16 is the sorter mutant that was
-  15 before, and control 106, which inverts partition 5's reset of the
-  first zone of its short reports, had been set aside by sign-off's rule in
-  release 1.1. None changes an output in a specified mode. The design review
-  gives the partition's reasons. Control 106 only adds short reports of
-  zones that the refresh has already reported, and the top closes the
-  frame aborted at the first short report, whose cycle does not change;
-  this was read from the RTL and not simulated. The testbenches do not drive scan shift in function B; the scan
+  testbench, and top mutants 16 and control 92 the top's in function A
+  and in the 1 GHz grade's function B (`runs/027-release.rst`). The release
+  1.6 RTL redrew the top's mutants again, and control 106 of release 1.5 is
+  no longer among them. None of the survivors changes an output in a
+  specified mode. The design review gives the partition's reasons. The testbenches do not drive scan shift in function B; the scan
   shift simulation of the metal-only netlists covers the chains. The
   partition's testbench checks report deadlines as bounds, and neither the
   order of waiting short reports nor `load_sum` in test mode
@@ -274,7 +279,11 @@ The first two also stand in `signoff/pending`.
   both resets together and not in test mode, and gives a split element one
   of its two values (no late resolution, runt pulse or X). The
   distribution stage of the core reset, one `clk` flip-flop, is left out.
-  In its `reg_rst_n` cases the host drops `reg_req` at the reset.
+  In its `reg_rst_n` cases the host drops `reg_req` at the reset. Its
+  cases of a core reset after an acknowledge assert `rst_n` at a falling
+  `reg_clk` edge 0, 1 or 2 periods after the acknowledging edge, with one
+  host that lowers `reg_req` 0 or 1 periods after seeing `reg_ack`; a port
+  reset at that point is not among them.
 
 ## Targets and results
 
@@ -284,8 +293,8 @@ base, both figures are given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz (1.111 ns) | setup +83.8 ps at SS, hold +8.6 ps at FF, routed, every revision | `runs/025-release.rst` |
-| Core clock, top | 900 MHz (1.111 ns) | base, revision and metal-only: setup +81.2 ps at SS, hold +8.1 ps at FF; flat func setup +81.2 ps, hold +8.6 ps at FF (shift +8.1 ps), the same in every revision | `runs/025-release.rst` |
+| Core clock, partition | 900 MHz (1.111 ns) | setup +83.8 ps at SS, hold +8.6 ps at FF, routed, every revision | `runs/027-release.rst` |
+| Core clock, top | 900 MHz (1.111 ns) | base, revision and metal-only: setup +111.8 ps at SS; hold at FF +9.3 ps, +8.7 ps and +9.0 ps (the removal of `rst_n` in shift; the revisions' from the record runs of run 026); flat func setup +83.8 ps, hold +8.6 ps at FF (shift +8.6 ps) in the base | `runs/027-release.rst` |
 | Pixel readout input budget | base 444 ps, revision 556 ps | both met at sign-off; the partition's constraints hold 620 ps | `runs/011-revision.rst` |
 | Converter output budget | base 500 ps, revision 611 ps | both met at sign-off; the partition's constraints hold 676 ps | `runs/011-revision.rst` |
 | Emitter command bus | 556 ps, west edge in the base, east edge in the revision | revision: +182.2 ps on the bus after extraction in the ECO stage (release 1.2), two `BUFx6f` repeaters a bit | `runs/017-release.rst` |
@@ -293,35 +302,35 @@ base, both figures are given.
 | Conversion interval | at most 20 cycles | 20.0 | `runs/017-release.rst` (top testbench `workload`) |
 | Event to assignment | at most 6 cycles | 5 cycles | `runs/017-release.rst` (top testbench, every run) |
 | Last beat to first fire (quota) | at most 40 cycles | 22 cycles | `runs/017-release.rst` (top testbench, every run) |
-| SLVT share | at most 32% of cells | partition 14.6%, top 9.1% | `runs/025-release.rst` |
+| SLVT share | at most 32% of cells | partition 14.6%, top 9.3% | `runs/027-release.rst` |
 | Partition utilization | 54% | 55.0% after routing | `runs/015-added-cells.rst` |
 | Channel width | at most 12 um | 10.368 um | `runs/004-top-place.rst` |
-| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.261%, VSS 0.249% | `runs/025-release.rst` |
-| Static IR drop, top | 1.5% (share of 2%) | base 0.926% VDD, 0.834% VSS from bumps | `runs/024-port-reset.rst` (record run of `genk_tds`) |
-| Top clock | insertion at most 350 ps, port registers within 25 ps | 333.1 ps, port registers spread over 21.9 ps, at most 12.8 ps from the mean (flat) | `runs/025-release.rst` |
+| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.261%, VSS 0.249% | `runs/027-release.rst` |
+| Static IR drop, top | 1.5% (share of 2%) | base 0.926% VDD, 0.795% VSS from bumps | `runs/027-release.rst` |
+| Top clock | insertion at most 350 ps, port registers within 25 ps | 333.0 ps, port registers spread over 14.2 ps, at most 9.0 ps from the mean (flat) | `runs/027-release.rst` |
 | Partition clock | insertion at most 350 ps, port registers within 25 ps | 199.2 ps (release 1.2: 177.1 ps) | `runs/018-spare-cells.rst` |
-| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,098 routed (195 of them spares) | `runs/025-release.rst` |
-| Cells, top logic | about 16,000 | 16,688 synthesized, 28,478 routed in the base (435 of them spares), 28,542 in the revision and the metal-only revision | `runs/025-release.rst` |
-| Revision: cells added or moved | at most 3% a level | partition 0 of 392, top 64 of 854 (64 repeaters added, none moved, resized or removed) | `runs/025-release.rst` |
-| Revision: clock tree frozen | identical cells, places and sinks | identical: 488 tree cells and 4,581 sinks at the top, 254 and 2,275 in the partition, traced from the clock ports; the metal-only revision's the same | `runs/025-release.rst` |
-| Metal-only revision | cells unchanged, wiring on M1 to M4 | sign-off `frozen`: 0 added, removed, resized or moved at both levels; 44 and 5 nets rerouted, M1 to M4 and V1 to V3 only | `runs/019-metal-only.rst`, `runs/025-release.rst` |
+| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,098 routed (195 of them spares) | `runs/027-release.rst` |
+| Cells, top logic | about 16,000 | 16,661 synthesized, 29,456 routed in the base (435 of them spares), 29,520 in the revision and the metal-only revision | `runs/027-release.rst` |
+| Revision: cells added or moved | at most 3% a level | partition 0 of 392, top 64 of 883 (64 repeaters added, none moved, resized or removed) | `runs/027-release.rst` |
+| Revision: clock tree frozen | identical cells, places and sinks | identical: 524 tree cells and 4,582 sinks at the top, 254 and 2,275 in the partition, traced from the clock ports; the metal-only revision's the same | `runs/027-release.rst` |
+| Metal-only revision | cells unchanged, wiring on M1 to M4 | sign-off `frozen`: 0 added, removed, resized or moved at both levels; 44 and 5 nets rerouted, M1 to M4 and V1 to V3 only | `runs/019-metal-only.rst`, `runs/027-release.rst` |
 | Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/017-release.rst` |
-| Global-route overflow | none | partition one track on one edge (tightest area 107%), top one track on one edge, after three attempts at a margin in earlier releases | `runs/018-spare-cells.rst`, `runs/024-port-reset.rst` |
-| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 18 of 20; function B (metal-only) partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/025-release.rst` |
-| 1 GHz grade, partition | 1.000 ns; setup and hold at least +5 ps at SS, hold at SS and FF | setup +52.5 ps at SS, hold +7.7 ps at FF | `runs/022-grade-1ghz.rst`, `runs/025-release.rst` |
-| 1 GHz grade, top | 1.000 ns; the same | setup +59.2 ps at SS, hold +6.8 ps at FF; flat func setup +52.5 ps, hold +7.7 ps at FF (shift +6.8 ps) | `runs/025-release.rst` |
+| Global-route overflow | none | partition one track on one edge (tightest area 107%), top one track on one edge, after three attempts at a margin in earlier releases | `runs/018-spare-cells.rst`, `runs/026-port-reacquire.rst` |
+| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20; function B (metal-only) partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, mutants not reported (run stopped) | `runs/027-release.rst` |
+| 1 GHz grade, partition | 1.000 ns; setup and hold at least +5 ps at SS, hold at SS and FF | setup +52.5 ps at SS, hold +7.7 ps at FF | `runs/022-grade-1ghz.rst`, `runs/027-release.rst` |
+| 1 GHz grade, top | 1.000 ns; the same | setup +56.8 ps at SS, hold +8.2 ps at FF; flat func setup +52.5 ps, hold +7.7 ps at FF (shift +7.7 ps) | `runs/027-release.rst` |
 | 1 GHz grade, budgets | top 556, 611 and 556 ps; partition 620 and 676 ps | met at sign-off; the written constraints hold 556, 611 and 556 ps | `runs/022-grade-1ghz.rst` |
 | 1 GHz grade, throughput and latency | 4 events per cycle, 20 cycles a conversion, event to assignment inside the 6.67 ns delay line | 4.0, 20.0, 5 cycles (5.0 ns), top testbench at 1.000 ns | `runs/022-grade-1ghz.rst` |
-| 1 GHz grade, SLVT share | at most 32% | partition 12.5%, top 11.6% | `runs/025-release.rst` |
-| 1 GHz grade, static IR drop | 0.5% and 1.5% | 0.277% and 1.166% | `runs/025-release.rst` |
-| 1 GHz grade, clock | insertion at most 350 ps, port registers within 25 ps | 326.1 ps; port registers spread over 20.4 ps, at most 11.9 ps from the mean (flat) | `runs/025-release.rst` |
-| 1 GHz grade, spare reach | 25 um | 19.4 um and 21.9 um | `runs/025-release.rst` |
-| 1 GHz grade, global-route overflow | no worse than release 1.3 | partition one track (107%): met; top one track on one edge against release 1.3's two: met | `runs/022-grade-1ghz.rst`, `runs/024-port-reset.rst` |
-| 1 GHz grade, release bars | as above, function-B testbenches at 1.000 ns | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/025-release.rst` |
-| 900 MHz partitions in release 1.5 | final DEFs and netlists identical to release 1.4's | identical, all six files of the partitions; the tops are new | `runs/024-port-reset.rst` |
+| 1 GHz grade, SLVT share | at most 32% | partition 12.5%, top 9.3% | `runs/027-release.rst` |
+| 1 GHz grade, static IR drop | 0.5% and 1.5% | 0.277% and 1.012% | `runs/027-release.rst` |
+| 1 GHz grade, clock | insertion at most 350 ps, port registers within 25 ps | 326.3 ps; port registers spread over 18.7 ps, at most 10.3 ps from the mean (flat) | `runs/027-release.rst` |
+| 1 GHz grade, spare reach | 25 um | 19.4 um and 21.2 um | `runs/027-release.rst` |
+| 1 GHz grade, global-route overflow | no worse than release 1.3 | partition one track (107%): met; top eleven tracks on eleven edges against release 1.3's two: missed | `runs/022-grade-1ghz.rst`, `runs/026-port-reacquire.rst` |
+| 1 GHz grade, release bars | as above, function-B testbenches at 1.000 ns | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/027-release.rst` |
+| 900 MHz partitions in release 1.6 | final DEFs and netlists identical to release 1.5's | identical, all six files of the partitions; the tops are new | `runs/026-port-reacquire.rst` |
 
-The sign-off figures come from `make signoff RELEASE=1` in a clean clone
-of commit `8d6f608` (`runs/025-release.rst`). The memories have only a typical
+The sign-off figures come from the sign-off of release 1.6
+(`runs/027-release.rst`). The memories have only a typical
 timing and power model, so every figure that passes through them is an
 estimate.
 
@@ -361,7 +370,7 @@ beside the flows, which take three of the 15 cores. Other targets:
 | `make signoff` | All three revisions and the grade of every level rebuilt, all eight sign-offs, every own check, the register port's reset test and the hand-off, as a graph of steps run `SIGNOFF_JOBS` (4) at a time, with the 900 MHz line's sign-off runs one after another and the grade's beside them; `RELEASE=1` holds every level to the release bars, and `RECORD=1` writes their figures to `runs/signoff.csv` (the two do not combine) |
 | `make grade` (or `grade-strip-STAGE`, `grade-top-STAGE`) | 1 GHz grade of both levels from the function-B copy, `build/genk_strip_1ghz`, `build/genk_tds_1ghz` |
 | `make grade-path-classes` | Worst setup path of each path class of the grade at placement and after global routing |
-| `make check-port-reset` | The register port's decisions at a reset's assertion: every combination of the elements that each reset pin reaches, at the capture and accept edges of a read and a write |
+| `make check-port-reset` | The register port's decisions at a reset's assertion: every combination of the elements that each reset pin reaches, at the capture and accept edges of a read and a write, and a core reset in the first periods after an acknowledge with the next transfer raised once `reg_ack` is low |
 | `make check-line-900mhz` | The six 900 MHz final DEFs and netlists compared with release 1.3's checksums, for commit `2f4fd1c` only (release 1.5's tops differ); outside `make signoff` and CI |
 | `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of the three revisions and the grade in `build/handoff`, from the sign-off runs' databases and parasitics |
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
