@@ -920,43 +920,43 @@ on each level's own workload at its own period.
    * - Setup at SS
      - +83.8 ps
      - +52.5 ps
-     - +81.2 ps
-     - +59.2 ps
+     - +111.8 ps
+     - +56.8 ps
    * - Hold at FF
      - +8.6 ps
      - +7.7 ps
-     - +8.1 ps
-     - +6.8 ps
+     - +9.3 ps
+     - +8.2 ps
    * - Routed standard cells
      - 13,098
      - 13,431
-     - 28,478
-     - 28,992
+     - 29,456
+     - 29,592
    * - Standard-cell area
      - 1,944.0 um2
      - 1,977.2 um2
-     - 4,157.4 um2
-     - 4,153.6 um2
+     - 4,186.4 um2
+     - 4,167.7 um2
    * - SLVT share
      - 14.6%
      - 12.5%
-     - 9.1%
-     - 11.6%
+     - 9.3%
+     - 9.3%
    * - Power outside the memories
      - 3.440 mW
      - 3.864 mW
-     - 1.718 mW
-     - 1.927 mW
+     - 1.681 mW
+     - 1.762 mW
    * - Static IR drop
      - 0.261%
      - 0.277%
      - 0.926%
-     - 1.166%
+     - 1.012%
 
 Flat timing of the grade gives +52.5 ps of setup at SS and +7.7 ps of
-hold at FF in ``func`` (+6.8 ps in ``shift``), with a clock insertion of
-326.1 ps and the port registers of ``clk`` within 11.9 ps of their mean.
-The figures come from the release run of release 1.5 (run 025).
+hold at FF in ``func`` (+7.7 ps in ``shift``), with a clock insertion of
+326.3 ps and the port registers of ``clk`` within 10.3 ps of their mean.
+The figures come from the sign-off of release 1.6 (run 027).
 
 8. Verification
 ===============
