@@ -604,13 +604,17 @@ acknowledge cut short by the reset is discarded.
 -------------------------------------
 
 ``reg_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``reg_clk``. It clears the ``reg_clk`` side of the handshake.
-The core sees the request fall, finishes an access already started and
-drops its acknowledge. An access in progress when ``reg_rst_n`` falls may or
-may not have been performed, and is never acknowledged: the host repeats it.
-Requests are not accepted until the reset has ended. A request still high
-when the reset ends is taken as a new transfer. ``reg_rdata`` holds a
-register that neither reset clears.
+synchronizer on ``reg_clk``. Once it falls, ``reg_ack`` falls at the first
+``reg_clk`` edge (section 6.3) and the rest of the ``reg_clk`` side of the
+handshake is cleared at the second. The core sees the request fall,
+finishes an access already started and drops its acknowledge. An access in
+progress when ``reg_rst_n`` falls may or may not have been performed, and is
+never acknowledged: the host repeats it. A request first sampled at the
+first ``reg_clk`` edge after ``reg_rst_n`` falls counts as in progress,
+because a host synchronous to ``reg_clk`` launched it before the reset. From
+the second edge on, requests are not accepted until the reset has ended. A
+request still high when the reset ends is taken as a new transfer.
+``reg_rdata`` holds a register that neither reset clears.
 
 6.3 Both resets
 ---------------
