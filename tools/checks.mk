@@ -2,7 +2,8 @@
 # checks.mk                    Reset and scan simulations with Poppy
 # ----------------------------------------------------------------------
 
-.PHONY: check-reset-x check-scan-strip check-scan-top check-port-reset
+.PHONY: check-reset-x check-scan-strip check-scan-top check-port-reset check-port-random \
+        check-port-random-fault
 
 POPPY           ?= poppy
 OPENROAD        ?= openroad
@@ -170,3 +171,79 @@ check-scan-strip: $(SCAN_STRIP) $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_TB) script
 
 check-scan-top: $(SCAN_TOP) $(SCAN_STRIP) $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_TB) scripts/scan_chains.py
 	$(call scan_check,top,genk_tds,$(SCAN_TOP) $(SCAN_STRIP),,+define+GENK_SCAN_TOP)
+
+# ----------------------------------------------------------------------
+# Register port under random traffic and random resets
+# ----------------------------------------------------------------------
+
+# The testbench reads the split elements that check-port-reset writes.
+# A seed passes on exit 0, with every case line counted above zero and the
+# pass line last. The fault run plants the patch in its own copy of the
+# RTL and passes only where every seed reports a transfer failure, so a
+# compile error or a crash does not count as the fault being seen.
+PORT_RANDOM_BUILD       ?= $(CHECKS_BUILD)/port_random
+PORT_RANDOM_FAULT_BUILD ?= $(CHECKS_BUILD)/port_random_fault
+PORT_RANDOM_SEEDS       ?= 1 2 3 4
+PORT_RANDOM_FAULT_SEEDS ?= 1 2
+PORT_RANDOM_TRANSFERS   ?= 3000
+PORT_RANDOM_CASES        = 24
+PORT_RANDOM_TB           = tests/port_reset/genk_port_random_tb.sv
+PORT_RANDOM_FAULT        = tests/faults/port_random_released.patch
+
+# Sources and seeds
+# $(1): build folder, $(2): RTL files, $(3): seeds
+define port_random_run
+	printf '%s\n' --timescale 1ns/1ps +incdir+$(CURDIR) +incdir+$(abspath $(PORT_RESET_BUILD)) \
+	  $(abspath $(2) $(PORT_RESET_MODELS) $(PORT_RANDOM_TB)) > $(1)/sources.f
+	for seed in $(3); do \
+	  $(POPPY_SIM) --build-threads $(CHECK_THREADS) --seed $$seed -f $(1)/sources.f \
+	    --top genk_port_random_tb +transfers=$(PORT_RANDOM_TRANSFERS) > $(1)/seed_$$seed.log 2>&1; \
+	  echo $$? > $(1)/seed_$$seed.status; \
+	done
+endef
+
+check-port-random: $(PORT_RANDOM_TB) check-port-reset
+	rm -rf $(PORT_RANDOM_BUILD)
+	mkdir -p $(PORT_RANDOM_BUILD)
+	$(call port_random_run,$(PORT_RANDOM_BUILD),$(CHECK_RTL),$(PORT_RANDOM_SEEDS))
+	cd $(PORT_RANDOM_BUILD) && awk -v seeds="$(PORT_RANDOM_SEEDS)" ' \
+	  BEGIN { printf "%-50s", "seed"; n = split(seeds, seed, " "); \
+	          for (i = 1; i <= n; i++) printf " %6s", seed[i]; print "" } \
+	  /^case / { name = substr($$0, 6, 50); if (!(name in count)) order[++rows] = name; \
+	             count[name] = count[name] sprintf(" %6s", $$NF) } \
+	  END { for (r = 1; r <= rows; r++) printf "%-50s%s\n", order[r], count[order[r]] }' \
+	  $(foreach seed,$(PORT_RANDOM_SEEDS),seed_$(seed).log)
+	passed=0; for seed in $(PORT_RANDOM_SEEDS); do \
+	  log=$(PORT_RANDOM_BUILD)/seed_$$seed.log; \
+	  status=$$(cat $(PORT_RANDOM_BUILD)/seed_$$seed.status); \
+	  cases=$$(grep -c '^case ' $$log); \
+	  zeros=$$(awk '/^case / && $$NF !~ /^[1-9][0-9]*$$/ { n++ } END { print n + 0 }' $$log); \
+	  echo "seed $$seed: exit $$status, $$cases case lines, $$zeros at zero, $$(tail -1 $$log)"; \
+	  grep -E '^  FAIL|^    |^failure ' $$log | head -30; \
+	  if test "$$status" = 0 && test "$$cases" = $(PORT_RANDOM_CASES) && test "$$zeros" = 0 \
+	     && grep -qx 'failures: transfer 0, handshake 0, data 0' $$log \
+	     && tail -1 $$log | grep -q '^PORT RANDOM PASS: '; then \
+	    passed=$$((passed + 1)); \
+	  fi; \
+	done; \
+	echo "passed by $$passed of $(words $(PORT_RANDOM_SEEDS)) seeds"; \
+	test $$passed -eq $(words $(PORT_RANDOM_SEEDS))
+
+check-port-random-fault: $(PORT_RANDOM_TB) $(PORT_RANDOM_FAULT) check-port-reset
+	rm -rf $(PORT_RANDOM_FAULT_BUILD)
+	mkdir -p $(PORT_RANDOM_FAULT_BUILD)
+	cp --parents $(CHECK_RTL) $(PORT_RANDOM_FAULT_BUILD)
+	patch -s -p1 -d $(PORT_RANDOM_FAULT_BUILD) < $(PORT_RANDOM_FAULT)
+	$(call port_random_run,$(PORT_RANDOM_FAULT_BUILD),$(addprefix $(PORT_RANDOM_FAULT_BUILD)/,$(CHECK_RTL)),$(PORT_RANDOM_FAULT_SEEDS))
+	seen=0; for seed in $(PORT_RANDOM_FAULT_SEEDS); do \
+	  log=$(PORT_RANDOM_FAULT_BUILD)/seed_$$seed.log; \
+	  status=$$(cat $(PORT_RANDOM_FAULT_BUILD)/seed_$$seed.status); \
+	  echo "seed $$seed: exit $$status, $$(grep '^failures:' $$log), $$(tail -1 $$log)"; \
+	  grep '^failure ' $$log; \
+	  if test "$$status" = 1 && grep -Eq '^failures: transfer [1-9]' $$log \
+	     && tail -1 $$log | grep -q '^PORT RANDOM FAIL: '; then \
+	    seen=$$((seen + 1)); \
+	  fi; \
+	done; \
+	echo "fault seen by $$seen of $(words $(PORT_RANDOM_FAULT_SEEDS)) seeds"; \
+	test $$seen -eq $(words $(PORT_RANDOM_FAULT_SEEDS))
