@@ -42,6 +42,9 @@ step splice bash tests/meco/splice_test.sh
 step grade_sdc python3 scripts/grade_sdc.py --check
 # The register port's decisions at a reset's assertion
 step port_reset make check-port-reset
+# The register port under random traffic and resets, and a planted fault
+step port_random make check-port-random
+step port_random_fault make check-port-random-fault
 
 # ----------------------------------------------------------------------
 # Benches, coverage and mutants
@@ -90,7 +93,7 @@ bench_step mutants_top    signoff/genk_tds.toml   mutants           7 &
 ) &
 wait
 
-steps=20
+steps=22
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo

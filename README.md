@@ -283,7 +283,18 @@ The first two also stand in `signoff/pending`.
   cases of a core reset after an acknowledge assert `rst_n` at a falling
   `reg_clk` edge 0, 1 or 2 periods after the acknowledging edge, with one
   host that lowers `reg_req` 0 or 1 periods after seeing `reg_ack`; a port
-  reset at that point is not among them.
+  reset at that point is not among them. The random test of the port
+  (`make check-port-random`) covers both pins and both together, at any
+  point of the handshake and either `reg_clk` phase, with hosts that react
+  0 to 3 periods late and a sweep of `clk` periods from 1,100 to 1,111 ps,
+  but it holds every reset for at least 40 ns and splits one only at a
+  rising edge, as the directed test does. Some changes to the port pass it,
+  since they differ only under shorter resets: among them the
+  `~(released & reg_req)` term of `reg_ack`, the late clearing of the
+  acknowledge synchronizer and a `capture` without `ready`. Its bounds on
+  the second acknowledge after a core reset (8 edges) and on the
+  acknowledge timing after a reset are the test's own, since the interface
+  gives none, and it does not exercise `CTRL`, `SNAPSHOT` or `STATUS`.
 
 ## Targets and results
 
@@ -342,7 +353,8 @@ The test command, which continuous integration runs, is:
 
 It compares the locked limits, runs the reference model's tests, the
 cases of the metal-only splice (`tests/meco/splice_test.sh`) and the
-register port's reset test (`tests/port_reset`), runs the
+register port's reset test and its random test with a planted fault
+(`tests/port_reset`), runs the
 testbench at both levels with coverage and mutants, builds the function-B
 copy and runs its partition testbench at 900 MHz and both levels'
 testbenches at the 1 GHz grade's period, checks the grade's constraints
@@ -371,6 +383,7 @@ beside the flows, which take three of the 15 cores. Other targets:
 | `make grade` (or `grade-strip-STAGE`, `grade-top-STAGE`) | 1 GHz grade of both levels from the function-B copy, `build/genk_strip_1ghz`, `build/genk_tds_1ghz` |
 | `make grade-path-classes` | Worst setup path of each path class of the grade at placement and after global routing |
 | `make check-port-reset` | The register port's decisions at a reset's assertion: every combination of the elements that each reset pin reaches, at the capture and accept edges of a read and a write, and a core reset in the first periods after an acknowledge with the next transfer raised once `reg_ack` is low |
+| `make check-port-random`, `check-port-random-fault` | Random host traffic against random resets of either pin and both, checked against a register model and for every transfer performed once and acknowledged. The second plants a fault in a copy of the register port and must see it fail. Both run in CI, outside `make signoff` |
 | `make check-line-900mhz` | The six 900 MHz final DEFs and netlists compared with release 1.3's checksums, for commit `2f4fd1c` only (release 1.5's tops differ); outside `make signoff` and CI |
 | `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of the three revisions and the grade in `build/handoff`, from the sign-off runs' databases and parasitics |
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
