@@ -956,7 +956,7 @@ on each level's own workload at its own period.
 Flat timing of the grade gives +52.5 ps of setup at SS and +7.7 ps of
 hold at FF in ``func`` (+7.7 ps in ``shift``), with a clock insertion of
 326.3 ps and the port registers of ``clk`` within 10.3 ps of their mean.
-The figures come from the sign-off of release 1.6 (run 027).
+The figures come from the sign-off of release 1.6 (run 028).
 
 8. Verification
 ===============

@@ -376,3 +376,16 @@ otherwise; ideal clocks before the clock tree.
      - 0
      - 13,098 / 29,456, 13,431 / 29,592
      - 1,944 / 4,186, 1,977 / 4,168
+   * - ``028-release``
+     - all eight
+     - ``make signoff RELEASE=1`` in a clean clone of ``f2151c8``: SIGNOFF
+       PASS at all eight levels with ``--release``, ``faults`` and
+       ``record`` passed, all 81 steps passed in 135 minutes; layouts
+       identical to run 026's
+     - +83.8 / +111.8 (base), +52.5 / +56.8 (1 GHz)
+     - 0
+     - +8.6 / +9.3, +7.7 / +8.2 (FF)
+     - partitions unchanged / 1 track (base top), 11 tracks (1 GHz top)
+     - 0
+     - 13,098 / 29,456, 13,431 / 29,592
+     - 1,944 / 4,186, 1,977 / 4,168

@@ -23,10 +23,9 @@ host raises during a core reset which began just after an acknowledge
 (`runs/026-port-reacquire.rst`), and keeps 15 ps in the top's shift hold
 repair. Every configuration was laid out again from the RTL. The
 partitions' layouts came out as in release 1.5, and the tops' are new.
-Release 1.6 is not fully signed off. Held to the release bars (below),
-six of its eight configurations give SIGNOFF PASS in a sign-off run in
-the working tree rather than a clean clone, and the runs of the revision's and the metal-only
-revision's tops were stopped unfinished at the end of the session (`runs/027-release.rst`). The base revision has the
+Held to the release bars (below), all eight configurations of release
+1.6 give SIGNOFF PASS in `make signoff RELEASE=1` from a clean clone
+(`runs/028-release.rst`). The base revision has the
 requirement's budgets and the emitter command bus on the west edge. The
 revision (ECO) raises the pixel readout budget to 556 ps and the converter
 budget to 611 ps and moves the emitter command bus to the east edge, on the
@@ -56,32 +55,32 @@ the mutants and coverage of that level's testbench alone.
 | base | `genk_strip` | SIGNOFF PASS genk_strip: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
 | base | `genk_tds` | SIGNOFF PASS genk_tds: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 704 of 704, 191 of 191 |
 | revision | `genk_strip_eco` | SIGNOFF PASS genk_strip_eco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| revision | `genk_tds_eco` | no verdict: the run was stopped at the end of the session with 30 checks passed, 2 not applicable and faults and record not reported | passed, counts not reported | 704 of 704, 191 of 191 |
+| revision | `genk_tds_eco` | SIGNOFF PASS genk_tds_eco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 704 of 704, 191 of 191 |
 | metal-only | `genk_strip_meco` | SIGNOFF PASS genk_strip_meco: 31 passed; not applicable: antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
-| metal-only | `genk_tds_meco` | no verdict: the run was stopped at the end of the session with 26 checks passed, 2 not applicable and mutants, drc, levels, goals, faults and record not reported | not reported | 704 of 704, 191 of 191 |
+| metal-only | `genk_tds_meco` | SIGNOFF PASS genk_tds_meco: 32 passed; not applicable: antenna, rebuilt | 29 of 30, 19 of 20 | 704 of 704, 191 of 191 |
 | 1 GHz grade | `genk_strip_1ghz` | SIGNOFF PASS genk_strip_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels | 28 of 30, 19 of 20 | 345 of 345, 91 of 91 |
 | 1 GHz grade | `genk_tds_1ghz` | SIGNOFF PASS genk_tds_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt | 29 of 30, 19 of 20 | 704 of 704, 191 of 191 |
 
-The verdicts come from `make signoff RELEASE=1` at commit `38b3330`, run
-in the working tree on the layouts that `make` had built there from the
-RTL (`runs/026-port-reacquire.rst`, `runs/027-release.rst`); later
-commits change documents only. The metal-only revision's two sign-off runs
-were run by hand beside it, with `--release` on the same layouts. The
-graph was stopped during the revision's top run, and both top runs were
-stopped unfinished so that the session could end between runs. `faults` passed at every level (5 of 5, 6 of 6, 3 of 3,
-the revision's top not reported, 3 of 3, the metal-only top not reported, 5 of 5 and 7 of 7), so did `record` against
-`runs/signoff.csv`, and every own check that ran passed: flat timing of
-the base and the grade (+83.8 ps of setup and +8.6 ps of hold in `func`,
-+52.5 ps and +7.7 ps in the grade), the clock budgets (insertion 333.0 ps
+The verdicts come from `make signoff RELEASE=1` in a clean clone of
+commit `f2151c8` with an empty build folder (`runs/028-release.rst`).
+It rebuilt every configuration from the RTL, and each final DEF came out
+identical to those of `runs/026-port-reacquire.rst`. Later commits change
+documents, a pending row's reason and the tests of CI only: the random
+test of the register port and its fault (`make check-port-random`,
+`check-port-random-fault`), which `make signoff` does not run. All 81
+steps of the graph passed, in 135 minutes. `faults` passed at every level
+(5 of 5, 6 of 6, 3 of 3, 9 of 9, 3 of 3, 3 of 3, 5 of 5 and 7 of 7), so
+did `record` against `runs/signoff.csv`, and every own check passed: flat
+timing of the base, the revision and the metal-only revision (+83.8 ps of
+setup and +8.6 ps of hold in `func` in each) and of the grade (+52.5 ps
+and +7.7 ps), the clock budgets (insertion 333.0 ps, 333.0 ps, 333.1 ps
 and 326.3 ps against 350 ps, the port registers of `clk` spread over
-14.2 ps and 18.7 ps), scan shift, the four-state reset check, the register
-port's reset test, the floorplans, the spare reach, the SLVT share, the
-bumps, the classification of added cells, the written budgets of the
-revision and the grade, the revision's equivalence, clock tree comparisons
-and cell counts, and the base's hand-off. The flat timing and clock budgets of the revision and the metal-only
-revision and the hand-off of all four configurations did not run in this
-session. 73 of the graph's 81
-steps ran and passed; the other eight did not end.
+14.2 ps, 18.7 ps in the grade), scan shift, the four-state reset check,
+the register port's reset test, the floorplans, the spare reach, the SLVT
+share, the bumps, the classification of added cells, the written budgets
+of the revision and the grade, the revision's equivalence, clock tree
+comparisons and cell counts, and the hand-off of all four configurations
+(96 figures within 2 ps of sign-off).
 
 Each own check that `make signoff` runs also has a deliberate fault in the
 sign-off configuration of the level it judges, which sign-off plants in a
@@ -121,7 +120,7 @@ are placed on the east edge by the floorplan, and repair puts 7 or 8
 buffers on each bit of the bus across the die. Setup repair keeps a margin
 of 20 ps, sized from the paths of the first build (`runs/022-grade-1ghz.rst`).
 The figures are sign-off's and the own checks', from the sign-off of
-release 1.6 (`runs/027-release.rst`), whose partitions are release 1.5's.
+release 1.6 (`runs/028-release.rst`), whose partitions are release 1.5's.
 Power is outside the memories on each level's workload at its own period.
 
 | Figure | `genk_strip` | `genk_strip_1ghz` | `genk_tds` | `genk_tds_1ghz` |
@@ -252,8 +251,9 @@ The first two also stand in `signoff/pending`.
 - The top's largest clock insertion is now 17.0 ps under its limit of
   350 ps, against 32.0 ps in release 1.2.
 - Partition mutants 10, 19 and control 94 survive the partition's
-  testbench, and top mutants 16 and control 92 the top's in function A
-  and in the 1 GHz grade's function B (`runs/027-release.rst`). The release
+  testbench, and top mutants 16 and control 92 the top's in function A,
+  in the metal-only revision's function B and in the 1 GHz grade's
+  function B (`runs/028-release.rst`). The release
   1.6 RTL redrew the top's mutants again, and control 106 of release 1.5 is
   no longer among them. None of the survivors changes an output in a
   specified mode. The design review gives the partition's reasons. The testbenches do not drive scan shift in function B; the scan
@@ -304,8 +304,8 @@ base, both figures are given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz (1.111 ns) | setup +83.8 ps at SS, hold +8.6 ps at FF, routed, every revision | `runs/027-release.rst` |
-| Core clock, top | 900 MHz (1.111 ns) | base, revision and metal-only: setup +111.8 ps at SS; hold at FF +9.3 ps, +8.7 ps and +9.0 ps (the removal of `rst_n` in shift; the revisions' from the record runs of run 026); flat func setup +83.8 ps, hold +8.6 ps at FF (shift +8.6 ps) in the base | `runs/027-release.rst` |
+| Core clock, partition | 900 MHz (1.111 ns) | setup +83.8 ps at SS, hold +8.6 ps at FF, routed, every revision | `runs/028-release.rst` |
+| Core clock, top | 900 MHz (1.111 ns) | base, revision and metal-only: setup +111.8 ps at SS; hold at FF +9.3 ps, +8.7 ps and +9.0 ps (the removal of `rst_n` in shift); flat func setup +83.8 ps, hold +8.6 ps at FF (shift +8.6 ps) in each | `runs/028-release.rst` |
 | Pixel readout input budget | base 444 ps, revision 556 ps | both met at sign-off; the partition's constraints hold 620 ps | `runs/011-revision.rst` |
 | Converter output budget | base 500 ps, revision 611 ps | both met at sign-off; the partition's constraints hold 676 ps | `runs/011-revision.rst` |
 | Emitter command bus | 556 ps, west edge in the base, east edge in the revision | revision: +182.2 ps on the bus after extraction in the ECO stage (release 1.2), two `BUFx6f` repeaters a bit | `runs/017-release.rst` |
@@ -313,35 +313,35 @@ base, both figures are given.
 | Conversion interval | at most 20 cycles | 20.0 | `runs/017-release.rst` (top testbench `workload`) |
 | Event to assignment | at most 6 cycles | 5 cycles | `runs/017-release.rst` (top testbench, every run) |
 | Last beat to first fire (quota) | at most 40 cycles | 22 cycles | `runs/017-release.rst` (top testbench, every run) |
-| SLVT share | at most 32% of cells | partition 14.6%, top 9.3% | `runs/027-release.rst` |
+| SLVT share | at most 32% of cells | partition 14.6%, top 9.3% | `runs/028-release.rst` |
 | Partition utilization | 54% | 55.0% after routing | `runs/015-added-cells.rst` |
 | Channel width | at most 12 um | 10.368 um | `runs/004-top-place.rst` |
-| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.261%, VSS 0.249% | `runs/027-release.rst` |
-| Static IR drop, top | 1.5% (share of 2%) | base 0.926% VDD, 0.795% VSS from bumps | `runs/027-release.rst` |
-| Top clock | insertion at most 350 ps, port registers within 25 ps | 333.0 ps, port registers spread over 14.2 ps, at most 9.0 ps from the mean (flat) | `runs/027-release.rst` |
+| Static IR drop, partition | 0.5% (share of 2%) | VDD 0.261%, VSS 0.249% | `runs/028-release.rst` |
+| Static IR drop, top | 1.5% (share of 2%) | base 0.926% VDD, 0.795% VSS from bumps | `runs/028-release.rst` |
+| Top clock | insertion at most 350 ps, port registers within 25 ps | 333.0 ps, port registers spread over 14.2 ps, at most 9.0 ps from the mean (flat) | `runs/028-release.rst` |
 | Partition clock | insertion at most 350 ps, port registers within 25 ps | 199.2 ps (release 1.2: 177.1 ps) | `runs/018-spare-cells.rst` |
-| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,098 routed (195 of them spares) | `runs/027-release.rst` |
-| Cells, top logic | about 16,000 | 16,661 synthesized, 29,456 routed in the base (435 of them spares), 29,520 in the revision and the metal-only revision | `runs/027-release.rst` |
-| Revision: cells added or moved | at most 3% a level | partition 0 of 392, top 64 of 883 (64 repeaters added, none moved, resized or removed) | `runs/027-release.rst` |
-| Revision: clock tree frozen | identical cells, places and sinks | identical: 524 tree cells and 4,582 sinks at the top, 254 and 2,275 in the partition, traced from the clock ports; the metal-only revision's the same | `runs/027-release.rst` |
-| Metal-only revision | cells unchanged, wiring on M1 to M4 | sign-off `frozen`: 0 added, removed, resized or moved at both levels; 44 and 5 nets rerouted, M1 to M4 and V1 to V3 only | `runs/019-metal-only.rst`, `runs/027-release.rst` |
+| Cells, partition | 20,400 planned (corrected from about 22,000, since each breakpoint costs about 180 cells and no accepted `NUM_BREAKPOINTS` reaches 22,000) | 10,177 synthesized, 13,098 routed (195 of them spares) | `runs/028-release.rst` |
+| Cells, top logic | about 16,000 | 16,661 synthesized, 29,456 routed in the base (435 of them spares), 29,520 in the revision and the metal-only revision | `runs/028-release.rst` |
+| Revision: cells added or moved | at most 3% a level | partition 0 of 392, top 64 of 883 (64 repeaters added, none moved, resized or removed) | `runs/028-release.rst` |
+| Revision: clock tree frozen | identical cells, places and sinks | identical: 524 tree cells and 4,582 sinks at the top, 254 and 2,275 in the partition, traced from the clock ports; the metal-only revision's the same | `runs/028-release.rst` |
+| Metal-only revision | cells unchanged, wiring on M1 to M4 | sign-off `frozen`: 0 added, removed, resized or moved at both levels; 44 and 5 nets rerouted, M1 to M4 and V1 to V3 only | `runs/019-metal-only.rst`, `runs/028-release.rst` |
 | Revision: equivalence | to the frozen RTL | sign-off `rtl` and `equiv` pass, and each revised netlist is proved equal to the base's final netlist | `runs/017-release.rst` |
 | Global-route overflow | none | partition one track on one edge (tightest area 107%), top one track on one edge, after three attempts at a margin in earlier releases | `runs/018-spare-cells.rst`, `runs/026-port-reacquire.rst` |
-| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20; function B (metal-only) partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, mutants not reported (run stopped) | `runs/027-release.rst` |
-| 1 GHz grade, partition | 1.000 ns; setup and hold at least +5 ps at SS, hold at SS and FF | setup +52.5 ps at SS, hold +7.7 ps at FF | `runs/022-grade-1ghz.rst`, `runs/027-release.rst` |
-| 1 GHz grade, top | 1.000 ns; the same | setup +56.8 ps at SS, hold +8.2 ps at FF; flat func setup +52.5 ps, hold +7.7 ps at FF (shift +7.7 ps) | `runs/027-release.rst` |
+| Release bars, each level's own testbench | 90% of lines and branches, 26 of 30 mutants, 14 of 20 in control logic | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20; function B (metal-only) partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/028-release.rst` |
+| 1 GHz grade, partition | 1.000 ns; setup and hold at least +5 ps at SS, hold at SS and FF | setup +52.5 ps at SS, hold +7.7 ps at FF | `runs/022-grade-1ghz.rst`, `runs/028-release.rst` |
+| 1 GHz grade, top | 1.000 ns; the same | setup +56.8 ps at SS, hold +8.2 ps at FF; flat func setup +52.5 ps, hold +7.7 ps at FF (shift +7.7 ps) | `runs/028-release.rst` |
 | 1 GHz grade, budgets | top 556, 611 and 556 ps; partition 620 and 676 ps | met at sign-off; the written constraints hold 556, 611 and 556 ps | `runs/022-grade-1ghz.rst` |
 | 1 GHz grade, throughput and latency | 4 events per cycle, 20 cycles a conversion, event to assignment inside the 6.67 ns delay line | 4.0, 20.0, 5 cycles (5.0 ns), top testbench at 1.000 ns | `runs/022-grade-1ghz.rst` |
-| 1 GHz grade, SLVT share | at most 32% | partition 12.5%, top 9.3% | `runs/027-release.rst` |
-| 1 GHz grade, static IR drop | 0.5% and 1.5% | 0.277% and 1.012% | `runs/027-release.rst` |
-| 1 GHz grade, clock | insertion at most 350 ps, port registers within 25 ps | 326.3 ps; port registers spread over 18.7 ps, at most 10.3 ps from the mean (flat) | `runs/027-release.rst` |
-| 1 GHz grade, spare reach | 25 um | 19.4 um and 21.2 um | `runs/027-release.rst` |
+| 1 GHz grade, SLVT share | at most 32% | partition 12.5%, top 9.3% | `runs/028-release.rst` |
+| 1 GHz grade, static IR drop | 0.5% and 1.5% | 0.277% and 1.012% | `runs/028-release.rst` |
+| 1 GHz grade, clock | insertion at most 350 ps, port registers within 25 ps | 326.3 ps; port registers spread over 18.7 ps, at most 10.3 ps from the mean (flat) | `runs/028-release.rst` |
+| 1 GHz grade, spare reach | 25 um | 19.4 um and 21.2 um | `runs/028-release.rst` |
 | 1 GHz grade, global-route overflow | no worse than release 1.3 | partition one track (107%): met; top eleven tracks on eleven edges against release 1.3's two: missed | `runs/022-grade-1ghz.rst`, `runs/026-port-reacquire.rst` |
-| 1 GHz grade, release bars | as above, function-B testbenches at 1.000 ns | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/027-release.rst` |
+| 1 GHz grade, release bars | as above, function-B testbenches at 1.000 ns | partition 100%, 100%, 28 of 30, 19 of 20; top 100%, 100%, 29 of 30, 19 of 20 | `runs/028-release.rst` |
 | 900 MHz partitions in release 1.6 | final DEFs and netlists identical to release 1.5's | identical, all six files of the partitions; the tops are new | `runs/026-port-reacquire.rst` |
 
 The sign-off figures come from the sign-off of release 1.6
-(`runs/027-release.rst`). The memories have only a typical
+(`runs/028-release.rst`). The memories have only a typical
 timing and power model, so every figure that passes through them is an
 estimate.
 
