@@ -222,6 +222,13 @@ module genk_reset_xcheck_tb;
     end
   endtask
 
+  // Schedule results, all 0 after reset: ZONE_LOAD[0..7] at 0x0030,
+  // PART_LOAD[0..7] at 0x0038, FIRING_ORDER at 0x0040 and PART_QUOTA[0..7]
+  // at 0x0048
+  localparam int          SCHEDULE_BLOCKS = 4;
+  localparam logic [15:0] SCHEDULE_BASE  [SCHEDULE_BLOCKS] = '{16'h0030, 16'h0038, 16'h0040, 16'h0048};
+  localparam int          SCHEDULE_COUNT [SCHEDULE_BLOCKS] = '{STRIPS,   STRIPS,   1,         STRIPS};
+
   // ----------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------
@@ -261,6 +268,11 @@ module genk_reset_xcheck_tb;
     for (int index = 0; index < READS; index++) begin
       read_register(READ_ADDRESS[index], READ_VALUE[index]);
     end
+    for (int block = 0; block < SCHEDULE_BLOCKS; block++) begin
+      for (int index = 0; index < SCHEDULE_COUNT[block]; index++) begin
+        read_register(SCHEDULE_BASE[block] + 16'(index), 32'h0);
+      end
+    end
 
     // Quiet period to the end
     while (edges_since_release < CHECK_CYCLES) begin
@@ -286,7 +298,7 @@ module genk_reset_xcheck_tb;
 
   // Watchdog
   initial begin
-    #(2000000);
+    #(5000000);
     $fatal(1, "RESET X-CHECK FAIL: time-out");
   end
 
