@@ -2,8 +2,8 @@
 # checks.mk                    Reset and scan simulations with Poppy
 # ----------------------------------------------------------------------
 
-.PHONY: check-reset-x check-scan-strip check-scan-top check-port-reset check-port-random \
-        check-port-random-fault
+.PHONY: check-reset-x check-reset-x-fault check-scan-strip check-scan-top check-port-reset \
+        check-port-random check-port-random-fault
 
 POPPY           ?= poppy
 OPENROAD        ?= openroad
@@ -62,6 +62,15 @@ RESET_SOURCES    = +define+GENK_NETLIST $(NETLIST_SOURCES) $(abspath rtl/common/
                    $(addprefix -y ,$(abspath rtl/common rtl/top rtl/strip)) +libext+.sv
 endif
 
+# One seed's summary: the resets, the reads that gave their reset value,
+# and the first errors
+define reset_x_summary
+	  echo "seed $$seed:"; \
+	  grep -E 'resets ' $$log; \
+	  echo "$$(grep -c ': read 0x' $$log) reads gave their reset value"; \
+	  grep -E 'ERROR|FATAL|RESET X-CHECK' $$log | head -20
+endef
+
 check-reset-x: $(RESET_TB) $(RESET_DEPS)
 	mkdir -p $(RESET_BUILD)
 	printf '%s\n' --timescale 1ns/1ps $(RESET_SOURCES) $(abspath $(RESET_TB)) > $(RESET_BUILD)/sources.f
@@ -69,10 +78,37 @@ check-reset-x: $(RESET_TB) $(RESET_DEPS)
 	  log=$(RESET_BUILD)/seed_$$seed.log; \
 	  $(POPPY_SIM) --seed $$seed -f $(RESET_BUILD)/sources.f --top genk_reset_xcheck_tb > $$log 2>&1; \
 	  status=$$?; \
-	  echo "seed $$seed:"; \
-	  grep -E 'resets |read 0x|RESET X-CHECK|ERROR|FATAL' $$log | head -20; \
+	  $(reset_x_summary); \
 	  grep -q '^RESET X-CHECK PASS' $$log && test $$status -eq 0 || exit 1; \
 	done
+
+# The RTL check with a planted fault, in its own copy of the RTL: the
+# partition quotas lose their reset. It passes only where every seed
+# fails on a read of PART_QUOTA, so a compile error or a crash does not
+# count as the fault being seen.
+RESET_FAULT_BUILD ?= $(CHECKS_BUILD)/reset_fault
+RESET_FAULT_SEEDS ?= 1 2
+RESET_FAULT        = tests/faults/part_quota_reset.patch
+
+check-reset-x-fault: $(RESET_TB) $(RESET_FAULT) $(CHECK_RTL) sim/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
+	rm -rf $(RESET_FAULT_BUILD)
+	mkdir -p $(RESET_FAULT_BUILD)
+	cp --parents $(CHECK_RTL) $(RESET_FAULT_BUILD)
+	patch -s -p1 -d $(RESET_FAULT_BUILD) < $(RESET_FAULT)
+	printf '%s\n' --timescale 1ns/1ps $(abspath $(addprefix $(RESET_FAULT_BUILD)/,$(CHECK_RTL))) \
+	  $(abspath sim/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS) $(RESET_TB)) > $(RESET_FAULT_BUILD)/sources.f
+	seen=0; for seed in $(RESET_FAULT_SEEDS); do \
+	  log=$(RESET_FAULT_BUILD)/seed_$$seed.log; \
+	  $(POPPY_SIM) --seed $$seed -f $(RESET_FAULT_BUILD)/sources.f --top genk_reset_xcheck_tb > $$log 2>&1; \
+	  status=$$?; \
+	  $(reset_x_summary); \
+	  if test $$status -ne 0 && grep -Eq 'read of 0x004[89a-f] returned' $$log \
+	     && grep -q 'RESET X-CHECK FAIL: [1-9]' $$log; then \
+	    seen=$$((seen + 1)); \
+	  fi; \
+	done; \
+	echo "fault seen by $$seen of $(words $(RESET_FAULT_SEEDS)) seeds"; \
+	test $$seen -eq $(words $(RESET_FAULT_SEEDS))
 
 # ----------------------------------------------------------------------
 # Register port resets asserted at a reg_clk edge
