@@ -45,6 +45,9 @@ step port_reset make check-port-reset
 # The register port under random traffic and resets, and a planted fault
 step port_random make check-port-random
 step port_random_fault make check-port-random-fault
+# Four-state reset check of the RTL, and with a planted fault
+step reset_x make check-reset-x
+step reset_x_fault make check-reset-x-fault
 
 # ----------------------------------------------------------------------
 # Benches, coverage and mutants
@@ -93,7 +96,7 @@ bench_step mutants_top    signoff/genk_tds.toml   mutants           7 &
 ) &
 wait
 
-steps=22
+steps=24
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo

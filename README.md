@@ -261,6 +261,17 @@ The first two also stand in `signoff/pending`.
   partition's testbench checks report deadlines as bounds, and neither the
   order of waiting short reports nor `load_sum` in test mode
   (`runs/013-partition-testbench.rst`, section 5).
+- The top's sign-off testbench starts every register at 0 before its
+  power-up reset, and reads the schedule after a reset in mid-traffic
+  only in `ZONE_LOAD[2]`, so a schedule register that loses a reset value
+  of 0 passes it. The four-state reset check starts every register
+  unknown and reads `CTRL`, `STATUS`, `AMB_TIMEOUT`, `ID`, `STAT[0][6]`,
+  `STAT[7][8]` and the whole schedule (`ZONE_LOAD`, `PART_LOAD`,
+  `FIRING_ORDER`, `PART_QUOTA`) after power-up. Of the other status
+  copies, whose reset value is 0, neither reads one after a reset without
+  a new snapshot first. The schedule reads were added after release 1.6:
+  run 028 ran the check on the four configurations' netlists with the
+  first six reads only.
 - The metal-only stage reads the revision back from DEF, so its routed
   database lacks what DEF does not carry; `dont_touch` is set again from a
   list. The splice joins a branch to the kept wiring at common points of
@@ -354,7 +365,8 @@ The test command, which continuous integration runs, is:
 It compares the locked limits, runs the reference model's tests, the
 cases of the metal-only splice (`tests/meco/splice_test.sh`) and the
 register port's reset test and its random test with a planted fault
-(`tests/port_reset`), runs the
+(`tests/port_reset`) and the four-state reset check of the RTL with a
+planted fault (`tests/reset`), runs the
 testbench at both levels with coverage and mutants, builds the function-B
 copy and runs its partition testbench at 900 MHz and both levels'
 testbenches at the 1 GHz grade's period, checks the grade's constraints
@@ -387,6 +399,7 @@ beside the flows, which take three of the 15 cores. Other targets:
 | `make check-line-900mhz` | The six 900 MHz final DEFs and netlists compared with release 1.3's checksums, for commit `2f4fd1c` only (release 1.5's tops differ); outside `make signoff` and CI |
 | `make handoff` | GDS, abstracts, Liberty, netlists, SPEF, SDC and timing reports of the three revisions and the grade in `build/handoff`, from the sign-off runs' databases and parasitics |
 | `make check-reset-x`, `check-scan-strip`, `check-scan-top` | Four-state reset check and scan shift simulations |
+| `make check-reset-x-fault` | The four-state reset check of the RTL with the reset of the partition quotas removed in a copy; it must fail on a read of `PART_QUOTA`. Runs in CI beside `check-reset-x` on the RTL, outside `make signoff` |
 | `make flat-timing check-clocks` | Flat timing across the hierarchy and the clock budgets |
 | `make bumps-top`, `check-bumps-top` | Supply bump list of the top, written or compared with the layout |
 | `make classify-strip classify-top` (and `-eco`) | Every cell added after synthesis by class, with the hold slack of each hold class before repair, in `build/classify` |
